@@ -37,9 +37,9 @@ STAGE_ENV    = DESIGN=$(DESIGN) BUILD=$(abspath $(BUILD)) FLOW_SDC=$(abspath $(F
                NUM_CORES=$(NUM_CORES) FLOW_SCRIPTS=$(abspath $(SCRIPTS)) \
                QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(BUILD))/runtime
 OPENROAD     = openroad -no_init -threads $(NUM_CORES) -exit
-TIMED        = /usr/bin/time -f "%e" -o $(BUILD)/logs/$(1).seconds
+TIMED        = /usr/bin/time -f "%e s %M KB" -o $(BUILD)/logs/$(1).seconds
 
-.PHONY: all synth floorplan place cts route finish views signoff ci times clean-layout check-floorplan \
+.PHONY: all synth floorplan place cts route eco finish views signoff ci times clean-layout check-floorplan \
         signoff-early own-checks $(OWN_CHECKS) FORCE
 
 all: finish
@@ -64,15 +64,18 @@ FLOORPLAN_INPUTS = $(BUILD)/1_synth.v $(SDC) $(SCRIPTS)/setup.tcl $(SCRIPTS)/flo
 PLACE_INPUTS     = $(BUILD)/2_floorplan.odb $(SDC) $(SCRIPTS)/setup.tcl $(SCRIPTS)/place.tcl \
                    $(SCRIPTS)/scan_swap.tcl $(SCRIPTS)/scan_stitch.tcl
 
-CTS_INPUTS       = $(BUILD)/3_place.odb $(SDC) $(SCRIPTS)/setup.tcl $(SCRIPTS)/cts.tcl
+CTS_INPUTS       = $(BUILD)/3_place.odb $(SDC) $(SCRIPTS)/setup.tcl $(SCRIPTS)/cts.tcl \
+                   $(SCRIPTS)/scan_reorder.tcl
 ROUTE_INPUTS     = $(BUILD)/4_cts.odb $(SDC) $(SCRIPTS)/setup.tcl $(SCRIPTS)/route.tcl
-FINISH_INPUTS    = $(BUILD)/5_2_route.odb $(SDC) $(SCRIPTS)/setup.tcl $(SCRIPTS)/finish.tcl
+ECO_INPUTS       = $(BUILD)/5_2_route.odb $(SDC) $(SCRIPTS)/setup.tcl $(SCRIPTS)/eco.tcl
+FINISH_INPUTS    = $(BUILD)/5_3_eco.odb $(SDC) $(SCRIPTS)/setup.tcl $(SCRIPTS)/finish.tcl
 
 $(eval $(call stamp,synth,$(SYNTH_INPUTS)))
 $(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS)))
 $(eval $(call stamp,place,$(PLACE_INPUTS)))
 $(eval $(call stamp,cts,$(CTS_INPUTS)))
 $(eval $(call stamp,route,$(ROUTE_INPUTS)))
+$(eval $(call stamp,eco,$(ECO_INPUTS)))
 $(eval $(call stamp,finish,$(FINISH_INPUTS)))
 
 FORCE:
@@ -115,6 +118,7 @@ $(BUILD)/3_place.odb: $(STAMPS)/place.sha256
 
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_2_route.odb
+eco: $(BUILD)/5_3_eco.odb
 finish: $(BUILD)/6_final.odb
 
 $(BUILD)/4_cts.odb: $(STAMPS)/cts.sha256
@@ -125,6 +129,11 @@ $(BUILD)/5_2_route.odb: $(STAMPS)/route.sha256
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports && install -d -m 700 $(BUILD)/runtime
 	$(STAGE_ENV) NUM_CORES=$(ROUTE_CORES) $(call TIMED,route) openroad -no_init -threads $(ROUTE_CORES) \
 	    -exit -log $(BUILD)/logs/route.log $(SCRIPTS)/route.tcl
+
+$(BUILD)/5_3_eco.odb: $(STAMPS)/eco.sha256
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports && install -d -m 700 $(BUILD)/runtime
+	$(STAGE_ENV) NUM_CORES=$(ROUTE_CORES) $(call TIMED,eco) openroad -no_init -threads $(ROUTE_CORES) \
+	    -exit -log $(BUILD)/logs/eco.log $(SCRIPTS)/eco.tcl
 
 $(BUILD)/6_final.odb: $(STAMPS)/finish.sha256
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports && install -d -m 700 $(BUILD)/runtime
@@ -172,6 +181,7 @@ signoff: $(BUILD)/6_final.odb
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
+	$(MAKE) --no-print-directory times; \
 	exit $$status
 
 own-checks: $(BUILD)/6_final.odb
@@ -195,7 +205,7 @@ check-clock-tree: $(BUILD)/6_final.odb
 
 check-scan-shift: $(BUILD)/6_final.odb
 	@mkdir -p $(BUILD)/logs
-	$(call MEASURED,$@) python3 scripts/scan_shift.py $(BUILD)/6_final.v --chains $(BUILD)/scan_chains.txt
+	$(call MEASURED,$@) python3 scripts/scan_shift.py $(BUILD)/6_final.v --chains $(BUILD)/scan_chains_cts.txt
 
 check-four-state: $(BUILD)/6_final.odb
 	@mkdir -p $(BUILD)/logs
@@ -214,9 +224,10 @@ ci:
 	@$(MAKE) --no-print-directory times
 
 times:
-	@for step in signoff_front synth floorplan place signoff_early check_floorplan; do \
+	@for step in signoff_front synth floorplan place signoff_early check_floorplan cts route eco finish \
+	        signoff $(OWN_CHECKS); do \
 	    test -f $(BUILD)/logs/$$step.seconds && \
-	        printf "%-16s %8s s\n" $$step "$$(tail -1 $(BUILD)/logs/$$step.seconds)"; \
+	        printf "%-20s %s\n" $$step "$$(tail -1 $(BUILD)/logs/$$step.seconds)"; \
 	done; true
 
 clean-layout:

@@ -215,6 +215,26 @@ each step. The order is written to ``scan_chains.txt`` in the build folder
 clock, whether the flop holds its bit inverted (odd positions), and instance
 name. ``scan_out`` carries the last flop's ``QN``.
 
+Once the clock tree is built, ``scan_reorder.tcl`` keeps each chain's flops
+and changes only their order. The clock leaves that a chain touches are
+visited nearest first, and the flops of one leaf in nearest-neighbour order,
+so that a shift path crosses from one leaf to another only once a leaf. In
+the first routed layout, stitched by location alone, 3,398 hold buffers sat
+on scan inputs and 3,501 more were chained behind them. The new order goes
+to ``scan_chains_cts.txt``, which the scan shift check of the final netlist
+reads.
+
+In ``shift``, ``scan_en`` has its 30% budget against both clocks, each from
+its mean register arrival. Launched at the ``hclk`` mean, about 160 ps at
+the slow corner, it would reach ``SE`` pins of ``clk`` flops up to 290 ps
+before their own clock edge. The functional SDC holds ``scan_en`` at 0, so
+the flow's hold repair never sees these paths. The clock tree stage therefore
+puts a chain of ``BUFx2`` buffers behind the ``scan_en`` port buffer, long
+enough to delay the whole network by the latest ``clk`` register arrival less
+the ``hclk`` mean, plus 60 ps for derates and extraction. Shift setup has the
+10 ns period, and in function ``scan_en`` is constant, so the delay costs
+nothing there.
+
 7. Synthesis
 ============
 

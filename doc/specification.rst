@@ -706,11 +706,12 @@ Cell area is planned at 50,000 x 0.14 um2 = 7,000 um2. Macro area is
 8 x 16.72 x 84.0 + 4 x 8.36 x 42.0 = 12,640 um2. At the starting utilization of
 53% the core was planned at about 37,000 um2, roughly 236 x 157 um at 1.5:1.
 
-The outline is fixed at RTL freeze from the frozen netlist's area, and the
-floorplan stage computes it from the synthesized netlist and prints it. For
-the present netlist its cells take 8,435 um2 and the taps 181 um2, so with
-the macros a 53% core is 246.375 x 162.810 um (40,112 um2). With a 2.16 um
-margin the die is 250.695 x 167.130 um (41,899 um2), 1.5:1.
+The RTL is frozen, and the outline is set from the frozen netlist. The
+floorplan stage computes it from the synthesized netlist and prints it. The
+frozen netlist's cells take 8,435 um2 and the taps 182 um2, so with the
+macros a 53% core is 246.375 x 162.810 um (40,112 um2). With a 2.16 um
+margin the die is 250.695 x 167.130 um (41,899 um2), 1.5:1. A later RTL
+change needs a reason from a report, a review finding or a failing test.
 
 10.3 Stage budgets
 ------------------
@@ -751,7 +752,9 @@ one channel, ``lag_bank[0]`` with ``power_bank[0]`` stacked on it (MY) and
 ``lag_bank[2]`` with ``power_bank[2]`` (R0) facing the next, then the same for
 lane 1 with banks 1 and 3. The pins of each pair face a shared channel of
 about 14 um that holds the pair's registers and rotation, and the backs of
-neighbouring pairs abut with a 2 um gap. Each lane's datapath sits above its
+neighbouring pairs abut with a 2 um gap. A power bank stands 2.16 um (one
+M4 track period and eight rows) above its lag bank, because flush stacking
+puts the two macros' edge pins too close for the M4 spacing rule. Each lane's datapath sits above its
 own macro group, the input stage at the west edge, the estimator at the east
 edge, and the register file and crossings at the north edge near the AHB
 pins. Data flows west to east.
@@ -770,9 +773,11 @@ Static IR drop is at most 3% for each rail, all of it at this level, with
 The ``clk`` tree serves the core registers, the 12 SRAMs and the clock gates,
 and the ``hclk`` tree the register file and the fabric side of the crossings.
 The SRAM clock pins are taken off the tree before clock tree synthesis and
-driven afterwards by a buffer of their own for each SRAM or pair, tapped about
-two levels up, which gives the early SRAM clock of section 10.3. Skew at the
-port registers is kept within 30 ps.
+driven afterwards by a buffer of their own for each SRAM, tapped on the
+ungated tree about two levels up, which gives the early SRAM clock of
+section 10.3. Repeaters at most 25 um apart carry that clock to the macro
+pin, to keep its slew within the clock-path limit. Skew at the port
+registers is kept within 30 ps.
 
 13. Test
 ========

@@ -12,6 +12,7 @@ set target_aspect       1.5
 set channel_range       {13.5 14.5}
 set back_gap_range      {1.5 2.5}
 set min_halo            1.0
+set stack_gap           2.16
 set scan_chains         16
 set fabric_chain        15
 set top_signal_layer    7
@@ -135,8 +136,9 @@ if {[dict size $banks] == 12} {
     set box [$inst getBBox]
     set base [[dict get $banks "$base_kind $base_index"] getBBox]
     set flush [expr {$orient eq "MY" ? [$box xMax] == [$base xMax] : [$box xMin] == [$base xMin]}]
-    if {[$inst getOrient] ne $orient || [$box yMin] != [$base yMax] || !$flush} {
-      lappend bad "$kind\[$index\] does not stand on $base_kind\[$base_index\] at its pin edge"
+    set gap [expr {double([$box yMin] - [$base yMax]) / $dbu}]
+    if {[$inst getOrient] ne $orient || abs($gap - $stack_gap) > 1e-6 || !$flush} {
+      lappend bad "$kind\[$index\] does not stand $stack_gap um above $base_kind\[$base_index\] at its pin edge (gap $gap um)"
     }
   }
   check macro_orientation [expr {[llength $bad] == 0}] \

@@ -262,7 +262,7 @@ def main():
     parser.add_argument("netlist", nargs="?",
                         help="netlist (.v) or database (.odb); default build/curlew_cfe/6_final.v, "
                              "else build/curlew_cfe/3_place.odb")
-    parser.add_argument("--chains", default="build/curlew_cfe/scan_chains.txt", help="chain file of the stitch")
+    parser.add_argument("--chains", default="build/curlew_cfe/scan_chains_cts.txt", help="chain file, in the order that the clock tree stage left")
     parser.add_argument("--work", default="build/scan", help="folder for the models, bench build and logs")
     arguments = parser.parse_args()
     try:

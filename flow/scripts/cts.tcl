@@ -49,14 +49,16 @@ set_wire_rc -clock -layer M5
 # them four at a time over up to 168 um. Pairs within 40 um, and a buffer
 # every 40 um on long nets, halved the spread of the register arrivals.
 # Extracted clock wires then came out slower than the M5 estimate and broke
-# the slew limit, so the buffers stand 30 um apart.
+# the slew limit, so the buffers stood 30 um apart; at 30 um the routed tree
+# of run 003 still read 60 to 64 ps at typical on five buffer inputs, against
+# 60, so they stand 25 um apart.
 clock_tree_synthesis \
   -root_buf BUFx16f_ASAP7_75t_$vt \
   -buf_list [list BUFx4_ASAP7_75t_$vt BUFx8_ASAP7_75t_$vt BUFx12f_ASAP7_75t_$vt] \
   -sink_clustering_enable \
   -macro_clustering_size 2 \
   -macro_clustering_max_diameter 40 \
-  -distance_between_buffers 30 \
+  -distance_between_buffers 25 \
   -repair_clock_nets
 set tree_count [expr {[instance_count] - $placed_count}]
 
@@ -64,6 +66,100 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Clock slew
+# ----------------------------------------------------------------------------
+
+# The tree is traced from each clock port through buffers, inverters and
+# clock gates down to the register clock pins. Run 003's routed tree broke
+# the slow corner's clock-path limit (75 ps) at a clock gate's clock pin
+# (110 ps) and at a leaf buffer (84 ps), where one wire ran to far loads.
+# The estimate here reads lower than the routed wire, so the loads of a
+# net that read over 50 ps get a buffer of their own at their centre,
+# ahead of leaf balancing, which then counts its delay.
+set slew_target   50.0
+set slew_buffer   BUFx8_ASAP7_75t_$vt
+
+proc clock_tree_pins {} {
+  set sinks [dict create]
+  foreach pin [all_registers -clock_pins] {
+    dict set sinks [get_full_name $pin] 1
+  }
+  set pins {}
+  set visited [dict create]
+  foreach port {clk hclk} {
+    set nets [list [[$::block findBTerm $port] getNet]]
+    while {[llength $nets]} {
+      set nets [lassign $nets net]
+      if {$net eq "NULL" || [dict exists $visited $net]} continue
+      dict set visited $net 1
+      foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set pin [get_pins [$iterm getName]]
+        lappend pins $pin
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock] || [dict exists $sinks [get_full_name $pin]]} continue
+        foreach output [$inst getITerms] {
+          if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+            lappend nets [$output getNet]
+          }
+        }
+      }
+    }
+  }
+  return $pins
+}
+
+proc pin_slew {pin scene} {
+  set vertex [lindex [$pin vertices] end]
+  set slews {}
+  foreach edge {rise fall} {
+    lappend slews [$vertex slew_scenes_string $edge [get_scenes $scene] max 0 3]
+  }
+  tcl::mathfunc::max {*}$slews
+}
+
+# Clock tree nets with the pins over the target, worst slew first
+proc slow_clock_nets {target} {
+  sta::worst_slack_cmd max
+  set nets [dict create]
+  foreach pin [clock_tree_pins] {
+    set slew [pin_slew $pin slow]
+    if {$slew > $target} {
+      dict lappend nets [[sta::sta_to_db_pin $pin] getNet] [list $pin $slew]
+    }
+  }
+  return $nets
+}
+
+proc pins_centre {pins} {
+  set x 0.0
+  set y 0.0
+  foreach pin $pins {
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  list [expr {$x / [llength $pins] / $::dbu}] [expr {$y / [llength $pins] / $::dbu}]
+}
+
+set before [instance_count]
+set slew_report {}
+foreach round {1 2} {
+  set over [slow_clock_nets $slew_target]
+  lappend slew_report "round $round: [dict size $over] clock nets with pins over $slew_target ps"
+  if {[dict size $over] == 0} break
+  dict for {net entries} $over {
+    set pins [lmap entry $entries {lindex $entry 0}]
+    insert_buffer -buffer_cell $slew_buffer -load_pins $pins -location [pins_centre $pins] \
+      -buffer_name clock_slew_buffer -net_name clock_slew
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+lappend slew_report "after repair: [dict size [slow_clock_nets $slew_target]] clock nets with pins over $slew_target ps"
+set slew_count [expr {[instance_count] - $before}]
 
 # ----------------------------------------------------------------------------
 # Clock arrivals
@@ -246,20 +342,22 @@ set spread_after [sink_spread]
 # Each SRAM is clocked ahead of the registers that drive its inputs, so
 # that its 55 ps input hold needs no delay cells. Its buffer taps the
 # ungated part of the register tree at the net whose arrival plus the
-# buffer's own delay comes closest to that lead. The buffer stands at the
-# tap's driver and drives the long wire to the macro itself, which keeps
-# the tap net's slew within the limit. Its delay depends on that wire, so
-# the tap is chosen again with the delay measured until the lead holds.
+# delay of its own buffers comes closest to that lead. The first buffer
+# stands at the tap's driver, which keeps the tap net's slew within the
+# limit, and its repeaters carry the clock to the macro. Their delay depends
+# on the distance, so the tap is chosen again with the delay measured until
+# the lead holds.
 # The lead is set 10 ps above the 70 ps wanted, because the routed SRAM
 # clock came out about that much later than its estimate.
 set sram_lead    80.0
 set lead_margin  10.0
 set sram_buffer  BUFx16f_ASAP7_75t_$vt
 
-proc move_to {inst location} {
-  lassign $location x y
-  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
-}
+# Run 003 drove each macro over one wire from its tap, up to 317 ps of slew
+# at the slow corner (limit 75). The tap buffer now starts a chain of
+# repeaters, one every 25 um at most, whose last stands near the macro pin.
+set sram_segment  25.0
+set sram_repeater BUFx12f_ASAP7_75t_$vt
 
 # The clk port's own net counts from the port, at time zero.
 proc net_arrival {net scene} {
@@ -333,6 +431,49 @@ proc tap_location {net} {
   list [expr {double([$box xMin]) / $::dbu}] [expr {double([$box yMin]) / $::dbu}]
 }
 
+# Chain from a tap net to a macro's clock pin: the tap buffer at the tap's
+# driver, then repeaters on the straight line to the pin, the last within one
+# segment of it. A chain built for an earlier tap is taken out first.
+proc build_sram_chain {clock_pin tap} {
+  set net [$clock_pin getNet]
+  while {$net ne "NULL"} {
+    set source [driver_of $net]
+    if {$source eq "NULL"} break
+    set inst [$source getInst]
+    if {![string match sram_clock_buffer* [$inst getName]]} break
+    set input [[$inst findITerm A] getNet]
+    foreach iterm [$net getITerms] {
+      if {$iterm ne $source} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    [$inst findITerm A] disconnect
+    $source disconnect
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input
+  }
+  if {[$clock_pin getNet] ne "NULL"} {
+    $clock_pin disconnect
+  }
+  $clock_pin connect $tap
+  estimate_parasitics -placement
+
+  lassign [tap_location $tap] tx ty
+  set box [$clock_pin getBBox]
+  set px [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
+  set py [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+  set count [expr {max(1, int(ceil((abs($px - $tx) + abs($py - $ty)) / $::sram_segment)))}]
+  set pin [get_pins [$clock_pin getName]]
+  for {set index 0} {$index < $count} {incr index} {
+    set fraction [expr {double($index) / $count}]
+    set location [list [expr {$tx + $fraction * ($px - $tx)}] [expr {$ty + $fraction * ($py - $ty)}]]
+    insert_buffer -buffer_cell [expr {$index == 0 ? $::sram_buffer : $::sram_repeater}] \
+      -load_pins $pin -location $location -buffer_name sram_clock_buffer -net_name sram_clock
+  }
+}
+
 set sram_table {}
 foreach sram $srams {
   set name [$sram getName]
@@ -373,17 +514,7 @@ foreach sram $srams {
     set next [lindex $best 1]
     if {[dict exists $tried $next]} break
 
-    if {$tap eq ""} {
-      $clock_pin connect $next
-      estimate_parasitics -placement
-      insert_buffer -buffer_cell $sram_buffer -load_pins [get_pins [$clock_pin getName]] \
-        -location [tap_location $next] -buffer_name sram_clock_buffer -net_name sram_clock
-      set buffer [[driver_of [$clock_pin getNet]] getInst]
-    } else {
-      [$buffer findITerm A] disconnect
-      [$buffer findITerm A] connect $next
-      move_to $buffer [tap_location $next]
-    }
+    build_sram_chain $clock_pin $next
     estimate_parasitics -placement
     set tap $next
     set sram_arrival [clock_arrival [get_pins [$clock_pin getName]] slow]
@@ -394,15 +525,112 @@ foreach sram $srams {
   }
   set kept [lindex [lsort -real -stride 2 -index 1 $tried] 0]
   if {$kept ne $tap} {
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $kept
-    move_to $buffer [tap_location $kept]
+    build_sram_chain $clock_pin $kept
     estimate_parasitics -placement
   }
   lappend sram_table [list $name $drivers [$kept getName] [dict get $candidates $kept]]
 }
 
 detailed_placement
+estimate_parasitics -placement
+set sram_slews {}
+foreach sram $srams {
+  lappend sram_slews [format "%.1f" [pin_slew [get_pins [[$sram findITerm clk] getName]] slow]]
+}
+
+# ----------------------------------------------------------------------------
+# Scan enable delay
+# ----------------------------------------------------------------------------
+
+# In shift, scan_en has its port budget against both clocks, from each
+# clock's mean register arrival. Launched at the hclk mean (about 160 ps at
+# the slow corner), it reached the clk flip-flops' SE pins up to 282 ps
+# before their own clock in run 003, so shift hold failed at every corner.
+# The functional SDC holds scan_en at 0, so the flow's hold repair does not
+# see these paths. A chain of buffers behind the scan_en port buffer delays
+# the whole network by the latest clk register arrival less the hclk mean,
+# plus a margin for the derates and the extracted tree. Shift setup has the
+# 10 ns period, and in function scan_en is constant, so the delay costs no
+# timing there.
+set se_buffer  BUFx2_ASAP7_75t_$vt
+set se_margin  60.0
+
+proc clock_stats {} {
+  sta::worst_slack_cmd max
+  set times [dict create]
+  dict for {iterm_name name} $::sink_names {
+    set found [sink_arrival [get_pins $name]]
+    if {$found ne ""} {
+      dict lappend times [lindex $found 0] [lindex $found 1]
+    }
+  }
+  dict map {clock values} $times {
+    list [tcl::mathfunc::min {*}$values] [expr {[tcl::mathop::+ 0.0 {*}$values] / [llength $values]}] \
+      [tcl::mathfunc::max {*}$values]
+  }
+}
+
+# Earliest data arrival (ps) at a pin in one scene
+proc data_arrival_min {pin scene} {
+  sta::worst_slack_cmd min
+  set arrival ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise min]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp "^\\S+ $scene " [$path tag]]} {
+      set time [expr {[$path arrival] * 1e12}]
+      if {$arrival eq "" || $time < $arrival} {
+        set arrival $time
+      }
+    }
+  }
+  $paths finish
+  if {$arrival eq ""} {
+    utl::error FLW 307 "No data arrives at [get_full_name $pin] in scene $scene."
+  }
+  return $arrival
+}
+
+set stats [clock_stats]
+set se_target [expr {[lindex [dict get $stats clk] 2] - [lindex [dict get $stats hclk] 1] + $se_margin}]
+set se_port_net [[$block findBTerm scan_en] getNet]
+set se_loads [$se_port_net getITerms]
+if {[llength $se_loads] != 1 || ![string match BUF* [[[[lindex $se_loads 0] getInst] getMaster] getName]]} {
+  utl::error FLW 308 "scan_en does not drive one port buffer."
+}
+set se_root [[lindex $se_loads 0] getInst]
+set se_pins {}
+foreach iterm [[[$se_root findITerm Y] getNet] getITerms] {
+  if {[$iterm getIoType] eq "INPUT"} {
+    lappend se_pins [get_pins [$iterm getName]]
+  }
+}
+unset_case_analysis [get_ports scan_en]
+set_input_delay 0 -clock clk [get_ports scan_en]
+estimate_parasitics -placement
+set se_start [data_arrival_min [get_pins [[$se_root findITerm Y] getName]] slow]
+set se_delay 0.0
+set se_count 0
+while {$se_delay < $se_target} {
+  if {$se_count >= 60} {
+    utl::error FLW 309 "60 buffers delay scan_en by only $se_delay ps of $se_target."
+  }
+  insert_buffer -buffer_cell $se_buffer -load_pins $se_pins -location [location_of $se_root] \
+    -buffer_name scan_enable_delay -net_name scan_enable_delayed
+  incr se_count
+  estimate_parasitics -placement
+  set se_end [[driver_of [[sta::sta_to_db_pin [lindex $se_pins 0]] getNet]] getName]
+  set se_delay [expr {[data_arrival_min [get_pins $se_end] slow] - $se_start}]
+}
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Scan chains by leaf
+# ----------------------------------------------------------------------------
+
+source $::env(FLOW_SCRIPTS)/scan_reorder.tcl
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
@@ -445,8 +673,13 @@ estimate_parasitics -placement
 report_stage cts
 set report [open $::env(BUILD)/reports/cts.rpt a]
 
-puts $report "\nCells added: tree $tree_count, leaf balancing $balance_count, setup repair $setup_count,\
-  hold repair $hold_count"
+puts $report "\nCells added: tree $tree_count, clock slew $slew_count, leaf balancing $balance_count,\
+  setup repair $setup_count, hold repair $hold_count"
+puts $report "Clock slew repair at the slow corner (estimate): [join $slew_report {; }]"
+puts $report "SRAM clock pin slew at the slow corner (estimate, ps): $sram_slews"
+puts $report [format "Scan enable delay: %d buffers, %.1f ps at the slow corner (estimate) for %.1f wanted" \
+  $se_count $se_delay $se_target]
+puts $report "Scan chains ordered by clock leaf:\n  [join $scan_summary "\n  "]"
 puts $report "Register clock arrivals at the slow corner before balancing: $spread_before"
 puts $report "Register clock arrivals at the slow corner after balancing: $spread_after"
 

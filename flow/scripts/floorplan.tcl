@@ -24,6 +24,7 @@ set aspect         1.5
 set utilization    0.53
 set channel        14.0
 set back_gap       2.0
+set stack_gap      2.16
 set halo           1.08
 set tap_distance   25
 set tap_master     $::env(TAP_CELL_NAME)
@@ -58,7 +59,10 @@ if {[dict size $banks] != 12} {
 
 # West to east: each lane's line-buffer pair, then its accumulator pair. The
 # left column of a pair is mirrored so that its pins face the channel, and a
-# power bank stands on its lag bank, flush with the pin edge.
+# power bank stands on its lag bank, flush with the pin edge. Stacked flush,
+# the two macros' edge pins (rd_out[0] of the power bank against the lag
+# bank's top pin) broke the M4 spacing rule in run 003, so a gap of one M4
+# track and row period (2.16 um) stands between them.
 set macro_columns {
   {{line_bank 0} MY}                    {{line_bank 2} R0}
   {{lag_bank 0} {power_bank 0} MY}      {{lag_bank 2} {power_bank 2} R0}
@@ -90,9 +94,10 @@ proc place_macro_row {} {
       if {[llength $column] == 3} {
         set upper [dict get $::banks [lindex $column 1]]
         set upper_x [expr {$orient eq "MY" ? $x + $width - [um [[$upper getMaster] getWidth]] : $x}]
-        place_macro -macro_name [$upper getName] -location [list $upper_x [expr {$y + $height}]] \
+        place_macro -macro_name [$upper getName] \
+          -location [list $upper_x [expr {$y + $height + $::stack_gap}]] \
           -orientation $orient -exact
-        set height [expr {$height + [um [[$upper getMaster] getHeight]]}]
+        set height [expr {$height + $::stack_gap + [um [[$upper getMaster] getHeight]]}]
       }
       if {$orient eq "MY"} {
         set pin_edge_left [expr {$x + $width}]

@@ -104,10 +104,14 @@ if {$overflow > 0} {
 # The clock estimate of the placement stages is replaced by the routed
 # layers, and every cell that repair adds or moves is routed again.
 estimate_parasitics -global_routing
-set hold_margin 10
+# Extracted, run 003 still missed hold by up to 3.6 ps after a 10 ps margin
+# here, so the margin is 15 ps.
+set hold_margin 15
 
+# Run 003's extracted wires left 26 pins of one line-buffer net at 321 to
+# 324 ps of slew against Liberty's 320, so repair keeps 10% in hand.
 set before [llength [$block getInsts]]
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
