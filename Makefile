@@ -39,7 +39,7 @@ STAGE_ENV    = DESIGN=$(DESIGN) BUILD=$(abspath $(BUILD)) FLOW_SDC=$(abspath $(F
 OPENROAD     = openroad -no_init -threads $(NUM_CORES) -exit
 TIMED        = /usr/bin/time -f "%e s %M KB" -o $(BUILD)/logs/$(1).seconds
 
-.PHONY: all synth floorplan place cts route eco finish views signoff ci times clean-layout check-floorplan \
+.PHONY: all synth floorplan place cts route finish views picture signoff ci times clean-layout check-floorplan \
         signoff-early own-checks $(OWN_CHECKS) FORCE
 
 all: finish
@@ -67,15 +67,13 @@ PLACE_INPUTS     = $(BUILD)/2_floorplan.odb $(SDC) $(SCRIPTS)/setup.tcl $(SCRIPT
 CTS_INPUTS       = $(BUILD)/3_place.odb $(SDC) $(SCRIPTS)/setup.tcl $(SCRIPTS)/cts.tcl \
                    $(SCRIPTS)/scan_reorder.tcl
 ROUTE_INPUTS     = $(BUILD)/4_cts.odb $(SDC) $(SCRIPTS)/setup.tcl $(SCRIPTS)/route.tcl
-ECO_INPUTS       = $(BUILD)/5_2_route.odb $(SDC) $(SCRIPTS)/setup.tcl $(SCRIPTS)/eco.tcl
-FINISH_INPUTS    = $(BUILD)/5_3_eco.odb $(SDC) $(SCRIPTS)/setup.tcl $(SCRIPTS)/finish.tcl
+FINISH_INPUTS    = $(BUILD)/5_2_route.odb $(SDC) $(SCRIPTS)/setup.tcl $(SCRIPTS)/finish.tcl
 
 $(eval $(call stamp,synth,$(SYNTH_INPUTS)))
 $(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS)))
 $(eval $(call stamp,place,$(PLACE_INPUTS)))
 $(eval $(call stamp,cts,$(CTS_INPUTS)))
 $(eval $(call stamp,route,$(ROUTE_INPUTS)))
-$(eval $(call stamp,eco,$(ECO_INPUTS)))
 $(eval $(call stamp,finish,$(FINISH_INPUTS)))
 
 FORCE:
@@ -118,7 +116,6 @@ $(BUILD)/3_place.odb: $(STAMPS)/place.sha256
 
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_2_route.odb
-eco: $(BUILD)/5_3_eco.odb
 finish: $(BUILD)/6_final.odb
 
 $(BUILD)/4_cts.odb: $(STAMPS)/cts.sha256
@@ -129,11 +126,6 @@ $(BUILD)/5_2_route.odb: $(STAMPS)/route.sha256
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports && install -d -m 700 $(BUILD)/runtime
 	$(STAGE_ENV) NUM_CORES=$(ROUTE_CORES) $(call TIMED,route) openroad -no_init -threads $(ROUTE_CORES) \
 	    -exit -log $(BUILD)/logs/route.log $(SCRIPTS)/route.tcl
-
-$(BUILD)/5_3_eco.odb: $(STAMPS)/eco.sha256
-	@mkdir -p $(BUILD)/logs $(BUILD)/reports && install -d -m 700 $(BUILD)/runtime
-	$(STAGE_ENV) NUM_CORES=$(ROUTE_CORES) $(call TIMED,eco) openroad -no_init -threads $(ROUTE_CORES) \
-	    -exit -log $(BUILD)/logs/eco.log $(SCRIPTS)/eco.tcl
 
 $(BUILD)/6_final.odb: $(STAMPS)/finish.sha256
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports && install -d -m 700 $(BUILD)/runtime
@@ -149,6 +141,11 @@ views: $(BUILD)/6_final.odb
 	        $(SCRIPTS)/views.tcl || exit 1; \
 	done
 	cp $(BUILD)/6_final.gds $(BUILD)/6_final.v $(BUILD)/6_final_*.spef $(BUILD)/views/
+
+# Picture of the final layout for the run records
+picture: $(BUILD)/6_final.odb
+	BUILD=$(abspath $(BUILD)) QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(BUILD))/runtime \
+	    $(OPENROAD) scripts/layout_picture.tcl
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -224,7 +221,7 @@ ci:
 	@$(MAKE) --no-print-directory times
 
 times:
-	@for step in signoff_front synth floorplan place signoff_early check_floorplan cts route eco finish \
+	@for step in signoff_front synth floorplan place signoff_early check_floorplan cts route finish \
 	        signoff $(OWN_CHECKS); do \
 	    test -f $(BUILD)/logs/$$step.seconds && \
 	        printf "%-20s %s\n" $$step "$$(tail -1 $(BUILD)/logs/$$step.seconds)"; \

@@ -8,7 +8,11 @@ Curlew-CFE runs
 
 Each run that decided something has a record beside this table. Slack is at
 the slow corner (SS, 5% derate) for setup and the fast corner (FF) for hold,
-in ps. Before the clock tree, clocks are ideal.
+in ps. Before the clock tree, clocks are ideal. ``signoff.csv`` holds the
+main figures of run 004's sign-off, written by ``signoff run
+signoff/curlew_cfe.toml --record``, and sign-off's record check compares
+later runs with it. The routed pictures are written by ``make picture``
+(``scripts/layout_picture.tcl``).
 
 .. list-table:: Runs
    :header-rows: 1
@@ -50,3 +54,12 @@ in ps. Before the clock tree, clocks are ideal.
      - 4 (router, unfinished)
      - about 75,000 with 8,884 hold buffers
      - 58% utilization after the tree
+   * - 004
+     - routed, GDS, whole sign-off (fails slack only)
+     - +10.5 after the tree, +6.4 at global route, +28.9 extracted
+     - 0
+     - +9.0 after the tree, +12.3 at global route; extracted -10.0 at SS (one port path)
+     - 0
+     - 0 (router and sign-off deck)
+     - 78,769 with 6,523 hold buffers
+     - 57.58% utilization routed

@@ -177,13 +177,20 @@ def write_physical_stubs(instances, known, work, stem):
 def check(arguments):
     work = ROOT / arguments.work
     work.mkdir(parents=True, exist_ok=True)
-    chain_file = ROOT / arguments.chains
-
     source = Path(arguments.netlist) if arguments.netlist else None
     if source is None:
         final = ROOT / "build/curlew_cfe/6_final.v"
         source = final if final.exists() else ROOT / "build/curlew_cfe/3_place.odb"
     source = ROOT / source
+
+    # The clock tree stage reorders the chains, so a placed database has the
+    # stitch's order and every later one the tree stage's.
+    if arguments.chains:
+        chain_file = ROOT / arguments.chains
+    elif source.name.startswith("3_place"):
+        chain_file = source.parent / "scan_chains.txt"
+    else:
+        chain_file = source.parent / "scan_chains_cts.txt"
     if not source.exists():
         raise CheckFailed(f"no netlist or database {shown(source)}")
     for path in [BENCH, *OWN_MODELS, *MACRO_MODELS]:
@@ -262,7 +269,8 @@ def main():
     parser.add_argument("netlist", nargs="?",
                         help="netlist (.v) or database (.odb); default build/curlew_cfe/6_final.v, "
                              "else build/curlew_cfe/3_place.odb")
-    parser.add_argument("--chains", default="build/curlew_cfe/scan_chains_cts.txt", help="chain file, in the order that the clock tree stage left")
+    parser.add_argument("--chains", help="chain file; default scan_chains.txt beside a placed database, "
+                                          "else scan_chains_cts.txt (the clock tree stage's order)")
     parser.add_argument("--work", default="build/scan", help="folder for the models, bench build and logs")
     arguments = parser.parse_args()
     try:

@@ -5,7 +5,7 @@
 source $::env(FLOW_SCRIPTS)/setup.tcl
 
 set ::clock_tree_built 1
-load_design $::env(BUILD)/5_3_eco.odb
+load_design $::env(BUILD)/5_2_route.odb
 
 set block   [ord::get_db_block]
 set dbu     [[ord::get_db_tech] getDbUnitsPerMicron]
