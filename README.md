@@ -14,8 +14,7 @@ status are on an AHB-Lite slave at 400 MHz. The level is one flat block,
 
 The design is **not signed off**. It has been taken to a routed GDS and the
 whole sign-off has run on it in both modes at the SS, TT and FF corners
-(run 004, commit `03589df` and the flow changes of the commit that records
-it). Sign-off fails on one check, slack, by one hold path, and three of the
+(run 004, whose layout the scripts of commit `1af7b20` rebuild). Sign-off fails on one check, slack, by one hold path, and three of the
 project's own checks fail; all four stand in `signoff/pending`. The RTL is
 frozen (specification, section 10.2). The figures below come from the runs
 named in each row.
@@ -72,8 +71,8 @@ pulse-reject revision is not started. `make signoff` has not yet been run
 end to end from a clean checkout. Its stages, run one after the other by
 make in one build on six threads, took: floorplan 61 s, placement 347 s,
 clock trees 1,225 s, routing 5,990 s (30.3 GB peak), finish 112 s, sign-off
-1,039 s (11.0 GB), own checks about 525 s; synthesis was reused from an earlier build
-of the same inputs.
+1,039 s (11.0 GB), own checks about 525 s. Synthesis was reused there; on
+CI's clean clone of the same inputs it took 43 s.
 
 ## Building and testing
 
