@@ -171,10 +171,14 @@ CHECK_ENV    = BUILD=$(abspath $(BUILD)) PLATFORM_DIR=$(FLOW_HOME)/platforms/asa
                NUM_CORES=$(NUM_CORES) FLOW_SCRIPTS=$(abspath $(SCRIPTS)) FLOW_HOME=$(FLOW_HOME) \
                DESIGN=$(DESIGN) FLOW_SDC=$(abspath $(FLOW_SDC))
 
+# SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the
+# main figures.
+SIGNOFF_ARGS ?=
+
 signoff: $(BUILD)/6_final.odb
 	@mkdir -p $(BUILD)/logs
 	status=0; \
-	$(call MEASURED,signoff) signoff run $(SIGNOFF_CFG) || status=1; \
+	$(call MEASURED,signoff) signoff run $(SIGNOFF_CFG) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \

@@ -16,6 +16,15 @@ proc instance_count {} {
 }
 set placed_count [instance_count]
 
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
 # ----------------------------------------------------------------------------
 # SRAM clock pins off the tree
 # ----------------------------------------------------------------------------
@@ -144,35 +153,42 @@ proc pins_centre {pins} {
   list [expr {$x / [llength $pins] / $::dbu}] [expr {$y / [llength $pins] / $::dbu}]
 }
 
+# A net driven by a buffer weaker than the strongest gets that buffer
+# upsized, and any other net a buffer of its own at its loads' centre.
+proc repair_clock_slew {target label} {
+  set strongest BUFx16f_ASAP7_75t_$::vt
+  set upsized 0
+  foreach round {1 2 3} {
+    set over [slow_clock_nets $target]
+    lappend ::slew_report "$label round $round: [dict size $over] clock nets with pins over $target ps"
+    if {[dict size $over] == 0} break
+    dict for {net entries} $over {
+      set driver [driver_of $net]
+      set master [expr {$driver eq "NULL" ? "" : [[[$driver getInst] getMaster] getName]}]
+      if {[regexp {^BUFx(2|3|4|5|6f|8|10|12|12f)_ASAP7} $master]} {
+        replace_cell [$driver getInst] $strongest
+        incr upsized
+        continue
+      }
+      set pins [lmap entry $entries {lindex $entry 0}]
+      insert_buffer -buffer_cell $::slew_buffer -load_pins $pins -location [pins_centre $pins] \
+        -buffer_name clock_slew_buffer -net_name clock_slew
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  lappend ::slew_report "$label: $upsized drivers upsized,\
+    [dict size [slow_clock_nets $target]] clock nets left with pins over $target ps"
+}
+
 set before [instance_count]
 set slew_report {}
-foreach round {1 2} {
-  set over [slow_clock_nets $slew_target]
-  lappend slew_report "round $round: [dict size $over] clock nets with pins over $slew_target ps"
-  if {[dict size $over] == 0} break
-  dict for {net entries} $over {
-    set pins [lmap entry $entries {lindex $entry 0}]
-    insert_buffer -buffer_cell $slew_buffer -load_pins $pins -location [pins_centre $pins] \
-      -buffer_name clock_slew_buffer -net_name clock_slew
-  }
-  detailed_placement
-  estimate_parasitics -placement
-}
-lappend slew_report "after repair: [dict size [slow_clock_nets $slew_target]] clock nets with pins over $slew_target ps"
+repair_clock_slew $slew_target "tree"
 set slew_count [expr {[instance_count] - $before}]
 
 # ----------------------------------------------------------------------------
 # Clock arrivals
 # ----------------------------------------------------------------------------
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "OUTPUT"} {
-      return $iterm
-    }
-  }
-  return NULL
-}
 
 # Latest arrival (ps) of a rising clock edge at a pin in one scene. The
 # arrivals are brought up to date first, because the tree changes between
@@ -268,6 +284,21 @@ proc clock_leaves {} {
       set sum [expr {$sum + [lindex $entry 1]}]
     }
     list [lindex $entries 0 0] [expr {$sum / [llength $entries]}] [lmap entry $entries {lindex $entry 2}]
+  }
+}
+
+proc clock_stats {} {
+  sta::worst_slack_cmd max
+  set times [dict create]
+  dict for {iterm_name name} $::sink_names {
+    set found [sink_arrival [get_pins $name]]
+    if {$found ne ""} {
+      dict lappend times [lindex $found 0] [lindex $found 1]
+    }
+  }
+  dict map {clock values} $times {
+    list [tcl::mathfunc::min {*}$values] [expr {[tcl::mathop::+ 0.0 {*}$values] / [llength $values]}] \
+      [tcl::mathfunc::max {*}$values]
   }
 }
 
@@ -539,6 +570,125 @@ foreach sram $srams {
 }
 
 # ----------------------------------------------------------------------------
+# Clock slew after balancing
+# ----------------------------------------------------------------------------
+
+# Balancing and the SRAM taps load the tree again. In run 004 one slew
+# buffer came to drive the sixteen lowest buffers of the divider's step
+# clock (85 ps here, 80 ps extracted at SS), so the slew is repaired once
+# more on the finished tree.
+set before [instance_count]
+repair_clock_slew $slew_target "finished tree"
+set late_slew_count [expr {[instance_count] - $before}]
+
+# ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+
+# Port budgets count from each clock's mean register arrival, and leaf
+# balancing aims every leaf at the latest, so the registers on port paths
+# tend to arrive late: run 004's extracted tree put u_input's data_port[11]
+# 36 ps after the clk mean at SS. A port register more than 10 ps after or
+# 25 ps before its clock's mean moves to the leaf within 20 um that has the
+# same clock gate and arrives closest to 5 ps before the mean, if one comes
+# within 15 ps of the mean.
+set port_late      10.0
+set port_early     25.0
+set port_reach     20.0
+set port_aim       -5.0
+set port_band      15.0
+
+# Clock gate above a leaf driver, or the clock port where no gate is met
+proc clock_gate_of {inst} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$inst getName]
+    }
+    if {![string match BUF* $master]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return [lindex [lmap bterm [$net getBTerms] {$bterm getName}] 0]
+    }
+    set inst [$driver getInst]
+  }
+  return ""
+}
+
+proc port_registers {} {
+  set registers [dict create]
+  set inputs [lmap port [all_inputs] {get_full_name $port}]
+  set inputs [lsearch -all -inline -not -regexp $inputs {^h?clk$}]
+  foreach {direction ports kind} [list -from [get_ports $inputs] endpoint -to [all_outputs] startpoint] {
+    foreach path [find_timing_paths $direction $ports -path_delay max -group_path_count 1000000 \
+                    -endpoint_path_count 1] {
+      set pin [get_property $path $kind]
+      if {[sta::object_type $pin] ne "Pin"} continue
+      set clock_pin [[[sta::sta_to_db_pin $pin] getInst] findITerm CLK]
+      if {$clock_pin ne "NULL" && [dict exists $::sink_names [$clock_pin getName]]} {
+        dict set registers [$clock_pin getName] $clock_pin
+      }
+    }
+  }
+  return $registers
+}
+
+proc port_offsets {registers means} {
+  set offsets {}
+  dict for {name iterm} $registers {
+    lassign [sink_arrival [get_pins [dict get $::sink_names $name]]] clock time
+    lappend offsets [expr {$time - [dict get $means $clock]}]
+  }
+  return $offsets
+}
+
+set port_means [dict map {clock stats} [clock_stats] {lindex $stats 1}]
+set port_list [port_registers]
+set port_before [port_offsets $port_list $port_means]
+
+set leaf_info {}
+dict for {leaf info} [clock_leaves] {
+  lassign $info clock mean
+  set inst [$block findInst $leaf]
+  set offset [expr {$mean - [dict get $port_means $clock]}]
+  if {abs($offset) > $port_band} continue
+  lappend leaf_info [list $clock [clock_gate_of $inst] $offset [location_of $inst] \
+    [[sta::sta_to_db_pin [lindex $info 2 0]] getNet]]
+}
+set port_moved 0
+dict for {name iterm} $port_list {
+  lassign [sink_arrival [get_pins [dict get $::sink_names $name]]] clock time
+  set offset [expr {$time - [dict get $port_means $clock]}]
+  if {$offset <= $port_late && $offset >= -$port_early} continue
+  set net [$iterm getNet]
+  set gate [clock_gate_of [[driver_of $net] getInst]]
+  lassign [location_of [$iterm getInst]] x y
+  set best ""
+  set best_score inf
+  foreach entry $leaf_info {
+    lassign $entry leaf_clock leaf_gate leaf_offset location leaf_net
+    if {$leaf_clock ne $clock || $leaf_gate ne $gate || $gate eq "" || $leaf_net eq $net} continue
+    set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
+    if {$distance > $port_reach} continue
+    set score [expr {abs($leaf_offset - $port_aim) + 0.5 * $distance}]
+    if {$score < $best_score} {
+      set best $leaf_net
+      set best_score $score
+    }
+  }
+  if {$best ne ""} {
+    $iterm disconnect
+    $iterm connect $best
+    incr port_moved
+  }
+}
+estimate_parasitics -placement
+set port_after [port_offsets $port_list $port_means]
+
+# ----------------------------------------------------------------------------
 # Scan enable delay
 # ----------------------------------------------------------------------------
 
@@ -555,20 +705,6 @@ foreach sram $srams {
 set se_buffer  BUFx2_ASAP7_75t_$vt
 set se_margin  60.0
 
-proc clock_stats {} {
-  sta::worst_slack_cmd max
-  set times [dict create]
-  dict for {iterm_name name} $::sink_names {
-    set found [sink_arrival [get_pins $name]]
-    if {$found ne ""} {
-      dict lappend times [lindex $found 0] [lindex $found 1]
-    }
-  }
-  dict map {clock values} $times {
-    list [tcl::mathfunc::min {*}$values] [expr {[tcl::mathop::+ 0.0 {*}$values] / [llength $values]}] \
-      [tcl::mathfunc::max {*}$values]
-  }
-}
 
 # Earliest data arrival (ps) at a pin in one scene
 proc data_arrival_min {pin scene} {
@@ -674,7 +810,7 @@ report_stage cts
 set report [open $::env(BUILD)/reports/cts.rpt a]
 
 puts $report "\nCells added: tree $tree_count, clock slew $slew_count, leaf balancing $balance_count,\
-  setup repair $setup_count, hold repair $hold_count"
+  clock slew after balancing $late_slew_count, setup repair $setup_count, hold repair $hold_count"
 puts $report "Clock slew repair at the slow corner (estimate): [join $slew_report {; }]"
 puts $report "SRAM clock pin slew at the slow corner (estimate, ps): $sram_slews"
 puts $report [format "Scan enable delay: %d buffers, %.1f ps at the slow corner (estimate) for %.1f wanted" \
@@ -682,6 +818,10 @@ puts $report [format "Scan enable delay: %d buffers, %.1f ps at the slow corner 
 puts $report "Scan chains ordered by clock leaf:\n  [join $scan_summary "\n  "]"
 puts $report "Register clock arrivals at the slow corner before balancing: $spread_before"
 puts $report "Register clock arrivals at the slow corner after balancing: $spread_after"
+puts $report [format "Port registers: %d, %d moved to another leaf; offset from the mean at the slow corner\
+  %+.1f to %+.1f ps before, %+.1f to %+.1f ps after" [dict size $port_list] $port_moved \
+  [tcl::mathfunc::min {*}$port_before] [tcl::mathfunc::max {*}$port_before] \
+  [tcl::mathfunc::min {*}$port_after] [tcl::mathfunc::max {*}$port_after]]
 
 puts $report "\nSRAM clocks (ps, rising edge)"
 puts $report [format "%-44s %7s %8s %8s %8s %6s  %s" sram drivers lead_ss lead_ff sram_ss levels tap]

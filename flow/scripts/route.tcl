@@ -105,8 +105,15 @@ if {$overflow > 0} {
 # layers, and every cell that repair adds or moves is routed again.
 estimate_parasitics -global_routing
 # Extracted, run 003 still missed hold by up to 3.6 ps after a 10 ps margin
-# here, so the margin is 15 ps.
-set hold_margin 15
+# here, and run 004 by 0.4 ps at FF after 15 ps. The margin is 20 ps.
+set hold_margin 20
+
+# Run 004's extracted scan_in paths came out up to 22 ps shorter than their
+# estimate here, because the port buffer drives a long wire to the chain's
+# first flop, which is picked after the tree. Their minimum input delay is
+# lowered by another 25 ps for the hold repair, and the SDC is read again
+# after it.
+set port_hold_margin 25
 
 # Run 003's extracted wires left 26 pins of one line-buffer net at 321 to
 # 324 ps of slew against Liberty's 320, so repair keeps 10% in hand.
@@ -118,7 +125,10 @@ global_route -end_incremental -congestion_report_file $reports/congestion_repair
 
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -verbose
+set_input_delay {*}$::core -min -$port_hold_margin $::core_scan_in
+set_input_delay {*}$::fabric -min -$port_hold_margin [get_ports {scan_in[15]}]
 repair_timing -hold -hold_margin $hold_margin -verbose
+read_constraints
 global_route -start_incremental
 detailed_placement
 file delete $reports/congestion_repair_timing.rpt

@@ -11,6 +11,13 @@
 # so that a shift path leaves its leaf only once per leaf. A synchronizer's
 # first stage stays off the end of its chain. The new order goes to a chain
 # file of its own, which the scan shift check of the final netlist reads.
+#
+# A chain's first and last flops are port registers in shift, so each is
+# picked by its clock arrival, 10 ps ahead of its clock's mean, because the
+# extracted tree of run 004 put the latest port registers up to 50 ps after
+# the mean. The last flop is also one that reset loads, since run 004's
+# four-state run of the final netlist saw scan_out unknown after reset where
+# a chain ended on a data register.
 
 set block [ord::get_db_block]
 
@@ -121,14 +128,70 @@ proc scan_nearest_order {flops start} {
     return $order
 }
 
-# Leaves of one chain, visited nearest first from the scan input
+# Offset (ps) of a flop's clock arrival from the arrival aimed at
+proc scan_offset {flop} {
+    set found [sink_arrival [get_pins [[$flop findITerm CLK] getName]]]
+    if {$found eq ""} {
+        error "scan_reorder: no clock arrives at [$flop getName]"
+    }
+    lassign $found clock time
+    expr {abs($time - [dict get $::scan_aim $clock])}
+}
+
+# First flop: of the 32 nearest the scan input, the one closest in arrival
+proc scan_head {flops start} {
+    set near [lrange [lsort -real -index 1 [lmap flop $flops {
+        lassign [scan_center $flop] x y
+        list $flop [expr {abs($x - [lindex $start 0]) + abs($y - [lindex $start 1])}]
+    }]] 0 31]
+    set best ""
+    set best_offset inf
+    foreach entry $near {
+        set offset [scan_offset [lindex $entry 0]]
+        if {$offset < $best_offset} {
+            set best [lindex $entry 0]
+            set best_offset $offset
+        }
+    }
+    return $best
+}
+
+# Last flop: one that reset loads and that is no synchronizer first stage,
+# closest in arrival, with 0.2 ps for each um from the end of the order
+proc scan_tail {order} {
+    lassign [scan_center [lindex $order end]] ex ey
+    set best ""
+    set best_score inf
+    foreach flop [lrange $order 1 end] {
+        if {![dict exists $::scan_reset_loaded $flop] || [scan_is_first_stage $flop]} continue
+        lassign [scan_center $flop] x y
+        set score [expr {[scan_offset $flop] + 0.2 * (abs($x - $ex) + abs($y - $ey)) / $::dbu}]
+        if {$score < $best_score} {
+            set best $flop
+            set best_score $score
+        }
+    }
+    return $best
+}
+
+# Leaves of one chain, visited nearest first from the first flop
 proc scan_leaf_order {flops start} {
+    set head [scan_head $flops $start]
     set leaves [dict create]
     foreach flop $flops {
-        dict lappend leaves [[$flop findITerm CLK] getNet] $flop
+        if {$flop ne $head} {
+            dict lappend leaves [[$flop findITerm CLK] getNet] $flop
+        }
     }
-    set order {}
-    set point $start
+    set order [list $head]
+    set point [scan_center $head]
+    set head_leaf [[$head findITerm CLK] getNet]
+    if {[dict exists $leaves $head_leaf]} {
+        set part [scan_nearest_order [dict get $leaves $head_leaf] $point]
+        dict unset leaves $head_leaf
+        lappend order {*}$part
+        set point [scan_center [lindex $order end]]
+    }
     while {[dict size $leaves]} {
         set best ""
         set best_distance inf
@@ -148,14 +211,11 @@ proc scan_leaf_order {flops start} {
         set point [scan_center [lindex $part end]]
     }
 
-    # A first stage never drives the chain's scan output
-    for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
-        if {![scan_is_first_stage [lindex $order $index]]} break
+    set last [scan_tail $order]
+    if {$last eq ""} {
+        error "scan_reorder: a chain holds no flop that reset loads, other than first stages"
     }
-    if {$index < 0} {
-        error "scan_reorder: a chain holds only synchronizer first stages"
-    }
-    set last [lindex $order $index]
+    set index [lsearch -exact $order $last]
     set order [lreplace $order $index $index]
     lappend order $last
     return [list $order [dict size [scan_leaf_count $flops]]]
@@ -197,6 +257,31 @@ if {[dict size $scan_clock] != 16} {
     error "scan_reorder: $scan_chain_file lists [dict size $scan_clock] chains, not 16"
 }
 
+# Flops that reset loads. With test_mode high the synchronizer is bypassed,
+# so rst_n and hresetn low reach every reset register's D pin as a constant.
+set test_mode_port [get_ports test_mode]
+set reset_ports [get_ports {rst_n hresetn}]
+unset_case_analysis $test_mode_port
+set_case_analysis 1 $test_mode_port
+set_case_analysis 0 $reset_ports
+set scan_reset_loaded [dict create]
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[sta::pin_sim_logic_value [get_pins [[$inst findITerm D] getName]]] in {0 1}} {
+        dict set scan_reset_loaded $inst 1
+    }
+}
+unset_case_analysis $reset_ports
+unset_case_analysis $test_mode_port
+set_case_analysis 0 $test_mode_port
+if {[dict size $scan_reset_loaded] == 0} {
+    error "scan_reorder: no flop is loaded by reset"
+}
+
+# Arrival aimed at for the first and last flops
+set scan_stats [clock_stats]
+set scan_aim [dict map {clock stats} $scan_stats {expr {[lindex $stats 1] - 10.0}}]
+
 set scan_summary {}
 set scan_removed 0
 set scan_orders [dict create]
@@ -231,8 +316,14 @@ for {set chain 0} {$chain < 16} {incr chain} {
         error "scan_reorder: chain $chain changed length"
     }
     dict set scan_orders $chain $new
-    lappend scan_summary [format "chain %2d: %4d flops, %3d leaves, leaf changes %4d before, %4d after" \
-        $chain [llength $new] $leaves [scan_leaf_changes $old] [scan_leaf_changes $new]]
+    set ends {}
+    foreach flop [list [lindex $new 0] [lindex $new end]] {
+        lassign [sink_arrival [get_pins [[$flop findITerm CLK] getName]]] clock time
+        lappend ends [expr {$time - [lindex [dict get $scan_stats $clock] 1]}]
+    }
+    lappend scan_summary [format "chain %2d: %4d flops, %3d leaves, leaf changes %4d before, %4d after,\
+        first and last flop %+.1f and %+.1f ps from the mean" \
+        $chain [llength $new] $leaves [scan_leaf_changes $old] [scan_leaf_changes $new] {*}$ends]
 }
 
 set stream [open $::env(BUILD)/scan_chains_cts.txt w]
@@ -250,6 +341,7 @@ dict for {chain order} $scan_orders {
 }
 close $stream
 lappend scan_summary "$scan_removed shift-path buffers left without a load and removed"
+lappend scan_summary "[dict size $scan_reset_loaded] flops loaded by reset"
 foreach line $scan_summary {
     puts "scan_reorder: $line"
 }
