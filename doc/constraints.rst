@@ -224,6 +224,18 @@ on scan inputs and 3,501 more were chained behind them. The new order goes
 to ``scan_chains_cts.txt``, which the scan shift check of the final netlist
 reads.
 
+In ``shift`` the first and last flop of each chain are port registers, so
+both are chosen by their clock arrival, aiming 10 ps ahead of their clock's
+mean. The first is taken from the 32 flops nearest the chain's ``scan_in``
+buffer. The last must be a flop that reset loads, so that ``scan_out`` is
+known after reset. These flops are found by propagating constants with
+``test_mode`` at 1 and ``rst_n`` and ``hresetn`` at 0, which reaches every
+reset register's ``D`` pin through the synchronizer's bypass. The route
+stage repairs hold on the ``scan_in`` paths with 25 ps more margin than
+elsewhere, because the port buffer drives a long wire to the first flop and
+the extracted path of the first routed layout came out 22 ps shorter than
+its global-route estimate.
+
 In ``shift``, ``scan_en`` has its 30% budget against both clocks, each from
 its mean register arrival. Launched at the ``hclk`` mean, about 160 ps at
 the slow corner, it would reach ``SE`` pins of ``clk`` flops up to 290 ps

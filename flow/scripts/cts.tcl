@@ -153,32 +153,26 @@ proc pins_centre {pins} {
   list [expr {$x / [llength $pins] / $::dbu}] [expr {$y / [llength $pins] / $::dbu}]
 }
 
-# A net driven by a buffer weaker than the strongest gets that buffer
-# upsized, and any other net a buffer of its own at its loads' centre.
+# Each net over the target gets a buffer of its own at its loads' centre, the
+# strongest where it has more than eight loads. Run 004 put a BUFx8 there for
+# the sixteen lowest buffers of the divider's step clock, which still read
+# 85 ps here once the tree was finished, and 80.1 ps extracted at SS.
 proc repair_clock_slew {target label} {
-  set strongest BUFx16f_ASAP7_75t_$::vt
-  set upsized 0
   foreach round {1 2 3} {
     set over [slow_clock_nets $target]
     lappend ::slew_report "$label round $round: [dict size $over] clock nets with pins over $target ps"
     if {[dict size $over] == 0} break
     dict for {net entries} $over {
-      set driver [driver_of $net]
-      set master [expr {$driver eq "NULL" ? "" : [[[$driver getInst] getMaster] getName]}]
-      if {[regexp {^BUFx(2|3|4|5|6f|8|10|12|12f)_ASAP7} $master]} {
-        replace_cell [$driver getInst] $strongest
-        incr upsized
-        continue
-      }
       set pins [lmap entry $entries {lindex $entry 0}]
-      insert_buffer -buffer_cell $::slew_buffer -load_pins $pins -location [pins_centre $pins] \
+      set loads [llength [lsearch -all -inline -not -exact [lmap iterm [$net getITerms] {$iterm getIoType}] OUTPUT]]
+      set cell [expr {$loads > 8 ? "BUFx16f_ASAP7_75t_$::vt" : $::slew_buffer}]
+      insert_buffer -buffer_cell $cell -load_pins $pins -location [pins_centre $pins] \
         -buffer_name clock_slew_buffer -net_name clock_slew
     }
     detailed_placement
     estimate_parasitics -placement
   }
-  lappend ::slew_report "$label: $upsized drivers upsized,\
-    [dict size [slow_clock_nets $target]] clock nets left with pins over $target ps"
+  lappend ::slew_report "$label: [dict size [slow_clock_nets $target]] clock nets left with pins over $target ps"
 }
 
 set before [instance_count]
@@ -636,11 +630,13 @@ proc port_registers {} {
   return $registers
 }
 
+# Register clock pin -> {clock offset_ps} from the clock's mean
 proc port_offsets {registers means} {
-  set offsets {}
+  sta::worst_slack_cmd max
+  set offsets [dict create]
   dict for {name iterm} $registers {
     lassign [sink_arrival [get_pins [dict get $::sink_names $name]]] clock time
-    lappend offsets [expr {$time - [dict get $means $clock]}]
+    dict set offsets $name [list $clock [expr {$time - [dict get $means $clock]}]]
   }
   return $offsets
 }
@@ -660,8 +656,7 @@ dict for {leaf info} [clock_leaves] {
 }
 set port_moved 0
 dict for {name iterm} $port_list {
-  lassign [sink_arrival [get_pins [dict get $::sink_names $name]]] clock time
-  set offset [expr {$time - [dict get $port_means $clock]}]
+  lassign [dict get $port_before $name] clock offset
   if {$offset <= $port_late && $offset >= -$port_early} continue
   set net [$iterm getNet]
   set gate [clock_gate_of [[driver_of $net] getInst]]
@@ -818,10 +813,13 @@ puts $report [format "Scan enable delay: %d buffers, %.1f ps at the slow corner 
 puts $report "Scan chains ordered by clock leaf:\n  [join $scan_summary "\n  "]"
 puts $report "Register clock arrivals at the slow corner before balancing: $spread_before"
 puts $report "Register clock arrivals at the slow corner after balancing: $spread_after"
+set port_range {}
+foreach offsets [list $port_before $port_after] {
+  set values [lmap entry [dict values $offsets] {lindex $entry 1}]
+  lappend port_range [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
+}
 puts $report [format "Port registers: %d, %d moved to another leaf; offset from the mean at the slow corner\
-  %+.1f to %+.1f ps before, %+.1f to %+.1f ps after" [dict size $port_list] $port_moved \
-  [tcl::mathfunc::min {*}$port_before] [tcl::mathfunc::max {*}$port_before] \
-  [tcl::mathfunc::min {*}$port_after] [tcl::mathfunc::max {*}$port_after]]
+  %+.1f to %+.1f ps before, %+.1f to %+.1f ps after (estimate)" [dict size $port_list] $port_moved {*}$port_range]
 
 puts $report "\nSRAM clocks (ps, rising edge)"
 puts $report [format "%-44s %7s %8s %8s %8s %6s  %s" sram drivers lead_ss lead_ff sram_ss levels tap]

@@ -130,11 +130,7 @@ proc scan_nearest_order {flops start} {
 
 # Offset (ps) of a flop's clock arrival from the arrival aimed at
 proc scan_offset {flop} {
-    set found [sink_arrival [get_pins [[$flop findITerm CLK] getName]]]
-    if {$found eq ""} {
-        error "scan_reorder: no clock arrives at [$flop getName]"
-    }
-    lassign $found clock time
+    lassign [dict get $::scan_arrival $flop] clock time
     expr {abs($time - [dict get $::scan_aim $clock])}
 }
 
@@ -278,52 +274,126 @@ if {[dict size $scan_reset_loaded] == 0} {
     error "scan_reorder: no flop is loaded by reset"
 }
 
-# Arrival aimed at for the first and last flops
+# Clock arrivals, read before the chains are rewired, which leaves the
+# timing graph to be levelled again
 set scan_stats [clock_stats]
+set scan_arrival [dict create]
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set found [sink_arrival [get_pins [[$inst findITerm CLK] getName]]]
+    if {$found eq ""} {
+        error "scan_reorder: no clock arrives at [$inst getName]"
+    }
+    dict set scan_arrival $inst $found
+}
+
+# Arrival aimed at for the first and last flops
 set scan_aim [dict map {clock stats} $scan_stats {expr {[lindex $stats 1] - 10.0}}]
 
 set scan_summary {}
 set scan_removed 0
 set scan_orders [dict create]
+# Chains as stitched, with their scan input nets and output buffers
+set scan_old [dict create]
+set scan_heads [dict create]
+set scan_tails [dict create]
 for {set chain 0} {$chain < 16} {incr chain} {
     set old [scan_walk $chain]
     if {[llength $old] == 0} {
         error "scan_reorder: chain $chain has no flip-flop"
     }
-    set head [[[lindex $old 0] findITerm SI] getNet]
-    set start [scan_center [lindex $old 0]]
-    lassign [scan_leaf_order $old $start] new leaves
-    set tail [scan_tail_entry $chain [lindex $old end]]
+    dict set scan_old $chain $old
+    dict set scan_heads $chain [[[lindex $old 0] findITerm SI] getNet]
+    dict set scan_tails $chain [scan_tail_entry $chain [lindex $old end]]
+}
 
-    set shift_nets {}
+# A chain without a flop that reset loads takes the nearest one from
+# another chain of its clock that has two or more.
+proc scan_reset_flops {flops} {
+    set found {}
+    foreach flop $flops {
+        if {[dict exists $::scan_reset_loaded $flop] && ![scan_is_first_stage $flop]} {
+            lappend found $flop
+        }
+    }
+    return $found
+}
+set scan_members $scan_old
+set scan_donated 0
+for {set chain 0} {$chain < 16} {incr chain} {
+    set members [dict get $scan_members $chain]
+    if {[llength [scan_reset_flops $members]]} continue
+    lassign [scan_center [lindex $members end]] x y
+    set best ""
+    set best_distance inf
+    dict for {donor flops} $scan_members {
+        if {$donor == $chain || [dict get $scan_clock $donor] ne [dict get $scan_clock $chain]} continue
+        set candidates [scan_reset_flops $flops]
+        if {[llength $candidates] < 2} continue
+        foreach flop $candidates {
+            lassign [scan_center $flop] fx fy
+            set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+            if {$distance < $best_distance} {
+                set best [list $donor $flop]
+                set best_distance $distance
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "scan_reorder: no flop that reset loads can end chain $chain"
+    }
+    lassign $best donor flop
+    set flops [dict get $scan_members $donor]
+    set index [lsearch -exact $flops $flop]
+    dict set scan_members $donor [lreplace $flops $index $index]
+    dict set scan_members $chain [concat $members [list $flop]]
+    incr scan_donated
+}
+
+# Every shift connection is cut before any chain is stitched again, since
+# a flop may have changed chains.
+set shift_nets {}
+dict for {chain old} $scan_old {
     foreach flop $old {
         set si [$flop findITerm SI]
-        lappend shift_nets [$si getNet]
+        lappend shift_nets [[$si getNet] getName]
         $si disconnect
     }
-    set previous $head
+}
+for {set chain 0} {$chain < 16} {incr chain} {
+    set old [dict get $scan_old $chain]
+    set members [dict get $scan_members $chain]
+    lassign [scan_leaf_order $members [scan_center [lindex $old 0]]] new leaves
+    set previous [dict get $scan_heads $chain]
     foreach flop $new {
         [$flop findITerm SI] connect $previous
         set previous [[$flop findITerm QN] getNet]
     }
+    set tail [dict get $scan_tails $chain]
     $tail disconnect
     $tail connect $previous
-    foreach net [lsort -unique $shift_nets] {
-        scan_remove_unloaded $net
-    }
-
-    if {[llength [scan_walk $chain]] != [llength $old]} {
-        error "scan_reorder: chain $chain changed length"
-    }
     dict set scan_orders $chain $new
+
     set ends {}
     foreach flop [list [lindex $new 0] [lindex $new end]] {
-        lassign [sink_arrival [get_pins [[$flop findITerm CLK] getName]]] clock time
+        lassign [dict get $scan_arrival $flop] clock time
         lappend ends [expr {$time - [lindex [dict get $scan_stats $clock] 1]}]
     }
     lappend scan_summary [format "chain %2d: %4d flops, %3d leaves, leaf changes %4d before, %4d after,\
         first and last flop %+.1f and %+.1f ps from the mean" \
         $chain [llength $new] $leaves [scan_leaf_changes $old] [scan_leaf_changes $new] {*}$ends]
+}
+# A net may already be gone with a buffer removed ahead of another
+foreach name [lsort -unique $shift_nets] {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        scan_remove_unloaded $net
+    }
+}
+dict for {chain order} $scan_orders {
+    if {[llength [scan_walk $chain]] != [llength $order]} {
+        error "scan_reorder: chain $chain does not hold its [llength $order] flops"
+    }
 }
 
 set stream [open $::env(BUILD)/scan_chains_cts.txt w]
@@ -341,7 +411,7 @@ dict for {chain order} $scan_orders {
 }
 close $stream
 lappend scan_summary "$scan_removed shift-path buffers left without a load and removed"
-lappend scan_summary "[dict size $scan_reset_loaded] flops loaded by reset"
+lappend scan_summary "[dict size $scan_reset_loaded] flops loaded by reset, $scan_donated moved to a chain without one"
 foreach line $scan_summary {
     puts "scan_reorder: $line"
 }
