@@ -228,9 +228,9 @@ In ``shift`` the first and last flop of each chain are port registers, so
 both are chosen by their clock arrival, aiming 10 ps ahead of their clock's
 mean. The first is taken from the 32 flops nearest the chain's ``scan_in``
 buffer. The last must be a flop that reset loads, so that ``scan_out`` is
-known after reset. These flops are found by propagating constants with
-``test_mode`` at 1 and ``rst_n`` and ``hresetn`` at 0, which reaches every
-reset register's ``D`` pin through the synchronizer's bypass. The route
+known after reset. These flops are found by propagating constants with the
+core ``reset`` net at 1 and ``hresetn`` at 0, and only flops on an ungated
+clock qualify, because a clock gate need not open during reset. The route
 stage repairs hold on the ``scan_in`` paths with 25 ps more margin than
 elsewhere, because the port buffer drives a long wire to the first flop and
 the extracted path of the first routed layout came out 22 ps shorter than

@@ -253,23 +253,28 @@ if {[dict size $scan_clock] != 16} {
     error "scan_reorder: $scan_chain_file lists [dict size $scan_clock] chains, not 16"
 }
 
-# Flops that reset loads. With test_mode high the synchronizer is bypassed,
-# so rst_n and hresetn low reach every reset register's D pin as a constant.
-set test_mode_port [get_ports test_mode]
-set reset_ports [get_ports {rst_n hresetn}]
-unset_case_analysis $test_mode_port
-set_case_analysis 1 $test_mode_port
-set_case_analysis 0 $reset_ports
+# Flops that reset loads: the core reset net held high and hresetn low make
+# every reset register's D pin a constant. A flop behind a clock gate is left
+# out, because its gate need not open during reset.
+set reset_net [$block findNet reset]
+if {$reset_net eq "NULL" || [$reset_net getFirstOutput] eq "NULL"} {
+    error "scan_reorder: no driven net named reset"
+}
+set reset_pin [get_pins [[$reset_net getFirstOutput] getName]]
+set hresetn_port [get_ports hresetn]
+set_case_analysis 1 $reset_pin
+set_case_analysis 0 $hresetn_port
 set scan_reset_loaded [dict create]
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
-    if {[sta::pin_sim_logic_value [get_pins [[$inst findITerm D] getName]]] in {0 1}} {
+    if {[sta::pin_sim_logic_value [get_pins [[$inst findITerm D] getName]]] ni {0 1}} continue
+    set gate [clock_gate_of [[driver_of [[$inst findITerm CLK] getNet]] getInst]]
+    if {$gate in {clk hclk}} {
         dict set scan_reset_loaded $inst 1
     }
 }
-unset_case_analysis $reset_ports
-unset_case_analysis $test_mode_port
-set_case_analysis 0 $test_mode_port
+unset_case_analysis $reset_pin
+unset_case_analysis $hresetn_port
 if {[dict size $scan_reset_loaded] == 0} {
     error "scan_reorder: no flop is loaded by reset"
 }
