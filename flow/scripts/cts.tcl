@@ -570,10 +570,93 @@ foreach sram $srams {
 # Balancing and the SRAM taps load the tree again. In run 004 one slew
 # buffer came to drive the sixteen lowest buffers of the divider's step
 # clock (85 ps here, 80 ps extracted at SS), so the slew is repaired once
-# more on the finished tree.
+# more on the finished tree. Each buffer added now delays a balanced leaf,
+# so only nets over 60 ps are taken, 15 ps under the slow corner's limit.
+set late_slew_target 60.0
 set before [instance_count]
-repair_clock_slew $slew_target "finished tree"
+repair_clock_slew $late_slew_target "finished tree"
 set late_slew_count [expr {[instance_count] - $before}]
+
+# ----------------------------------------------------------------------------
+# Scan enable delay
+# ----------------------------------------------------------------------------
+
+# In shift, scan_en has its port budget against both clocks, from each
+# clock's mean register arrival. Launched at the hclk mean (about 160 ps at
+# the slow corner), it reached the clk flip-flops' SE pins up to 282 ps
+# before their own clock in run 003, so shift hold failed at every corner.
+# The functional SDC holds scan_en at 0, so the flow's hold repair does not
+# see these paths. A chain of buffers behind the scan_en port buffer delays
+# the whole network by the latest clk register arrival less the hclk mean,
+# plus a margin for the derates and the extracted tree. Shift setup has the
+# 10 ns period, and in function scan_en is constant, so the delay costs no
+# timing there.
+set se_buffer  BUFx2_ASAP7_75t_$vt
+set se_margin  60.0
+
+
+# Earliest data arrival (ps) at a pin in one scene
+proc data_arrival_min {pin scene} {
+  sta::worst_slack_cmd min
+  set arrival ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise min]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp "^\\S+ $scene " [$path tag]]} {
+      set time [expr {[$path arrival] * 1e12}]
+      if {$arrival eq "" || $time < $arrival} {
+        set arrival $time
+      }
+    }
+  }
+  $paths finish
+  if {$arrival eq ""} {
+    utl::error FLW 307 "No data arrives at [get_full_name $pin] in scene $scene."
+  }
+  return $arrival
+}
+
+set stats [clock_stats]
+set se_target [expr {[lindex [dict get $stats clk] 2] - [lindex [dict get $stats hclk] 1] + $se_margin}]
+set se_port_net [[$block findBTerm scan_en] getNet]
+set se_loads [$se_port_net getITerms]
+if {[llength $se_loads] != 1 || ![string match BUF* [[[[lindex $se_loads 0] getInst] getMaster] getName]]} {
+  utl::error FLW 308 "scan_en does not drive one port buffer."
+}
+set se_root [[lindex $se_loads 0] getInst]
+set se_pins {}
+foreach iterm [[[$se_root findITerm Y] getNet] getITerms] {
+  if {[$iterm getIoType] eq "INPUT"} {
+    lappend se_pins [get_pins [$iterm getName]]
+  }
+}
+unset_case_analysis [get_ports scan_en]
+set_input_delay 0 -clock clk [get_ports scan_en]
+estimate_parasitics -placement
+set se_start [data_arrival_min [get_pins [[$se_root findITerm Y] getName]] slow]
+set se_delay 0.0
+set se_count 0
+while {$se_delay < $se_target} {
+  if {$se_count >= 60} {
+    utl::error FLW 309 "60 buffers delay scan_en by only $se_delay ps of $se_target."
+  }
+  insert_buffer -buffer_cell $se_buffer -load_pins $se_pins -location [location_of $se_root] \
+    -buffer_name scan_enable_delay -net_name scan_enable_delayed
+  incr se_count
+  estimate_parasitics -placement
+  set se_end [[driver_of [[sta::sta_to_db_pin [lindex $se_pins 0]] getNet]] getName]
+  set se_delay [expr {[data_arrival_min [get_pins $se_end] slow] - $se_start}]
+}
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Scan chains by leaf
+# ----------------------------------------------------------------------------
+
+source $::env(FLOW_SCRIPTS)/scan_reorder.tcl
+estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Port registers
@@ -585,7 +668,8 @@ set late_slew_count [expr {[instance_count] - $before}]
 # 36 ps after the clk mean at SS. A port register more than 10 ps after or
 # 25 ps before its clock's mean moves to the leaf within 20 um that has the
 # same clock gate and arrives closest to 5 ps before the mean, if one comes
-# within 15 ps of the mean.
+# within 15 ps of the mean. The scan chains' last flops drive scan_out in
+# func too, so this step follows the chain order.
 set port_late      10.0
 set port_early     25.0
 set port_reach     20.0
@@ -682,87 +766,6 @@ dict for {name iterm} $port_list {
 }
 estimate_parasitics -placement
 set port_after [port_offsets $port_list $port_means]
-
-# ----------------------------------------------------------------------------
-# Scan enable delay
-# ----------------------------------------------------------------------------
-
-# In shift, scan_en has its port budget against both clocks, from each
-# clock's mean register arrival. Launched at the hclk mean (about 160 ps at
-# the slow corner), it reached the clk flip-flops' SE pins up to 282 ps
-# before their own clock in run 003, so shift hold failed at every corner.
-# The functional SDC holds scan_en at 0, so the flow's hold repair does not
-# see these paths. A chain of buffers behind the scan_en port buffer delays
-# the whole network by the latest clk register arrival less the hclk mean,
-# plus a margin for the derates and the extracted tree. Shift setup has the
-# 10 ns period, and in function scan_en is constant, so the delay costs no
-# timing there.
-set se_buffer  BUFx2_ASAP7_75t_$vt
-set se_margin  60.0
-
-
-# Earliest data arrival (ps) at a pin in one scene
-proc data_arrival_min {pin scene} {
-  sta::worst_slack_cmd min
-  set arrival ""
-  set paths [[lindex [$pin vertices] 0] path_iterator rise min]
-  while {[$paths has_next]} {
-    set path [$paths next]
-    if {[regexp "^\\S+ $scene " [$path tag]]} {
-      set time [expr {[$path arrival] * 1e12}]
-      if {$arrival eq "" || $time < $arrival} {
-        set arrival $time
-      }
-    }
-  }
-  $paths finish
-  if {$arrival eq ""} {
-    utl::error FLW 307 "No data arrives at [get_full_name $pin] in scene $scene."
-  }
-  return $arrival
-}
-
-set stats [clock_stats]
-set se_target [expr {[lindex [dict get $stats clk] 2] - [lindex [dict get $stats hclk] 1] + $se_margin}]
-set se_port_net [[$block findBTerm scan_en] getNet]
-set se_loads [$se_port_net getITerms]
-if {[llength $se_loads] != 1 || ![string match BUF* [[[[lindex $se_loads 0] getInst] getMaster] getName]]} {
-  utl::error FLW 308 "scan_en does not drive one port buffer."
-}
-set se_root [[lindex $se_loads 0] getInst]
-set se_pins {}
-foreach iterm [[[$se_root findITerm Y] getNet] getITerms] {
-  if {[$iterm getIoType] eq "INPUT"} {
-    lappend se_pins [get_pins [$iterm getName]]
-  }
-}
-unset_case_analysis [get_ports scan_en]
-set_input_delay 0 -clock clk [get_ports scan_en]
-estimate_parasitics -placement
-set se_start [data_arrival_min [get_pins [[$se_root findITerm Y] getName]] slow]
-set se_delay 0.0
-set se_count 0
-while {$se_delay < $se_target} {
-  if {$se_count >= 60} {
-    utl::error FLW 309 "60 buffers delay scan_en by only $se_delay ps of $se_target."
-  }
-  insert_buffer -buffer_cell $se_buffer -load_pins $se_pins -location [location_of $se_root] \
-    -buffer_name scan_enable_delay -net_name scan_enable_delayed
-  incr se_count
-  estimate_parasitics -placement
-  set se_end [[driver_of [[sta::sta_to_db_pin [lindex $se_pins 0]] getNet]] getName]
-  set se_delay [expr {[data_arrival_min [get_pins $se_end] slow] - $se_start}]
-}
-set_case_analysis 0 [get_ports scan_en]
-detailed_placement
-estimate_parasitics -placement
-
-# ----------------------------------------------------------------------------
-# Scan chains by leaf
-# ----------------------------------------------------------------------------
-
-source $::env(FLOW_SCRIPTS)/scan_reorder.tcl
-estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Constraints with the built tree
