@@ -25,6 +25,26 @@ proc driver_of {net} {
   return NULL
 }
 
+# Clock gate above a leaf driver, or the clock port where no gate is met
+proc clock_gate_of {inst} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$inst getName]
+    }
+    if {![string match BUF* $master]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return [lindex [lmap bterm [$net getBTerms] {$bterm getName}] 0]
+    }
+    set inst [$driver getInst]
+  }
+  return ""
+}
+
 # ----------------------------------------------------------------------------
 # SRAM clock pins off the tree
 # ----------------------------------------------------------------------------
@@ -675,26 +695,6 @@ set port_early     25.0
 set port_reach     20.0
 set port_aim       -5.0
 set port_band      15.0
-
-# Clock gate above a leaf driver, or the clock port where no gate is met
-proc clock_gate_of {inst} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      return [$inst getName]
-    }
-    if {![string match BUF* $master]} {
-      return ""
-    }
-    set net [[$inst findITerm A] getNet]
-    set driver [driver_of $net]
-    if {$driver eq "NULL"} {
-      return [lindex [lmap bterm [$net getBTerms] {$bterm getName}] 0]
-    }
-    set inst [$driver getInst]
-  }
-  return ""
-}
 
 proc port_registers {} {
   set registers [dict create]
