@@ -9,7 +9,7 @@ Curlew-CFE runs
 Each run that decided something has a record beside this table. Slack is at
 the slow corner (SS, 5% derate) for setup and the fast corner (FF) for hold,
 in ps. Before the clock tree, clocks are ideal. ``signoff.csv`` holds the
-main figures of run 004's sign-off, written by ``signoff run
+main figures of run 005's sign-off, written by ``signoff run
 signoff/curlew_cfe.toml --record``, and sign-off's record check compares
 later runs with it. The routed pictures are written by ``make picture``
 (``scripts/layout_picture.tcl``).
@@ -62,4 +62,13 @@ later runs with it. The routed pictures are written by ``make picture``
      - 0
      - 0 (router and sign-off deck)
      - 78,769 with 6,523 hold buffers
+     - 57.58% utilization routed
+   * - 005
+     - ``make signoff`` from a clean clone; routed, GDS, whole sign-off (every timing item passes)
+     - +4.4 after the tree, +3.9 at global route, +41.8 extracted
+     - 0
+     - +8.7 after the tree, +4.9 at global route; extracted +6.0 at SS, +0.1 at FF
+     - 0
+     - 0 (router and sign-off deck)
+     - 78,716; 6,465 hold buffers inserted
      - 57.58% utilization routed
