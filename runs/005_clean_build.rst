@@ -53,7 +53,7 @@ the margin stays at 15 ps.
 
 ``make signoff SIGNOFF_ARGS=--record`` ran on a clean clone of commit
 ``ebeacc1`` with an empty ``HOME``, its ``build`` linked to an empty folder,
-on six threads (sign-off on eight). Four earlier clean-clone attempts were
+on six threads. Four earlier clean-clone attempts were
 stopped on faults found by the trials or by the attempt itself, the last in
 the tree stage on the ordering fault that ``ebeacc1`` mends.
 

@@ -67,8 +67,8 @@ repairs hold against port budgets whose reference arrival it reads before
 any parasitics exist (runs/005, section 5). The pulse-reject revision is not
 started.
 
-`make signoff` took 2 h 22 min from a clean clone on six threads (sign-off
-on eight), with a peak of 30.7 GB in detailed routing: synthesis 50 s,
+`make signoff` took 2 h 22 min from a clean clone, the layout stages on six
+threads, with a peak of 30.7 GB in detailed routing: synthesis 50 s,
 floorplan 57 s, placement 272 s, clock trees 1,217 s, routing 5,561 s,
 finish 113 s, sign-off 686 s (11.1 GB), own checks about 565 s (runs/005).
 It returns a failing status while an own check fails.
