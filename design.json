@@ -67,7 +67,8 @@
       "+test=abort",
       "+test=ensemble",
       "+test=zero_weak",
-      "+test=registers"
+      "+test=registers",
+      "+test=reject"
     ]
   },
   "spec": "doc/specification.rst",

@@ -12,7 +12,19 @@ Curlew-CFE plan review
 The plan was reviewed before design work in three independent passes that
 read only the requirements and the plan: ordinary operation; limits, errors
 and mode changes; and budgets. A second pass over the plan added cases 18 to
-22. Each row gives the failing case, its severity, the change that answers it
+22. The change to one lane and the new macro row were reviewed again, by a
+reviewer who had no part in them and read only the requirements, the
+specification and the floorplan scripts. That review added cases 23 to 27,
+and found no fault in the 4:1 rotation's bank schedule across line and pulse
+boundaries or in the channels' track count (2,304 macro data pins, at most
+61% of a channel mouth's vertical tracks). The pulse-reject revision, which
+clears the samples of a rejected pulse at the sequencer rather than at the
+accumulator as the plan first placed it, was reviewed in the same way from
+the requirements, the specification, the interface datasheet and the RTL
+patch. That review simulated the patched RTL against zeroed input streams
+through rejected first, middle and final pulses, aborts, framing errors and
+resets, found the sums exact, found no cheaper change at the accumulator,
+and added cases 28 and 29. Each row gives the failing case, its severity, the change that answers it
 and the bench run, assertion or flow run that covers it. Bench runs are named
 by their plusargs (``test=...``) in the testbench.
 
@@ -176,3 +188,57 @@ The following table lists every finding.
      - an unexpected ``iq_first`` sets the error, drops the old tile and starts
        the new one (specification 6.3)
      - ``test=framing``
+   * - 23
+     - with one lane the specification still gave the ID reset value
+       0xCFE1_0002, the two-lane tile lengths and two delivered lanes, so a
+       bench written from it fails on correct RTL
+     - serious
+     - ID reads 0xCFE1_0001, and sections 1 and 2.1 give the one-lane
+       figures
+     - ``test=registers`` (ID after the fabric reset), ``test=ensemble``
+   * - 24
+     - the floorplan placed capture registers in each accumulator channel,
+       which the RTL does not have (one 160-bit read word after the
+       rotation), and the stage budgets left out the farthest read wire of
+       about 160 um and the 120 um write broadcast
+     - minor
+     - the channels hold only wires, repeaters and spares, the shared logic
+       sits above the back gap between channels C and D, and the read and
+       write budgets count both wires (specification 10.3, 11)
+     - worst read, add and write slack in the placement report
+   * - 25
+     - the early SRAM clock was set at the slow corner only; the macros'
+       hold is 55 ps at every corner, and a 63 ps lead at SS shrinks to
+       about 35 ps at FF, which fails hold next to the pin
+     - minor
+     - the lead must stay at 40 ps or more at the fast corner, with delay
+       buffers as the fallback (specification 10.3)
+     - the SRAM clock table of the clock tree report (lead at FF) and
+       sign-off hold at FF
+   * - 26
+     - the reserved M7 tracks are kept free only by the router's track
+       grid; a wrong-way M7 jog could cross one
+     - minor
+     - no change to the grid: every M7 shape of the final layout is checked
+       against the reserved tracks
+     - ``make check-m7-tracks`` on the final layout
+   * - 27
+     - the floorplan text gave 31 um east of the macro row where the row
+       leaves 33.5 um
+     - minor
+     - text corrected (specification 11)
+     - floorplan log line FLW-0142
+   * - 28
+     - the register maps gave ID only as 0xCFE1_0001, so a bench written from
+       them fails on the pulse-reject revision, which reads 0xCFE1_0101
+     - minor
+     - both values are listed (specification 5, interface datasheet)
+     - the bench's ID check on each revision, four-state run on each revision
+   * - 29
+     - the revision's cells were placed only near the input stage and the
+       sequencer, but the ID bit needs a cell at ``hrdata[8]`` on the fabric
+       clock, and the new flip-flops' leaves and chains were not named
+     - minor
+     - the specification names all three places, each flop's clock leaf and
+       chain (specification 14.3)
+     - ECO report of the revision's run

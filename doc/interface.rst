@@ -18,8 +18,8 @@ core clock ``clk`` (1.0 GHz). The register file runs on the fabric clock
 crosses from the register file to the core, and the core's status crosses
 back, by two four-phase handshakes that run continuously.
 
-``LANES`` is the number of correlator lanes. The delivered design has two,
-and every figure below that depends on it is given for ``LANES`` = 2 unless a
+``LANES`` is the number of correlator lanes. The delivered design has one,
+and every figure below that depends on it is given for ``LANES`` = 1 unless a
 formula is shown. The arithmetic of each result is defined in the Curlew-CFE
 specification, section 3, and is not repeated here.
 
@@ -55,7 +55,7 @@ Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output carries
      - a beat is offered
    * - ``iq_data``
      - in
-     - 32 x ``LANES``
+     - 32 x ``LANES`` (32)
      - clk
      - one sample a lane, lane i in bits 32i + 31 to 32i, I in the upper half
    * - ``iq_first``
@@ -72,7 +72,7 @@ Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output carries
      - in
      - 1
      - clk
-     - pulse reject, ignored by this revision
+     - pulse reject, ignored by the base revision (section 3.6)
    * - ``iq_ready``
      - out
      - 1
@@ -193,8 +193,8 @@ beats a pulse, beat n of a tile (counted from 0) holds
 
    pulse p = n div B,   line group s = (n mod B) div 256,   depth d = n mod 256
 
-A tile has E x B beats (16,384 at E = 8 and 131,072 at E = 64 with two
-lanes). ``iq_first`` is high on beat 0 and ``iq_last`` on beat E x B - 1.
+A tile has E x B beats (32,768 at E = 8 and 262,144 at E = 64 with one
+lane). ``iq_first`` is high on beat 0 and ``iq_last`` on beat E x B - 1.
 
 3.3 Pixel order
 ---------------
@@ -207,7 +207,9 @@ gate, lane 0 first, so pixel k of a tile (counted from 0) is
 
    line L = LANES x (k div (64 x LANES)) + (k mod LANES),   gate g = (k div LANES) mod 64
 
-With two lanes the order is (0, 0), (1, 0), (0, 1), (1, 1) and so on to
+With one lane pixel k is (k div 64, k mod 64), so the pixels leave line by
+line: (0, 0), (0, 1) to (0, 63), then (1, 0) and so on to (15, 63). With two
+lanes it is (0, 0), (1, 0), (0, 1), (1, 1) and so on to
 (14, 63), (15, 63). The FIRST flag is set on pixel 0 and the LAST flag on
 pixel 1,023 of a complete tile only (specification, section 3.5).
 
@@ -222,7 +224,9 @@ pixel 1,023 of a complete tile only (specification, section 3.5).
 * the output queue could not take every pixel of the beats already accepted
 
 With ``px_ready`` held high ``iq_ready`` stays high, so the slice takes one
-beat every ``clk`` cycle, back to back across tiles. While ``px_ready`` is
+beat every ``clk`` cycle, back to back across tiles. During the final pulse
+the pixels then leave as their gates close, ``LANES`` pixels every four
+cycles (one every fourth cycle with one lane). While ``px_ready`` is
 low the output queue holds the pixels, and ``iq_ready`` falls before the
 queue can overflow. No pixel is lost or reordered, and no result depends on
 ``px_ready``. While ``ENABLE`` is 0 the input pauses at whatever beat it has
@@ -270,6 +274,24 @@ A dropped tile emits no further pixel. Pixels whose four beats were all
 accepted before the beat that dropped it still leave, in order and none with
 LAST, and TILE_COUNT does not change.
 
+3.6 Pulse reject
+----------------
+
+The base revision ignores ``iq_reject``. The pulse-reject revision reads it on
+the first beat of each pulse, beat p x B of the tile (section 3.2), and
+ignores it on every other beat, on discarded beats and in cycles without a
+transfer. A source marks a rejected pulse by holding the bit high on all of
+its beats, and a change of the bit after the first beat has no effect. The
+beats of a rejected pulse are accepted like any other, and ``iq_ready``,
+framing, the pixel order, FIRST, LAST and ``TILE_COUNT`` are the same as with
+the bit low. Only the pixel values differ: a rejected pulse adds nothing to
+any pixel and the next pulse adds no slow-time lag, a rejected pulse 0 still
+clears the previous tile's sums, and a rejected final pulse still releases
+the tile's pixels (specification, section 14). With every pulse of a tile
+rejected, every pixel has velocity 0, power 0 and ZERO_LAG, and LOW_POWER
+when ``POWER_FLOOR`` is above 0. The revision field of ``ID`` reads 1 in the
+pulse-reject revision.
+
 4. Registers
 ============
 
@@ -292,7 +314,7 @@ read as zero and are ignored on write.
    * - 0x00
      - ``ID``
      - RO
-     - 0xCFE1_0002
+     - 0xCFE1_0001 base, 0xCFE1_0101 pulse reject
      - [31:16] 0xCFE1, [15:8] revision (0 base, 1 pulse reject), [7:0]
        ``LANES``
    * - 0x04
@@ -710,3 +732,5 @@ the following table shows.
      - both are reported, TILE_COUNT increments and FRAMING_ERROR is set
    * - several framing errors within one status handshake
      - FRAMING_ERROR is set once
+   * - ``iq_reject`` changing within a pulse (pulse-reject revision)
+     - only its value on the pulse's first beat counts (section 3.6)

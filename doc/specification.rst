@@ -21,7 +21,7 @@ and validity flags.
 The slice is one flat, hardened level named ``curlew_cfe`` in ASAP7. The core
 clock ``clk`` runs at 1.0 GHz and the fabric clock ``hclk`` at 400 MHz. The
 sizing parameter ``LANES`` is the number of correlator lanes. The RTL accepts
-one or two lanes, and the delivered design has two (section 10.1).
+one or two lanes, and the delivered design has one (section 10.1).
 
 2. Data format and order
 ========================
@@ -38,10 +38,11 @@ LANES x s + i of line group s. Beats run in this order, outermost first:
 * line group s, 0 to 16 / LANES - 1
 * depth d, 0 to 255
 
-A tile therefore takes E x 4096 / LANES beats, 16,384 at E = 8 and 131,072 at
-E = 64 with two lanes. ``iq_first`` is high on the first beat of a tile
+A tile therefore takes E x 4096 / LANES beats, 32,768 at E = 8 and 262,144 at
+E = 64 with one lane. ``iq_first`` is high on the first beat of a tile
 (pulse 0, group 0, depth 0) and ``iq_last`` on the last beat of its final
-pulse. ``iq_reject`` is ignored by this revision (section 14).
+pulse. ``iq_reject`` is ignored by the base revision and read by the
+pulse-reject revision (section 14).
 
 2.2 Samples
 -----------
@@ -55,8 +56,10 @@ lane's word and Q in bits 15:0. Lane i's word is ``iq_data[32i+31:32i]``.
 A pixel is one line by a range gate of four consecutive depth samples, so a
 tile has 16 x 64 = 1024 pixels. Pixel (L, g) covers depths 4g to 4g + 3 of
 line L. Pixels leave on the final pulse in line-group order, gate by gate,
-lane 0 first. With two lanes the order is (2s, g), (2s + 1, g), (2s, g + 1)
-and so on. The tile's first pixel is (0, 0) and its last (15, 63).
+lane 0 first. With one lane a line group is one line, so the order is (L, 0)
+to (L, 63), line by line. With two lanes it is (2s, g), (2s + 1, g),
+(2s, g + 1) and so on. The tile's first pixel is (0, 0) and its last
+(15, 63).
 
 3. Signal processing
 ====================
@@ -347,7 +350,7 @@ returns the new value.
    * - 0x00
      - ``ID``
      - RO
-     - 0xCFE1_0002
+     - 0xCFE1_0001 base, 0xCFE1_0101 pulse reject
      - [31:16] 0xCFE1, [15:8] revision (0 base, 1 pulse reject), [7:0] LANES
    * - 0x04
      - ``CTRL``
@@ -416,9 +419,12 @@ change during the final pulse of one tile is seen only by the next.
 configuration after its reset, while ENABLE is 0, and while the output queue
 could not take every pixel of the beats already accepted. With ``px_ready``
 held high it stays high, so the slice takes one sample a lane every cycle,
-back to back across tiles. With ``px_ready`` low it falls before the queue can
-overflow, and no pixel is ever lost. ``px_valid`` is low while the core is in
-reset. Inside the slice nothing stalls.
+back to back across tiles. Each lane then closes a gate every four cycles,
+and on the final pulse the slice delivers one pixel a lane every four cycles
+(0.25 pixels a cycle with one lane). The estimator accepts one pixel every
+two cycles, so it keeps up with one or two lanes. With ``px_ready`` low it
+falls before the queue can overflow, and no pixel is ever lost. ``px_valid``
+is low while the core is in reset. Inside the slice nothing stalls.
 
 6.3 Framing
 -----------
@@ -625,24 +631,36 @@ accumulator bank L mod 4. Line-buffer words hold four consecutive depth
 samples of one line at address {L div 4, d div 4}. Accumulator words hold one
 pixel at address {L div 4, g}, the four lag sums in ``lag_bank`` (slow real in
 bits 31:0, slow imaginary, fast real, fast imaginary in bits 127:96) and the
-power sum in ``power_bank``. With two lanes, lane 0 reaches only banks 0 and
-2, and lane 1 only banks 1 and 3.
+power sum in ``power_bank``. With one lane, the lane reaches all four banks
+of each memory. Its read word is taken from the bank of the access through a
+4:1 selection, and its write word and address go to all four banks, of which
+only the addressed one is enabled. With two lanes, lane 0 reaches only banks
+0 and 2, and lane 1 only banks 1 and 3, through 2:1 selections.
 
 9.3 Line buffer schedule
 ------------------------
 
-Each lane reads the previous pulse's word at the first beat of a word and
-writes the collected word of the current pulse two beats later, so a bank
-sees at most two accesses in four beats and they never meet.
+At the first beat of gate g each lane reads the previous pulse's word g + 1
+of its line (word 0 of its next line at g = 63), and two beats later it
+writes the word of the current pulse that it collected in gate g - 1. A bank
+therefore sees at most two accesses in four beats, and they never meet. With
+one lane the four banks together see at most one access a cycle. No read is
+made for a beat of pulse 0, whose previous samples are zero, and no word of
+the final pulse is written, because no later pulse of the tile reads it.
 
 9.4 Accumulator schedule
 ------------------------
 
-Each gate of each lane has a slot of four cycles on its bank: read at slot
-cycle 0, the SRAM output registered at cycle 1 after the rotation, the five
-32-bit sums registered at cycle 2, and the write at cycle 3 through the return
-rotation. The three stages are fixed. On pulse 0 the read value is replaced
-by zero. On the final pulse the new sums also go to the estimator.
+Each gate of each lane has a slot of four cycles on the bank of its line:
+read at slot cycle 0, the SRAM output registered at cycle 1 after the
+rotation, the five 32-bit sums registered at cycle 2, and the write at cycle 3
+through the return rotation. The three stages are fixed. A lane's gates are at
+least four cycles apart, so its slots never overlap, and with one lane at
+most one bank pair (``lag_bank`` and ``power_bank`` of one index) is accessed
+in a cycle. A slot enables no bank but its own. On pulse 0 the read is left
+out and the read value is replaced by zero. On the final pulse the new sums
+go to the estimator and are not written back, because the next tile starts
+by clearing every pixel.
 
 9.5 Memories
 ------------
@@ -682,36 +700,82 @@ figure that rests on them is an estimate.
 10.1 Lane count
 ---------------
 
-Two lanes take a 16-line pulse in 16 / 2 x 256 = 2,048 beats at one sample a
-lane a cycle. Three lanes would need 6 line groups for 16 lines, which is 0.89
-samples a lane a cycle, a 4:1 rotation in the fixed read stage and three pixels
-in four cycles at the estimator, so the choice is between one and two lanes,
-whichever comes nearer the planned 50,000 cells at the first synthesis.
+The lane count is chosen at the first synthesis, as the count whose netlist
+comes nearest the planned 50,000 cells. Three lanes are excluded, because 16
+lines would need 6 line groups (0.89 samples a lane a cycle) and the
+estimator would receive three pixels in four cycles. The first synthesis gave
+67,374 cells with two lanes (35% over the plan) and 43,822 with one (12%
+under), so the slice has one lane. One lane is an accepted size, and the
+throughput targets are set a lane.
 
-The first synthesis gave 67,374 cells with two lanes and 43,822 with one
-(the unit table is in the constraints and synthesis notes). One lane is
-nearer the estimate, but it halves the slice's input rate to one sample a
-cycle, 4 GB/s against the slice's 8 GB/s share of corner-turn memory, which
-is what sets the 1.0 GHz core clock. One lane would therefore cut the
-function to meet a cell estimate, and the slice keeps two lanes. The planned
-size is corrected to the synthesized count instead: each lane came out at
-about 17,700 cells against 13,000 planned, because its ten 16 x 16 products
-are built as Booth trees pipelined for 1.0 GHz, and the accumulator at about
-8,700 against 4,000, because of its ten 32-bit adders and 1,070 registers.
+With one lane the slice takes one sample a cycle, and a 16-line pulse takes
+16 x 256 = 4,096 beats. The core clock stays at 1.0 GHz. The lane delivers
+one pixel every four beats, and the estimator, which accepts one pixel every
+two cycles, is idle half the time. The lane reaches all four banks of the
+line buffer and of the accumulator through a 4:1 rotation in each direction.
+The planned size is corrected to the one-lane netlist of section 10.2.
 
 10.2 Area
 ---------
 
-Cell area is planned at 50,000 x 0.14 um2 = 7,000 um2. Macro area is
+Cell area was planned at 50,000 x 0.14 um2 = 7,000 um2. Macro area is
 8 x 16.72 x 84.0 + 4 x 8.36 x 42.0 = 12,640 um2. At the starting utilization of
 53% the core was planned at about 37,000 um2, roughly 236 x 157 um at 1.5:1.
 
-The RTL is frozen, and the outline is set from the frozen netlist. The
-floorplan stage computes it from the synthesized netlist and prints it. The
-frozen netlist's cells take 8,435 um2 and the taps 182 um2, so with the
-macros a 53% core is 246.375 x 162.810 um (40,112 um2). With a 2.16 um
-margin the die is 250.695 x 167.130 um (41,899 um2), 1.5:1. A later RTL
-change needs a reason from a report, a review finding or a failing test.
+The RTL is frozen with one lane, and the outline is set from the frozen
+netlist. The following table gives its standard cells by unit, from the
+flow's own synthesis settings (buffers and ties included, macros excluded).
+
+.. list-table:: Cells per unit, one lane
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - Unit
+     - Cells
+     - Flip-flops
+   * - ``cfe_input``
+     - 186
+     - 47
+   * - ``cfe_sequencer``
+     - 1,066
+     - 208
+   * - ``cfe_line_buffer``
+     - 2,758
+     - 555
+   * - ``cfe_lane``
+     - 17,682
+     - 872
+   * - ``cfe_accumulator``
+     - 4,548
+     - 419
+   * - ``cfe_estimator``
+     - 15,677
+     - 3,220
+   * - ``cfe_registers``
+     - 827
+     - 165
+   * - ``cfe_crossing``
+     - 698
+     - 245
+   * - ``cfe_reset_sync``
+     - 6
+     - 2
+   * - ``curlew_cfe`` itself
+     - 17
+     - 0
+   * - Total
+     - 43,465
+     - 5,733
+
+The lane is larger than planned (17,700 cells against 13,000), because its
+ten 16 x 16 products are Booth trees pipelined for 1.0 GHz, and the
+estimator's 32-entry output queue and CORDIC take most of its 15,700 cells.
+
+The floorplan stage computes the outline from the synthesized netlist and
+prints it. The frozen netlist's cells take 5,582 um2 and the taps 172 um2,
+so with the macros a 53% core is 229.365 x 151.470 um (34,742 um2). With a
+2.16 um margin the die is 233.685 x 155.790 um (36,406 um2), 1.5:1. A later
+RTL change needs a reason from a report, a review finding or a failing test.
 
 10.3 Stage budgets
 ------------------
@@ -727,37 +791,78 @@ accumulator's three fixed stages are budgeted as follows.
      - Path
      - Budget
    * - read
-     - SRAM clock to output (240 ps with derate), 2:1 rotation, setup
-     - about 350 ps
+     - SRAM clock to output (240 ps with derate), 160 um of wire, 4:1
+       rotation, setup
+     - about 420 ps
    * - add
      - 32-bit adder
      - about 350 ps
    * - write
-     - return rotation, SRAM setup of 55 ps
-     - about 200 ps
+     - 120 um of wire to the farthest bank, SRAM setup of 55 ps, and the
+       SRAM clock's lead of section 12
+     - about 290 ps
 
 The SRAM input hold of 55 ps on about 1,270 input pins is met by clocking each
-SRAM about 70 ps ahead of the registers that drive it, which costs the write
-stage nothing that it needs. Delay buffers remain the fallback. The ``iq_*``
-inputs have 550 ps left after their 450 ps budget, so they are registered at
-the west edge before any logic.
+SRAM about 70 ps ahead of the registers that drive it at the slow corner,
+which shortens the write stage by that lead and costs it nothing that it
+needs. The macros' hold is the same at every corner, because their model is
+typical only, while the lead shrinks with the buffers' delay to about 40 ps
+at the fast corner. With a register next to the pin (30 ps clock to output)
+that leaves 40 + 30 - 55 - 8 = 7 ps, so the lead must stay at 40 ps or more
+at the fast corner, and delay buffers remain the fallback where it falls
+short. The ``iq_*`` inputs have 550 ps left after their 450 ps budget, so
+they are registered at the west edge before any logic.
 
 11. Floorplan
 =============
 
 The die is a 1.5:1 rectangle with the macros in one row along the south edge,
-because two rows of 84 um macros do not fit a 157 um core. The row is grouped
-by lane, west to east: ``line_bank[0]`` (MY) and ``line_bank[2]`` (R0) facing
-one channel, ``lag_bank[0]`` with ``power_bank[0]`` stacked on it (MY) and
-``lag_bank[2]`` with ``power_bank[2]`` (R0) facing the next, then the same for
-lane 1 with banks 1 and 3. The pins of each pair face a shared channel of
-about 14 um that holds the pair's registers and rotation, and the backs of
-neighbouring pairs abut with a 2 um gap. A power bank stands 2.16 um (one
-M4 track period and eight rows) above its lag bank, because flush stacking
-puts the two macros' edge pins too close for the M4 spacing rule. Each lane's datapath sits above its
-own macro group, the input stage at the west edge, the estimator at the east
-edge, and the register file and crossings at the north edge near the AHB
-pins. Data flows west to east.
+because two rows of 84 um macros do not fit a 151 um core. The row follows
+the data flow west to east in four pairs. Each pair faces one channel of
+14 um with the pins of both macros, and the backs of neighbouring pairs abut
+with a 2 um gap. The following table gives the row.
+
+.. list-table:: Macro row, west to east
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Channel
+     - Macros (orientation)
+     - Channel contents
+   * - A
+     - ``line_bank[0]`` (MY), ``line_bank[1]`` (R0)
+     - pin wires and repeaters of banks 0 and 1
+   * - B
+     - ``line_bank[2]`` (MY), ``line_bank[3]`` (R0)
+     - pin wires and repeaters of banks 2 and 3
+   * - C
+     - ``lag_bank[0]`` and ``power_bank[0]`` (MY), ``lag_bank[1]`` and
+       ``power_bank[1]`` (R0)
+     - pin wires and repeaters of banks 0 and 1, spare cells
+   * - D
+     - ``lag_bank[2]`` and ``power_bank[2]`` (MY), ``lag_bank[3]`` and
+       ``power_bank[3]`` (R0)
+     - pin wires and repeaters of banks 2 and 3, spare cells
+
+A power bank stands 2.16 um (one M4 track period and eight rows) above its
+lag bank, flush with the pin edge, because flush stacking puts the two
+macros' edge pins too close for the M4 spacing rule. The row spans 195.9 um
+of the 229.4 um core and leaves 33.5 um at the east edge.
+
+The input stage is placed at the west edge beside the ``iq_*`` pins, above
+channel A, and the lane above the line banks west of centre, so that the
+line buffer's 4:1 rotation and the lane's reads lie within the first half of
+the row. The accumulator registers its read word only once, after the 4:1
+rotation, and one register a bit of the sums feeds the write data of all
+four banks, so no register stands in a channel. The shared logic (the
+rotation, the read word, the five 32-bit adders and the sums) sits above
+the back gap between channels C and D. The farthest read runs from the
+lowest output pin of ``lag_bank[0]`` up channel C to its mouth at 130 um
+and across to the back gap, about 160 um, and the sums' broadcast to the
+farthest write pin is about 120 um. Section 10.3 counts both wires. The estimator is placed at the east edge beside the
+pixel pins, and the register file and the crossings at the north edge near
+the AHB-Lite pins. The placement stage reports the worst read, add and write
+path slack, and the run record gives it.
 
 12. Power, clock trees and routing layers
 =========================================
@@ -791,10 +896,94 @@ is ``scan_en``. In test mode the core reset synchronizer is bypassed, so
 14. Pulse-reject revision
 =========================
 
-The base revision ignores ``iq_reject``. The pulse-reject revision reads it at
-each pulse's first beat. A rejected pulse adds zero to every pixel but still
-writes, so a rejected first pulse still clears the sums. The pulse after a
-rejected one adds its fast-time lag and power but not its slow-time lag. A
-rejected final pulse still releases the tile's results. The change is made
-on the routed base database, with spare cells kept in each accumulator
-channel for it.
+14.1 Function
+-------------
+
+The base revision ignores ``iq_reject``. The pulse-reject revision reads it on
+the first beat of each pulse of a tile, which is the beat with ``iq_first``
+for pulse 0 and beat p x 4096 / LANES of the tile for pulse p. A pulse whose
+first beat carries ``iq_reject`` high is rejected. The source holds the bit on
+every beat of a rejected pulse, but its value on any other beat is ignored,
+as it is on discarded beats and in cycles without a transfer.
+
+A rejected pulse adds nothing to any pixel. The pulse after it adds its
+fast-time lag and power but no slow-time lag, because its slow-time products
+are taken against the rejected pulse. With A the set of pulses that are not
+rejected, and slow(p), fast(p) and power(p) the gate sums of pulse p, the
+pixel sums of section 3.2 become
+
+.. code-block:: text
+
+   S_slow  = sum of slow(p)    over p in A with p >= 1 and p - 1 in A
+   S_fast  = sum of fast(p)    over p in A
+   S_power = sum of power(p)   over p in A
+
+which are the sums of section 3.2 when no pulse is rejected. Pulse 0 clears
+the sums whether or not it is rejected, so no tile ever sees the sums of the
+tile before it, and the final pulse releases the tile's pixels whether or not
+it is rejected. Every beat of a rejected pulse is accepted and counted, and
+flow control, framing, abort, the pixel order, FIRST, LAST and
+``TILE_COUNT`` are the same with the bit high or low. The revision field of
+``ID`` (section 5) reads 1.
+
+14.2 Outcomes
+-------------
+
+The following table gives the pixels of a tile of E pulses for each use of
+the bit.
+
+.. list-table:: Pixels of the pulse-reject revision
+   :header-rows: 1
+   :widths: 40 60
+
+   * - ``iq_reject`` in the tile
+     - Pixels
+   * - high on the first beat of pulse 0
+     - pulse 0 adds nothing and pulse 1 no slow-time lag, and the previous
+       tile's sums are cleared all the same
+   * - high on the first beat of pulse p, 0 < p < E - 1
+     - pulse p adds nothing and pulse p + 1 no slow-time lag
+   * - high on the first beat of the final pulse
+     - released on the final pulse, with the sums of pulses 0 to E - 2
+   * - high on the first beats of pulses p and p + 1
+     - neither adds anything, and pulse p + 2 adds no slow-time lag
+   * - high on the first beat of every pulse
+     - every sum is zero (below)
+   * - high on a pulse's first beat and low on some of its other beats
+     - the pulse is rejected
+   * - low on a pulse's first beat and high on some of its other beats
+     - the pulse counts as in the base revision
+
+With every pulse rejected, power_out is (0 + 128) >> 8 = 0, so LOW_POWER is
+set whenever ``POWER_FLOOR`` is above 0, and HIGH_POWER is never set. The
+phase of a zero lag sum is 0 (section 3.3), so fc equals ``F_DEMOD`` and
+BAD_FREQUENCY is set only when ``F_DEMOD`` is 0. ZERO_LAG is set, so every
+velocity is 0. FIRST and LAST are set as in any other tile.
+
+14.3 Implementation
+-------------------
+
+``iq_reject`` has a port register at the west edge like the other ``iq_*``
+inputs. The sequencer loads a pulse flag from each pulse's first beat and,
+while the flag is set, passes zero samples to the line buffer and the lane
+in place of the pulse's own. Every product of a zero sample is zero, so the
+pulse adds zero to each pixel while the accumulator's first-pulse clear and
+final-pulse release run as in the base revision, and the line buffer gives
+the next pulse zeros as its slow-time reference. The port register has no
+reset, like the others, and the flag needs none, because the first beat of
+every tile loads it.
+
+The RTL change adds two flip-flops and about ten gates, a clear of the
+sequencer's 32 sample registers, and one gate in the register file for the
+revision field of ``ID``. It is made at the samples rather than beside the
+accumulator banks, where a rejected pulse would need its power sum masked
+before the add (26 bits) and the flag carried down the lane by about eight
+more flip-flops, against 32 bits of sample here. The revision is made on the
+routed base database by a script, so its cells go in beside the cells that
+they change: near the input stage and the sequencer, and one near the
+``hrdata`` pins at the north edge. The sequencer's spare cells, placed
+around the sample register in the base layout, are used first. Each new
+flip-flop joins the clock leaf and the scan chain of the register next to
+it (``reject_port`` after ``first_port``, ``pulse_reject`` after the
+sequencer's ``depth[0]``), and the chains keep their ends. The RTL change is
+kept as a patch on the base RTL.

@@ -8,7 +8,7 @@ import collections
 import math
 import sys
 
-LANES = 2
+LANES = 1
 LINES = 16
 DEPTH = 256
 GATE_SAMPLES = 4
@@ -229,9 +229,14 @@ def pixel_fields(word):
 # ----------------------------------------------------------------------------
 
 class Tile:
-    def __init__(self, configuration):
+    # reject selects the pulse-reject revision, which reads iq_reject at
+    # each pulse's first beat. The base revision ignores the bit.
+    def __init__(self, configuration, reject=False):
         require(8 <= configuration.ensemble <= 64, "ensemble out of range")
         self.configuration = configuration
+        self.reject = reject
+        self.pulse_rejected = False
+        self.previous_rejected = False
         self.beat_count = configuration.ensemble * BEATS_PER_PULSE
         self.position = 0
         self.line_buffer = [[None] * DEPTH for _ in range(LINES)]
@@ -242,9 +247,12 @@ class Tile:
     def final_beat(self):
         return self.position == self.beat_count - 1
 
-    def accept(self, data):
+    def accept(self, data, reject_bit=0):
         pulse, offset = divmod(self.position, BEATS_PER_PULSE)
         group, depth = divmod(offset, DEPTH)
+        if self.reject and offset == 0:
+            self.previous_rejected = self.pulse_rejected
+            self.pulse_rejected = bool(reject_bit)
         gate = depth // GATE_SAMPLES
         final_pulse = pulse == self.configuration.ensemble - 1
         complete = self.final_beat()
@@ -253,10 +261,15 @@ class Tile:
         for lane, sample in enumerate(unpack_lanes(data)):
             line = LANES * group + lane
 
-            # products
+            # products, none from a rejected pulse and no slow-time product
+            # against one
             previous_pulse = self.line_buffer[line][depth] if pulse else None
             previous_depth = self.previous_depth[lane] if depth else None
+            if self.previous_rejected:
+                previous_pulse = None
             products = sample_products(sample, previous_pulse, previous_depth)
+            if self.pulse_rejected:
+                products = (0, 0, 0, 0, 0)
             self.line_buffer[line][depth] = sample
             self.previous_depth[lane] = sample
 
@@ -305,7 +318,7 @@ DISCARDING = "discarding"
 AFTER_COMPLETE = "after complete"
 
 
-def run_stream(segments):
+def run_stream(segments, reject=False):
     tile = None
     waiting = DISCARDING
     complete_tiles = 0
@@ -322,8 +335,8 @@ def run_stream(segments):
             # waiting for a tile
             if tile is None:
                 if beat.first and not beat.last:
-                    tile = Tile(segment.configuration)
-                    pixels += tile.accept(beat.data)
+                    tile = Tile(segment.configuration, reject)
+                    pixels += tile.accept(beat.data, beat.reject)
                 elif beat.first or waiting == AFTER_COMPLETE:
                     framing_errors += 1
                     waiting = DISCARDING
@@ -332,14 +345,14 @@ def run_stream(segments):
             # inside a tile
             if beat.first and not beat.last:
                 framing_errors += 1
-                tile = Tile(segment.configuration)
-                pixels += tile.accept(beat.data)
+                tile = Tile(segment.configuration, reject)
+                pixels += tile.accept(beat.data, beat.reject)
             elif beat.first or beat.last != tile.final_beat():
                 framing_errors += 1
                 tile = None
                 waiting = DISCARDING
             else:
-                pixels += tile.accept(beat.data)
+                pixels += tile.accept(beat.data, beat.reject)
                 if beat.last:
                     complete_tiles += 1
                     complete = True
@@ -357,7 +370,8 @@ def run_stream(segments):
 
 def read_hex(path):
     with open(path) as stream:
-        return [int(line, 16) for line in stream if line.strip()]
+        return [int(line, 16) for line in stream
+                if line.strip() and not line.startswith("//")]
 
 
 def read_case(beats_path, segments_path):
@@ -401,6 +415,20 @@ def framing_beats(length, first=(0,), last=(), data=0x0001000000010000):
 
 def clean_tile():
     return framing_beats(TILE_BEATS, last=(TILE_BEATS - 1,))
+
+
+# Sums of pixel (0, 1) of a tile of 1000 + 0j, where every product of a gate
+# is 3906 and a pulse adds 15,624 to each sum it reaches. iq_reject is set on
+# the first beat of each pulse in REJECTED and on every other beat of each
+# pulse in LATER.
+def reject_sums(rejected, later=(), revision=True):
+    data = pack_lanes([(1000, 0)] * LANES)
+    tile = Tile(CHECK_CONFIGURATION, revision)
+    for position in range(TILE_BEATS):
+        pulse, offset = divmod(position, BEATS_PER_PULSE)
+        bit = pulse in (later if offset else rejected)
+        tile.accept(data, int(bit))
+    return tuple(tile.pixel_sums[0][1])
 
 
 # pixels, FIRST pixels, LAST pixels, complete tiles, framing errors
@@ -507,6 +535,36 @@ def check_cases():
                   [pixel_fields(word)[1] for word in result.segments[0].pixels]
                   == expected, True))
 
+    # pulse reject, 15,624 a pulse
+    unit = 4 * 3906
+    cases.append(("no pulse rejected", reject_sums(()),
+                  (7 * unit, 0, 8 * unit, 0, 8 * unit)))
+    cases.append(("first pulse rejected", reject_sums((0,)),
+                  (6 * unit, 0, 7 * unit, 0, 7 * unit)))
+    cases.append(("middle pulse rejected", reject_sums((3,)),
+                  (5 * unit, 0, 7 * unit, 0, 7 * unit)))
+    cases.append(("final pulse rejected", reject_sums((7,)),
+                  (6 * unit, 0, 7 * unit, 0, 7 * unit)))
+    cases.append(("two pulses rejected", reject_sums((4, 5)),
+                  (4 * unit, 0, 6 * unit, 0, 6 * unit)))
+    cases.append(("every pulse rejected", reject_sums(range(8)),
+                  (0, 0, 0, 0, 0)))
+    cases.append(("reject after first beat", reject_sums((), range(8)),
+                  (7 * unit, 0, 8 * unit, 0, 8 * unit)))
+    cases.append(("reject on first beat only", reject_sums((3,), ()),
+                  (5 * unit, 0, 7 * unit, 0, 7 * unit)))
+    cases.append(("base ignores reject",
+                  reject_sums(range(8), range(8), revision=False),
+                  (7 * unit, 0, 8 * unit, 0, 8 * unit)))
+    rejected = [beat._replace(reject=1) for beat in clean_tile()]
+    words = run_stream([Segment(CHECK_CONFIGURATION, rejected)],
+                       reject=True).segments[0].pixels
+    cases.append(("rejected tile pixels",
+                  (pixel_fields(words[0]), pixel_fields(words[-1]),
+                   set(pixel_fields(word) for word in words[1:-1])),
+                  ((0, 0, FIRST | ZERO_LAG), (0, 0, LAST | ZERO_LAG),
+                   {(0, 0, ZERO_LAG)})))
+
     # framing
     cases.append(("clean tile", framing_outcome(clean_tile()),
                   (1024, 1, 1, 1, 0)))
@@ -523,7 +581,7 @@ def check_cases():
     cases.append(("first inside final pulse",
                   framing_outcome(framing_beats(FINAL_PULSE + 300)
                                   + clean_tile()),
-                  (150 + 1024, 2, 1, 1, 1)))
+                  (75 * LANES + 1024, 2, 1, 1, 1)))
     cases.append(("first inside pulse 6",
                   framing_outcome(framing_beats(FINAL_PULSE - 1)
                                   + clean_tile()),
@@ -531,14 +589,14 @@ def check_cases():
     cases.append(("early last",
                   framing_outcome(framing_beats(FINAL_PULSE + 1001,
                                                 last=(FINAL_PULSE + 1000,))),
-                  (500, 1, 0, 0, 1)))
+                  (250 * LANES, 1, 0, 0, 1)))
     cases.append(("lost beat",
                   framing_outcome(framing_beats(TILE_BEATS - 1,
                                                 last=(TILE_BEATS - 2,))),
-                  (1022, 1, 0, 0, 1)))
+                  (1024 - LANES, 1, 0, 0, 1)))
     cases.append(("missing last",
                   framing_outcome(framing_beats(TILE_BEATS)),
-                  (1022, 1, 0, 0, 1)))
+                  (1024 - LANES, 1, 0, 0, 1)))
     cases.append(("first and last while waiting",
                   framing_outcome(framing_beats(1, last=(0,)) + clean_tile()),
                   (1024, 1, 1, 1, 1)))
@@ -546,7 +604,7 @@ def check_cases():
                   framing_outcome(framing_beats(FINAL_PULSE + 300)
                                   + framing_beats(100, last=(0,))
                                   + clean_tile()),
-                  (150 + 1024, 2, 1, 1, 1)))
+                  (75 * LANES + 1024, 2, 1, 1, 1)))
 
     failures = 0
     for name, result, expected in cases:
@@ -564,12 +622,15 @@ def check_cases():
 
 def main():
     parser = argparse.ArgumentParser(
-        description="Curlew-CFE reference model (LANES = 2)")
+        description=f"Curlew-CFE reference model (LANES = {LANES})")
     parser.add_argument("--check", action="store_true",
                         help="run the worked examples and exit")
     parser.add_argument("--beats", help="NAME.beats.hex to run")
     parser.add_argument("--segments", help="NAME.segments.hex to run")
     parser.add_argument("--pixels", help="write the pixels to this file")
+    parser.add_argument("--revision", choices=("base", "reject"),
+                        default="base",
+                        help="base ignores iq_reject, reject reads it")
     arguments = parser.parse_args()
 
     if arguments.check:
@@ -579,7 +640,7 @@ def main():
         parser.error("give --check, or --beats and --segments")
 
     segments = read_case(arguments.beats, arguments.segments)
-    result = run_stream(segments)
+    result = run_stream(segments, arguments.revision == "reject")
     pixels = [word for segment in result.segments for word in segment.pixels]
     for index, (segment, outcome) in enumerate(zip(segments, result.segments)):
         print(f"segment {index}: {len(segment.beats)} beats, "

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module cfe_accumulator #(
-    parameter LANES = 2
+    parameter LANES = 1
 ) (
     input                     clk,
     input                     reset,

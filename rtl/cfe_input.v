@@ -3,7 +3,7 @@
 // ============================================================================
 
 module cfe_input #(
-    parameter LANES       = 2,
+    parameter LANES       = 1,
     parameter QUEUE_DEPTH = 32
 ) (
     input                     clk,

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module cfe_line_buffer #(
-    parameter LANES = 2
+    parameter LANES = 1
 ) (
     input                     clk,
     input                     reset,
@@ -213,7 +213,7 @@ module cfe_line_buffer #(
                 end
             end
 
-            // Read return through the 2:1 rotation
+            // Read return through the rotation (4:1 with one lane)
             reg  [127:0] returned;
             reg          returned_any;
             integer      r;

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module cfe_registers #(
-  parameter LANES = 2
+  parameter LANES = 1
 ) (
   input             hclk,
   input             hresetn,

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module curlew_cfe #(
-    parameter LANES = 2
+    parameter LANES = 1
 ) (
     input                  clk,
     input                  rst_n,
@@ -48,13 +48,14 @@ module curlew_cfe #(
 
     // A gate's pixels hold credit from cycle n+3 after their beat is accepted
     // at edge n until two cycles after they are taken at px_ready. Lane 0's
-    // pixel reaches the estimator in cycle n+12 and lane 1's in n+14. The
-    // estimator completes the queue entry 34 cycles later and offers it two
-    // cycles after that, so with px_ready held high lane 0's pixel holds
-    // credit in cycles n+3 to n+49 and lane 1's in n+3 to n+51. Gates close
-    // at most once in four beats, so at most 12 x 2 + 1 = 25 pixels hold
-    // credit at once, and iq_ready stays high while 25 + LANES entries fit.
-    // The 32 entries leave room for nine more cycles of estimator latency.
+    // pixel reaches the estimator in cycle n+12, and with two lanes lane 1's
+    // in n+14. The estimator completes the queue entry 34 cycles later and
+    // offers it two cycles after that, so with px_ready held high lane 0's
+    // pixel holds credit in cycles n+3 to n+49 and lane 1's in n+3 to n+51.
+    // Gates close at most once in four beats, so with two lanes at most
+    // 12 x 2 + 1 = 25 pixels hold credit at once (13 with one), and iq_ready
+    // stays high while 25 + LANES entries fit. The 32 entries are sized for
+    // two lanes and leave room for nine more cycles of estimator latency.
     localparam QUEUE_DEPTH = 32;
 
     // ------------------------------------------------------------------------

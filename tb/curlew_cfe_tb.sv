@@ -10,10 +10,13 @@ module curlew_cfe_tb;
   // Sizes, register map and constants
   // ==========================================================================
 
-  localparam int LANES           = 2;
+  localparam int LANES           = 1;
+  localparam int REVISION        = 0;
   localparam int BEATS_PER_PULSE = 16 * 256 / LANES;
+  localparam int DATA_BITS       = 32 * LANES;
+  localparam int BEAT_BITS       = DATA_BITS + 4;
 
-  localparam int BEAT_DEPTH      = 1 << 18;
+  localparam int BEAT_DEPTH      = 1 << 19;
   localparam int PIXEL_DEPTH     = 1 << 14;
   localparam int SEGMENT_LIMIT   = 64;
   localparam int ITEM_LIMIT      = 256;
@@ -29,7 +32,7 @@ module curlew_cfe_tb;
   localparam logic [7:0] STATUS_ADDRESS        = 8'h18;
   localparam logic [7:0] TILE_COUNT_ADDRESS    = 8'h1C;
 
-  localparam logic [31:0] ID_VALUE             = 32'hCFE1_0002;
+  localparam logic [31:0] ID_VALUE             = {16'hCFE1, 8'(REVISION), 8'(LANES)};
   localparam logic [31:0] CTRL_ENABLE          = 32'h1;
   localparam logic [31:0] CTRL_APPLY           = 32'h2;
   localparam logic [31:0] CTRL_ABORT           = 32'h4;
@@ -67,7 +70,7 @@ module curlew_cfe_tb;
   logic        clk = 1'b0;
   logic        rst_n;
   logic        iq_valid;
-  logic [63:0] iq_data;
+  logic [DATA_BITS-1:0] iq_data;
   logic        iq_first;
   logic        iq_last;
   logic        iq_reject;
@@ -162,9 +165,9 @@ module curlew_cfe_tb;
   // Test vectors
   // ==========================================================================
 
-  // A beat word is {1'b0, reject, last, first, lane 1, lane 0}. Bit 67 of an
+  // A beat word is {1'b0, reject, last, first, iq_data}. The top bit of an
   // unfilled entry and bit 47 of an unfilled pixel are set, which no file has.
-  logic [67:0] beat_memory    [BEAT_DEPTH];
+  logic [BEAT_BITS-1:0] beat_memory [BEAT_DEPTH];
   logic [47:0] pixel_memory   [PIXEL_DEPTH];
   logic [31:0] segment_memory [8 * SEGMENT_LIMIT];
 
@@ -182,7 +185,7 @@ module curlew_cfe_tb;
   bit seg_complete      [SEGMENT_LIMIT];
 
   task automatic clear_vectors();
-    for (int i = 0; i < BEAT_DEPTH; i++) beat_memory[i] = {1'b1, 67'd0};
+    for (int i = 0; i < BEAT_DEPTH; i++) beat_memory[i] = {1'b1, {(BEAT_BITS - 1){1'b0}}};
     for (int i = 0; i < PIXEL_DEPTH; i++) pixel_memory[i] = {1'b1, 47'd0};
     for (int i = 0; i < 8 * SEGMENT_LIMIT; i++) segment_memory[i] = 32'hFFFF_FFFF;
   endtask
@@ -195,8 +198,8 @@ module curlew_cfe_tb;
   endtask
 
   // Loads NAME's three files behind what is already loaded and returns the
-  // index of its first segment.
-  task automatic load_case(input string name, output int first_segment);
+  // index of its first segment, with the expected pixels from PIXELS_FILE.
+  task automatic load_case(input string name, output int first_segment, input string pixels_file = ".pixels.hex");
     string prefix;
     int    beats;
     int    pixels;
@@ -205,7 +208,7 @@ module curlew_cfe_tb;
     prefix = {cases_directory, "/", name};
     require_file({prefix, ".segments.hex"});
     require_file({prefix, ".beats.hex"});
-    require_file({prefix, ".pixels.hex"});
+    require_file({prefix, pixels_file});
 
     first_segment = segment_total;
     $readmemh({prefix, ".segments.hex"}, segment_memory, 8 * segment_total);
@@ -233,11 +236,11 @@ module curlew_cfe_tb;
       fail($sformatf("case %s does not fit the bench memories", name));
 
     $readmemh({prefix, ".beats.hex"}, beat_memory, beat_fill);
-    $readmemh({prefix, ".pixels.hex"}, pixel_memory, pixel_fill);
-    if (beats > 0 && (beat_memory[beat_fill + beats - 1][67] || !beat_memory[beat_fill + beats][67]))
+    $readmemh({prefix, pixels_file}, pixel_memory, pixel_fill);
+    if (beats > 0 && (beat_memory[beat_fill + beats - 1][BEAT_BITS-1] || !beat_memory[beat_fill + beats][BEAT_BITS-1]))
       fail($sformatf("%s.beats.hex does not hold the %0d beats of its segments", name, beats));
     if (pixels > 0 && (pixel_memory[pixel_fill + pixels - 1][47] || !pixel_memory[pixel_fill + pixels][47]))
-      fail($sformatf("%s.pixels.hex does not hold the %0d pixels of its segments", name, pixels));
+      fail($sformatf("%s%s does not hold the %0d pixels of its segments", name, pixels_file, pixels));
 
     segment_total += added;
     beat_fill     += beats;
@@ -581,9 +584,15 @@ module curlew_cfe_tb;
   longint last_ready_cycle = -1;
   longint align_cycle = -1;
 
+  function automatic logic [DATA_BITS-1:0] random_data();
+    logic [DATA_BITS-1:0] data;
+    for (int lane = 0; lane < LANES; lane++) data[32*lane +: 32] = $urandom;
+    return data;
+  endfunction
+
   task automatic drive_idle_beat();
     iq_valid  <= core_reset_acting() ? 1'($urandom) : 1'b0;
-    iq_data   <= {$urandom, $urandom};
+    iq_data   <= random_data();
     iq_first  <= 1'($urandom);
     iq_last   <= 1'($urandom);
     iq_reject <= 1'($urandom);
@@ -603,7 +612,7 @@ module curlew_cfe_tb;
   endfunction
 
   task automatic stream_step();
-    logic [67:0] beat;
+    logic [BEAT_BITS-1:0] beat;
 
     if (iq_ready === 1'b1) last_ready_cycle = cycle;
     if (iq_valid === 1'b1 && iq_ready === 1'b1) begin
@@ -636,10 +645,10 @@ module curlew_cfe_tb;
         if (play_offset < 0) play_offset = item_start[play_item];
         beat = beat_memory[seg_beat_start[item_segment[play_item]] + play_offset];
         iq_valid  <= 1'b1;
-        iq_reject <= beat[66];
-        iq_last   <= beat[65];
-        iq_first  <= beat[64];
-        iq_data   <= beat[63:0];
+        iq_reject <= beat[DATA_BITS+2];
+        iq_last   <= beat[DATA_BITS+1];
+        iq_first  <= beat[DATA_BITS];
+        iq_data   <= beat[DATA_BITS-1:0];
         offering = 1'b1;
       end
       else begin
@@ -660,7 +669,7 @@ module curlew_cfe_tb;
   int          pattern_index = 0;
   int          pattern_left = 0;
   bit          single_pulse = 1'b0;
-  bit          phase_seen [4][2];
+  bit          phase_seen [4][LANES];
   bit          credit_stall_seen = 1'b0;
   int          ready_low_run = 0;
 
@@ -682,7 +691,8 @@ module curlew_cfe_tb;
   endtask
 
   // Single-cycle pulses after every low run of 1 to 13 cycles reach every
-  // beat phase and both pixel phases. The long stalls fill the queue.
+  // beat phase and, with two lanes, both cycles of the two-cycle pixel
+  // spacing. The long stalls fill the queue.
   task automatic build_ready_pattern();
     pattern_count = 0;
     for (int low = 1; low <= 13; low++) begin
@@ -789,7 +799,7 @@ module curlew_cfe_tb;
     if (core_reset_seen && px_valid === 1'b1 && px_ready === 1'b1) begin
       pixels_taken++;
       progress_cycle = cycle;
-      if (single_pulse) phase_seen[accepted_beats % 4][cycle % 2] = 1'b1;
+      if (single_pulse) phase_seen[accepted_beats % 4][cycle % LANES] = 1'b1;
       if (capture_on) begin
         if (capture_count < CAPTURE_LIMIT) begin
           capture_word[capture_count]  = px_data;
@@ -1009,6 +1019,7 @@ module curlew_cfe_tb;
       tile_rate = real'(item_pixels[items[s]] - 1) / real'(item_last_pixel[items[s]] - item_first_pixel[items[s]]);
       if (tile_rate < pixels_per_cycle) pixels_per_cycle = tile_rate;
     end
+    if (id !== ID_VALUE) fail($sformatf("ID reads %08h, expected %08h", id, ID_VALUE));
     $display("FIGURE lanes %0d", id[7:0]);
     $display("FIGURE samples_per_cycle %0.6f", samples_per_cycle);
     $display("FIGURE pixels_per_cycle %0.6f", pixels_per_cycle);
@@ -1032,7 +1043,7 @@ module curlew_cfe_tb;
     items[0] = queue_item(first + 1);
     items[1] = queue_item(first + 3);
     build_ready_pattern();
-    for (int b = 0; b < 4; b++) for (int p = 0; p < 2; p++) phase_seen[b][p] = 1'b0;
+    for (int b = 0; b < 4; b++) for (int p = 0; p < LANES; p++) phase_seen[b][p] = 1'b0;
 
     fork
       configure_in_order();
@@ -1049,7 +1060,7 @@ module curlew_cfe_tb;
     ready_mode = READY_HIGH;
 
     for (int b = 0; b < 4; b++) begin
-      for (int p = 0; p < 2; p++) begin
+      for (int p = 0; p < LANES; p++) begin
         if (!phase_seen[b][p])
           fail($sformatf("no single-cycle px_ready pulse took a pixel at beat phase %0d, cycle phase %0d", b, p));
       end
@@ -1624,7 +1635,7 @@ module curlew_cfe_tb;
   // first finds the cycle at which a bundle lands. The handshake repeats
   // every 20 clk cycles, so the stream is then lined up to have a gate's
   // last beat taken in the landing cycle, where an abort acting one beat
-  // late would release two more pixels.
+  // late would release LANES more pixels.
   task automatic abort_with_pause(input int item);
     longint landing;
     int     last_beat;
@@ -1872,6 +1883,32 @@ module curlew_cfe_tb;
   endtask
 
   // ==========================================================================
+  // Run: reject
+  // ==========================================================================
+
+  // The base revision ignores iq_reject and must give the base pixels, the
+  // pulse-reject revision its own. Random gaps in iq_valid put random
+  // iq_reject, iq_first and iq_last values between the beats of a pulse.
+  task automatic run_reject();
+    int    first;
+    int    long_tile;
+    string pixels_file;
+
+    pixels_file = REVISION == 0 ? ".pixels.hex" : ".reject.pixels.hex";
+    load_case("reject_ensemble8", first, pixels_file);
+    load_case("reject_ensemble64", long_tile, pixels_file);
+    for (int s = first; s < segment_total; s++) void'(queue_item(s));
+    gap_percent = 3;
+    fork
+      configure_in_order();
+    join_none
+    finish_traffic();
+    expect_register(TILE_COUNT_ADDRESS, segment_total - first, "TILE_COUNT after the reject cases");
+    expect_status(STATUS_READY, "STATUS after the reject cases");
+    expect_register(ID_ADDRESS, ID_VALUE, "ID after the reject cases");
+  endtask
+
+  // ==========================================================================
   // Start, reset and dispatch
   // ==========================================================================
 
@@ -1895,7 +1932,7 @@ module curlew_cfe_tb;
     hsize     = 3'd2;
     hwdata    = 32'd0;
     iq_valid  = 1'b0;
-    iq_data   = 64'd0;
+    iq_data   = '0;
     iq_first  = 1'b0;
     iq_last   = 1'b0;
     iq_reject = 1'b0;
@@ -1934,6 +1971,7 @@ module curlew_cfe_tb;
       "ensemble":     run_ensemble();
       "zero_weak":    run_zero_weak();
       "registers":    run_registers();
+      "reject":       run_reject();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 

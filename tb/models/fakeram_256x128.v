@@ -4,7 +4,9 @@
 
 // A write stores the word as given, and rd_out is unknown after any cycle
 // without a read, as on the silicon macro. The kit's own model ORs each write
-// into the old word, so it is not used in simulation.
+// into the old word, so it is not used in simulation. A two-state simulator
+// turns the unknown into a constant, which would hide logic that takes the
+// output of a bank that was not read, so the word is also scrambled there.
 module fakeram_256x128 (
     rd_out,
     addr_in,
@@ -26,13 +28,13 @@ module fakeram_256x128 (
     always @(posedge clk) begin
         if (ce_in && we_in) begin
             mem[addr_in] <= wd_in;
-            rd_out       <= {128{1'bx}};
+            rd_out       <= {128{1'bx}} ^ {$random, $random, $random, $random};
         end
         else if (ce_in) begin
             rd_out       <= mem[addr_in];
         end
         else begin
-            rd_out       <= {128{1'bx}};
+            rd_out       <= {128{1'bx}} ^ {$random, $random, $random, $random};
         end
     end
 

@@ -6,10 +6,11 @@
 
 module curlew_cfe_reset_tb;
 
-  localparam LANES         = 2;
+  localparam LANES         = 1;
+  localparam REVISION      = 0;
   localparam CORE_RESET    = 16;
   localparam FABRIC_RESET  = 8;
-  localparam ID_VALUE      = 32'hCFE1_0002;
+  localparam ID_VALUE      = 32'hCFE1_0000 | (REVISION << 8) | LANES;
 
   // Register offsets
   localparam ID            = 8'h00;
@@ -229,6 +230,7 @@ module curlew_cfe_reset_tb;
   integer beat_index = 0;
   integer beats_accepted = 0;
   integer seed = 7;
+  integer lane;
 
   always @(posedge clk) begin
     if (iq_valid === 1'b1 && iq_ready === 1'b1)
@@ -240,7 +242,8 @@ module curlew_cfe_reset_tb;
     end else if (streaming) begin
       if (iq_valid !== 1'b1 || iq_ready === 1'b1) begin
         iq_valid <= 1'b1;
-        iq_data <= {$random(seed), $random(seed)};
+        for (lane = 0; lane < LANES; lane = lane + 1)
+          iq_data[32*lane +: 32] <= $random(seed);
         iq_first <= (beat_index == 0);
         beat_index <= beat_index + 1;
       end

@@ -43,7 +43,7 @@ module curlew_cfe_scan_tb;
     .clk       (clk),
     .rst_n     (1'b1),
     .iq_valid  (1'b0),
-    .iq_data   (64'd0),
+    .iq_data   ('0),
     .iq_first  (1'b0),
     .iq_last   (1'b0),
     .iq_reject (1'b0),
