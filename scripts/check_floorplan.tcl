@@ -22,11 +22,11 @@ set m7_offset           0.016
 # West to east, with the orientation that turns each macro's pins to its
 # channel.
 set macro_row {
-  {line_bank 0 MY} {line_bank 2 R0} {lag_bank 0 MY} {lag_bank 2 R0}
-  {line_bank 1 MY} {line_bank 3 R0} {lag_bank 1 MY} {lag_bank 3 R0}
+  {line_bank 0 MY} {line_bank 1 R0} {line_bank 2 MY} {line_bank 3 R0}
+  {lag_bank 0 MY}  {lag_bank 1 R0}  {lag_bank 2 MY}  {lag_bank 3 R0}
 }
-set stacked {{power_bank 0 lag_bank 0 MY} {power_bank 2 lag_bank 2 R0}
-             {power_bank 1 lag_bank 1 MY} {power_bank 3 lag_bank 3 R0}}
+set stacked {{power_bank 0 lag_bank 0 MY} {power_bank 1 lag_bank 1 R0}
+             {power_bank 2 lag_bank 2 MY} {power_bank 3 lag_bank 3 R0}}
 
 # ----------------------------------------------------------------------------
 # Results
@@ -202,7 +202,7 @@ if {[dict size $banks] == 12} {
 
   # Channel mouths: a soft blockage across the top of each channel
   set mouths 0
-  foreach pair {{line_bank 0 line_bank 2} {lag_bank 0 lag_bank 2} {line_bank 1 line_bank 3} {lag_bank 1 lag_bank 3}} {
+  foreach pair {{line_bank 0 line_bank 1} {line_bank 2 line_bank 3} {lag_bank 0 lag_bank 1} {lag_bank 2 lag_bank 3}} {
     set left [[dict get $banks [lrange $pair 0 1]] getBBox]
     set right [[dict get $banks [lrange $pair 2 3]] getBBox]
     set top [$left yMax]
@@ -241,6 +241,7 @@ proc port_edge {name} {
 
 set bad {}
 set along [dict create]
+set side [dict create]
 set north_other 0
 set north_test inf
 foreach term [$block getBTerms] {
@@ -256,6 +257,7 @@ foreach term [$block getBTerms] {
   set layer [$box getTechLayer]
   set direction [$layer getDirection]
   set edge [port_edge $name]
+  dict set side $name [string map {north_east north} $edge]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
   switch $edge {
@@ -293,7 +295,7 @@ if {$north_test <= $north_other} {
 check pin_sides [expr {[llength $bad] == 0}] \
   [expr {[llength $bad] ? [join [lrange $bad 0 4] "; "] : "[dict size $along] pins on their edges and layers"}]
 
-# Bus bits run in order along the edge, and the two lanes of iq_data do not mix
+# Bus bits run in order along the edge, with no other pin among them
 set bad {}
 foreach bus {iq_data px_data haddr htrans hsize hwdata hrdata scan_in scan_out} {
   set positions {}
@@ -310,16 +312,19 @@ foreach bus {iq_data px_data haddr htrans hsize hwdata hrdata scan_in scan_out} 
     }
     set previous [lindex $bit 1]
   }
-}
-set lane0 [lmap bit [lsearch -all -inline -regexp [dict keys $along] {^iq_data\[([0-9]|[12][0-9]|3[01])\]$}] {dict get $along $bit}]
-set lane1 [lmap bit [lsearch -all -inline -regexp [dict keys $along] {^iq_data\[(3[2-9]|[4-5][0-9]|6[0-3])\]$}] {dict get $along $bit}]
-if {[llength $lane0] != 32 || [llength $lane1] != 32
-    || !([tcl::mathfunc::max {*}$lane0] < [tcl::mathfunc::min {*}$lane1]
-         || [tcl::mathfunc::max {*}$lane1] < [tcl::mathfunc::min {*}$lane0])} {
-  lappend bad "iq_data lanes are not grouped"
+  set bus_side [dict get $side [lsearch -inline -regexp [dict keys $along] "^$bus\\\["]]
+  set first [lindex [lsort -integer -index 0 $positions] 0 1]
+  set last [lindex [lsort -integer -index 0 $positions] end 1]
+  dict for {name position} $along {
+    if {![regexp "^$bus\\\[" $name] && $position > $first && $position < $last
+        && [dict get $side $name] eq $bus_side} {
+      lappend bad "$name lies inside $bus"
+      break
+    }
+  }
 }
 check pin_order [expr {[llength $bad] == 0}] \
-  [expr {[llength $bad] ? [join $bad "; "] : "bus bits in order, lanes grouped"}]
+  [expr {[llength $bad] ? [join $bad "; "] : "bus bits in order and together"}]
 
 # ----------------------------------------------------------------------------
 # Routing layers and reserved M7 tracks

@@ -171,9 +171,15 @@ foreach pin [all_registers -clock_pins] {
 
 # Registers at the far end of a timed path from an input port or to an
 # output port. Clock ports and ports held by case analysis start no path.
+# In shift, scan_en reaches every scan flip-flop, so it is judged by its own
+# port budget below, and the port registers are those of the other ports,
+# the first and last flop of each chain among them.
 set port_registers [dict create]
 set inputs [lsearch -all -inline -not -exact [lmap port [all_inputs] {get_full_name $port}] clk]
 set inputs [lsearch -all -inline -not -exact $inputs hclk]
+if {$mode eq "shift"} {
+  set inputs [lsearch -all -inline -not -exact $inputs scan_en]
+}
 foreach {direction ports} [list -from [get_ports $inputs] -to [all_outputs]] {
   set paths [find_timing_paths $direction $ports -path_delay max -group_path_count 1000000 \
     -endpoint_path_count 1]
@@ -236,6 +242,29 @@ foreach clock {clk hclk} {
         puts $section [format "  %s %s macro %s insertion %.1f lead %.1f" $mode $corner $pin \
           [dict get $corner_times $corner] [expr {$mean - [dict get $corner_times $corner]}]]
       }
+    }
+  }
+}
+# scan_en against its 30% budget in shift, worst setup and hold slack
+if {$mode eq "shift"} {
+  foreach corner $corners {
+    set slacks {}
+    foreach side {max min} {
+      set paths [find_timing_paths -from [get_ports scan_en] -path_delay $side -scenes $corner \
+        -group_path_count 1]
+      if {[llength $paths] == 0} {
+        puts "FAIL $mode $corner: no timed path from scan_en"
+        exit 1
+      }
+      lappend slacks [get_property [lindex $paths 0] slack]
+    }
+    set line [format "%s %s scan_en setup_slack %.1f hold_slack %.1f" $mode $corner {*}$slacks]
+    puts $section $line
+    if {[tcl::mathfunc::min {*}$slacks] < 0} {
+      puts "FAIL $line"
+      incr failed
+    } else {
+      puts "PASS $line"
     }
   }
 }

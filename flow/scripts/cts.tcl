@@ -16,33 +16,9 @@ proc instance_count {} {
 }
 set placed_count [instance_count]
 
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "OUTPUT"} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-# Clock gate above a leaf driver, or the clock port where no gate is met
-proc clock_gate_of {inst} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set master [[$inst getMaster] getName]
-    if {[string match ICG* $master]} {
-      return [$inst getName]
-    }
-    if {![string match BUF* $master]} {
-      return ""
-    }
-    set net [[$inst findITerm A] getNet]
-    set driver [driver_of $net]
-    if {$driver eq "NULL"} {
-      return [lindex [lmap bterm [$net getBTerms] {$bterm getName}] 0]
-    }
-    set inst [$driver getInst]
-  }
-  return ""
+proc location_of {inst} {
+  set box [$inst getBBox]
+  list [expr {double([$box xMin]) / $::dbu}] [expr {double([$box yMin]) / $::dbu}]
 }
 
 # ----------------------------------------------------------------------------
@@ -74,19 +50,20 @@ if {[llength $srams] != 12} {
 # the trunks are routed.
 set_wire_rc -clock -layer M5
 
-# The tree builder takes the 95 clock gates for macros and would gather
-# them four at a time over up to 168 um. Pairs within 40 um, and a buffer
-# every 40 um on long nets, halved the spread of the register arrivals.
-# Extracted clock wires then came out slower than the M5 estimate and broke
-# the slew limit, so the buffers stood 30 um apart; at 30 um the routed tree
-# of run 003 still read 60 to 64 ps at typical on five buffer inputs, against
-# 60, so they stand 25 um apart.
+# The tree builder takes the clock gates' clock pins for macros and builds
+# each gate's subtree on its own. Level balancing keeps the number of levels
+# alike across the gates. Run 005 gathered the gates two at a time within
+# 40 um, which the one-lane trial of run 006 found 25 ps later at the tail
+# than the builder's own clustering (413 against 389 ps at the slow
+# corner), so the builder clusters them itself. Its dummy loads (about 550)
+# took 13 ps off the 99th percentile of the register arrivals. Extracted
+# clock wires came out slower than the M5 estimate and broke the slew limit
+# in run 003 with buffers 30 um apart, so they stand 25 um apart.
 clock_tree_synthesis \
   -root_buf BUFx16f_ASAP7_75t_$vt \
   -buf_list [list BUFx4_ASAP7_75t_$vt BUFx8_ASAP7_75t_$vt BUFx12f_ASAP7_75t_$vt] \
   -sink_clustering_enable \
-  -macro_clustering_size 2 \
-  -macro_clustering_max_diameter 40 \
+  -balance_levels \
   -distance_between_buffers 25 \
   -repair_clock_nets
 set tree_count [expr {[instance_count] - $placed_count}]
@@ -106,7 +83,7 @@ estimate_parasitics -placement
 # (110 ps) and at a leaf buffer (84 ps), where one wire ran to far loads.
 # The estimate here reads lower than the routed wire, so the loads of a
 # net that read over 50 ps get a buffer of their own at their centre,
-# ahead of leaf balancing, which then counts its delay.
+# ahead of gate balancing, which then counts its delay.
 set slew_target   50.0
 set slew_buffer   BUFx8_ASAP7_75t_$vt
 
@@ -173,22 +150,75 @@ proc pins_centre {pins} {
   list [expr {$x / [llength $pins] / $::dbu}] [expr {$y / [llength $pins] / $::dbu}]
 }
 
-# Each net over the target gets a buffer of its own at its loads' centre, the
-# strongest where it has more than eight loads. Run 004 put a BUFx8 there for
-# the sixteen lowest buffers of the divider's step clock, which still read
-# 85 ps here once the tree was finished, and 80.1 ps extracted at SS.
+# A net over the target whose driver is a tree buffer is split between the
+# buffer and copies of it on the same input, each taking the loads of one
+# part of the net from west to east (or south to north, along its longer
+# side), at most eight, so that no register gains a level. In the trials of
+# run 006 a buffer added below such a net clocked the west edge's input
+# registers 40 ps after the mean, and where it stood at the far pins it took
+# the same slew on its own input and chained four to six deep. A net that a
+# clock gate or the port drives still gets a buffer, halfway between the
+# driver and its pins, which halves the wire on each side.
+set slew_copies 0
+proc split_clock_net {net driver} {
+  set inst [$driver getInst]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend loads $iterm
+    }
+  }
+  set box [$net getTermBBox]
+  set axis [expr {[$box dx] >= [$box dy] ? 0 : 1}]
+  set sorted [lsort -real -index 0 [lmap iterm $loads {
+    list [lindex [pins_centre [list [get_pins [$iterm getName]]]] $axis] $iterm
+  }]]
+  set parts [expr {max(2, int(ceil([llength $loads] / 8.0)))}]
+  set size [expr {int(ceil([llength $loads] / double($parts)))}]
+  set input [[$inst findITerm A] getNet]
+  lassign [location_of $inst] driver_x driver_y
+  for {set first $size} {$first < [llength $loads]} {incr first $size} {
+    set group [lmap entry [lrange $sorted $first [expr {$first + $size - 1}]] {lindex $entry 1}]
+    lassign [pins_centre [lmap iterm $group {get_pins [$iterm getName]}]] x y
+    incr ::slew_copies
+    set copy [odb::dbInst_create $::block [$inst getMaster] clock_slew_copy_$::slew_copies]
+    $copy setLocation [expr {round(($driver_x + $x) / 2 * $::dbu)}] [expr {round(($driver_y + $y) / 2 * $::dbu)}]
+    $copy setPlacementStatus PLACED
+    set output [odb::dbNet_create $::block clock_slew_part_$::slew_copies]
+    $output setSigType CLOCK
+    [$copy findITerm A] connect $input
+    [$copy findITerm Y] connect $output
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $output
+    }
+  }
+}
+
 proc repair_clock_slew {target label} {
-  foreach round {1 2 3} {
+  foreach round {1 2} {
     set over [slow_clock_nets $target]
     lappend ::slew_report "$label round $round: [dict size $over] clock nets with pins over $target ps"
     if {[dict size $over] == 0} break
     dict for {net entries} $over {
+      set driver [driver_of $net]
+      if {$driver ne "NULL" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        split_clock_net $net $driver
+        continue
+      }
       set pins [lmap entry $entries {lindex $entry 0}]
-      set loads [llength [lsearch -all -inline -not -exact [lmap iterm [$net getITerms] {$iterm getIoType}] OUTPUT]]
-      set cell [expr {$loads > 8 ? "BUFx16f_ASAP7_75t_$::vt" : $::slew_buffer}]
-      insert_buffer -buffer_cell $cell -load_pins $pins -location [pins_centre $pins] \
+      set location [pins_centre $pins]
+      if {$driver ne "NULL"} {
+        lassign [location_of [$driver getInst]] driver_x driver_y
+        lassign $location x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > 10.0} {
+          set location [list [expr {($driver_x + $x) / 2}] [expr {($driver_y + $y) / 2}]]
+        }
+      }
+      insert_buffer -buffer_cell $::slew_buffer -load_pins $pins -location $location \
         -buffer_name clock_slew_buffer -net_name clock_slew
     }
+    global_connect
     detailed_placement
     estimate_parasitics -placement
   }
@@ -255,19 +285,8 @@ proc sink_arrival {pin} {
 }
 
 # ----------------------------------------------------------------------------
-# Leaf balancing
+# Gate balancing
 # ----------------------------------------------------------------------------
-
-# The tree builder balances the clock gates' subtrees against each other
-# and against the ungated registers only coarsely, about 100 ps apart at
-# the slow corner. Each leaf whose registers arrive early is delayed by
-# buffers ahead of its leaf buffer, one leaf at a time, towards the latest
-# leaves of its clock. A leaf that a clock gate or a mixed net drives gets
-# a buffer of its own first. Two rounds measure what the first one missed.
-set delay_buffer  BUFx2_ASAP7_75t_$vt
-set leaf_buffer   BUFx8_ASAP7_75t_$vt
-set balance_step  15.0
-set balance_band  10.0
 
 # Buffers and their nets take different stems, because a SPEF reader takes
 # NAME:NODE for a pin of instance NAME wherever one exists.
@@ -329,49 +348,61 @@ proc sink_spread {} {
   }
 }
 
-# The pin ahead of which a leaf's delay buffers go
-proc delay_entry {leaf pins} {
-  set inst [$::block findInst $leaf]
-  set output [driver_of [[sta::sta_to_db_pin [lindex $pins 0]] getNet]]
-  set pure [expr {[string match BUF* [[$inst getMaster] getName]]}]
-  foreach iterm [[$output getNet] getITerms] {
-    if {[$iterm getIoType] eq "INPUT" && ![dict exists $::sink_names [$iterm getName]]} {
-      set pure 0
+
+# The tree builder balances the levels below each clock gate, but its
+# latency estimate left the gates' subtrees 56 ps apart in their mean
+# arrival at the slow corner in the trial of run 006, the ungated registers
+# in the middle. A gate whose registers arrive early on average gets delay
+# buffers ahead of its clock pin, which moves its whole subtree at once.
+# Each clock aims at the mean of its ungated registers. A subtree that
+# arrives late is left as it is, because only the builder can shorten it.
+set gate_buffer  BUFx2_ASAP7_75t_$vt
+set gate_step    15.0
+set gate_band    8.0
+
+# Clock gate (or clock port, for ungated registers) -> {clock mean_ps count}
+proc gate_groups {} {
+  set groups [dict create]
+  dict for {leaf info} [clock_leaves] {
+    lassign $info clock mean pins
+    set gate [clock_gate_of [$::block findInst $leaf]]
+    set count [llength $pins]
+    if {[dict exists $groups $gate]} {
+      lassign [dict get $groups $gate] clock sum total
+      dict set groups $gate [list $clock [expr {$sum + $mean * $count}] [expr {$total + $count}]]
+    } else {
+      dict set groups $gate [list $clock [expr {$mean * $count}] $count]
     }
   }
-  if {!$pure} {
-    insert_buffer -buffer_cell $::leaf_buffer -load_pins $pins -location [location_of $inst] \
-      -buffer_name clock_leaf_buffer -net_name clock_leaf
-    set inst [[driver_of [[sta::sta_to_db_pin [lindex $pins 0]] getNet]] getInst]
+  dict map {gate entry} $groups {
+    lassign $entry clock sum total
+    list $clock [expr {$sum / $total}] $total
   }
-  get_pins [[$inst findITerm A] getName]
 }
 
-proc location_of {inst} {
-  set box [$inst getBBox]
-  list [expr {double([$box xMin]) / $::dbu}] [expr {double([$box yMin]) / $::dbu}]
+proc gate_spread {groups} {
+  set means [lmap entry [dict values $groups] {lindex $entry 1}]
+  format "%.1f to %.1f ps over %d subtrees" [tcl::mathfunc::min {*}$means] \
+    [tcl::mathfunc::max {*}$means] [llength $means]
 }
 
 set spread_before [sink_spread]
-set latest [dict create]
-dict for {leaf info} [clock_leaves] {
-  lassign $info clock mean
-  if {![dict exists $latest $clock] || $mean > [dict get $latest $clock]} {
-    dict set latest $clock $mean
-  }
-}
+set gates_before [gate_groups]
 set before [instance_count]
 foreach round {1 2} {
-  dict for {leaf info} [clock_leaves] {
-    lassign $info clock mean pins
-    set deficit [expr {[dict get $latest $clock] - $balance_band - $mean}]
-    set count [expr {$round == 1 ? int(floor($deficit / $balance_step)) : int(round($deficit / $balance_step))}]
+  set groups [gate_groups]
+  foreach gate [dict keys $groups] {
+    lassign [dict get $groups $gate] clock mean
+    set inst [$block findInst $gate]
+    if {$inst eq "NULL"} continue
+    set target [lindex [dict get $groups $clock] 1]
+    set deficit [expr {$target - $gate_band - $mean}]
+    set count [expr {$round == 1 ? int(floor($deficit / $gate_step)) : int(round($deficit / $gate_step))}]
     if {$count <= 0} continue
-    set entry [delay_entry $leaf $pins]
-    set location [location_of [[sta::sta_to_db_pin $entry] getInst]]
+    set entry [get_pins [[$inst findITerm CLK] getName]]
     for {set index 0} {$index < $count} {incr index} {
-      insert_buffer -buffer_cell $delay_buffer -load_pins $entry -location $location \
-        -buffer_name clock_delay_buffer -net_name clock_delay
+      insert_buffer -buffer_cell $gate_buffer -load_pins $entry -location [location_of $inst] \
+        -buffer_name clock_gate_delay -net_name clock_gate_delayed
     }
   }
   detailed_placement
@@ -379,6 +410,7 @@ foreach round {1 2} {
 }
 set balance_count [expr {[instance_count] - $before}]
 set spread_after [sink_spread]
+set gates_after [gate_groups]
 
 # ----------------------------------------------------------------------------
 # Early SRAM clocks
@@ -792,6 +824,7 @@ set before [instance_count]
 repair_timing -setup -repair_tns 100 -verbose
 set setup_count [expr {[instance_count] - $before}]
 
+report_hold_endpoints cts $hold_margin
 set before [instance_count]
 repair_timing -hold -hold_margin $hold_margin -verbose
 set hold_count [expr {[instance_count] - $before}]
@@ -807,15 +840,17 @@ estimate_parasitics -placement
 report_stage cts
 set report [open $::env(BUILD)/reports/cts.rpt a]
 
-puts $report "\nCells added: tree $tree_count, clock slew $slew_count, leaf balancing $balance_count,\
+puts $report "\nCells added: tree $tree_count, clock slew $slew_count, gate balancing $balance_count,\
   clock slew after balancing $late_slew_count, setup repair $setup_count, hold repair $hold_count"
 puts $report "Clock slew repair at the slow corner (estimate): [join $slew_report {; }]"
 puts $report "SRAM clock pin slew at the slow corner (estimate, ps): $sram_slews"
 puts $report [format "Scan enable delay: %d buffers, %.1f ps at the slow corner (estimate) for %.1f wanted" \
   $se_count $se_delay $se_target]
 puts $report "Scan chains ordered by clock leaf:\n  [join $scan_summary "\n  "]"
-puts $report "Register clock arrivals at the slow corner before balancing: $spread_before"
-puts $report "Register clock arrivals at the slow corner after balancing: $spread_after"
+puts $report "Register clock arrivals at the slow corner before gate balancing: $spread_before"
+puts $report "Register clock arrivals at the slow corner after gate balancing: $spread_after"
+puts $report "Clock gate subtree means at the slow corner: [gate_spread $gates_before] before,\
+  [gate_spread $gates_after] after"
 set port_range {}
 foreach offsets [list $port_before $port_after] {
   set values [lmap entry [dict values $offsets] {lindex $entry 1}]

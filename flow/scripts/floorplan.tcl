@@ -57,17 +57,21 @@ if {[dict size $banks] != 12} {
   utl::error FLW 132 "Found [dict size $banks] of the 12 bank macros."
 }
 
-# West to east: each lane's line-buffer pair, then its accumulator pair. The
-# left column of a pair is mirrored so that its pins face the channel, and a
-# power bank stands on its lag bank, flush with the pin edge. Stacked flush,
-# the two macros' edge pins (rd_out[0] of the power bank against the lag
-# bank's top pin) broke the M4 spacing rule in run 003, so a gap of one M4
-# track and row period (2.16 um) stands between them.
+# West to east: the line-buffer banks beside the input stage and the lane,
+# then the accumulator banks ahead of the estimator. Each pair faces one
+# channel: the left column is mirrored so that its pins face right, and a
+# power bank stands on its lag bank, flush with the pin edge. The lane
+# reaches all four banks of each kind, so the two accumulator channels sit
+# side by side and the shared adders above their common back gap are at
+# most one pair from either channel. Stacked flush, the two macros' edge
+# pins (rd_out[0] of the power bank against the lag bank's top pin) broke
+# the M4 spacing rule in run 003, so a gap of one M4 track and row period
+# (2.16 um) stands between them.
 set macro_columns {
-  {{line_bank 0} MY}                    {{line_bank 2} R0}
-  {{lag_bank 0} {power_bank 0} MY}      {{lag_bank 2} {power_bank 2} R0}
-  {{line_bank 1} MY}                    {{line_bank 3} R0}
-  {{lag_bank 1} {power_bank 1} MY}      {{lag_bank 3} {power_bank 3} R0}
+  {{line_bank 0} MY}                    {{line_bank 1} R0}
+  {{line_bank 2} MY}                    {{line_bank 3} R0}
+  {{lag_bank 0} {power_bank 0} MY}      {{lag_bank 1} {power_bank 1} R0}
+  {{lag_bank 2} {power_bank 2} MY}      {{lag_bank 3} {power_bank 3} R0}
 }
 
 proc um {value} {

@@ -25,9 +25,8 @@ proc bus_bits {bus {from 0} {to -1}} {
 # Each entry: interface, edge, then the ports in order. West and east run
 # south to north, north runs west to east.
 set pin_order [list \
-  [list input_lane0 west [bus_bits iq_data 0 31]] \
+  [list input_data west [bus_bits iq_data]] \
   [list input_control west {iq_valid iq_first iq_last iq_reject iq_ready}] \
-  [list input_lane1 west [bus_bits iq_data 32 63]] \
   [list pixel east [concat [bus_bits px_data] {px_valid px_ready}]] \
   [list fabric north [concat \
     {hclk hresetn hsel} [bus_bits htrans] hwrite [bus_bits hsize] [bus_bits haddr] \

@@ -36,16 +36,15 @@ proc span {interface} {
 # top, beside the input stage, and the pixel stream at mid height. On the
 # north edge the AHB bus lies left of the middle, the core clock at the
 # middle and test at the east end.
-set west_length [expr {[span input_lane0] + [span input_control] + [span input_lane1] + 2 * $group_gap}]
+set west_length [expr {[span input_data] + [span input_control] + $group_gap}]
 set west_start  [expr {($macro_top + $core_ury - $west_length) / 2}]
 if {$west_start < $macro_top + 2.0} {
   utl::error FLW 120 "Input stream pins do not fit above the macro row."
 }
 
 set group_start [dict create \
-  input_lane0   $west_start \
-  input_control [expr {$west_start + [span input_lane0] + $group_gap}] \
-  input_lane1   [expr {$west_start + [span input_lane0] + [span input_control] + 2 * $group_gap}] \
+  input_data    $west_start \
+  input_control [expr {$west_start + [span input_data] + $group_gap}] \
   pixel         [expr {($die_height - [span pixel]) / 2}] \
   fabric        [expr {0.35 * $die_width - [span fabric] / 2}] \
   core_clock    [expr {$die_width / 2}] \

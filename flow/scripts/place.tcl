@@ -87,29 +87,52 @@ proc macro_box {kind index} {
   utl::error FLW 201 "No macro $kind\[$index\]."
 }
 
-# The spares stand in two columns along the channel between the lane's lag
-# banks, gates first and the flip-flops in the middle.
+# The spares stand in two columns along each accumulator channel, gates
+# first and the flip-flops in the middle. The revision's change turned out
+# cheapest at the sequencer's sample register (specification, section 14),
+# so a third group stands around that register, wherever placement put it.
 set spare_count [expr {[tcl::mathop::+ {*}[dict values $spare_gates]] + $spare_flops}]
 set spare_gate_list {}
-foreach {lane left right} {0 0 2 1 1 3} {
+set spare_groups {}
+foreach {channel left right} {0 0 1 1 2 3} {
   set left_box  [macro_box lag_bank $left]
   set right_box [macro_box lag_bank $right]
-  set x_low  [expr {[$left_box xMax] / double($dbu) + 2.0}]
-  set x_high [expr {[$right_box xMin] / double($dbu) - 3.0}]
-  set y_low  [expr {[$left_box yMin] / double($dbu) + 6.0}]
-  set y_high [expr {[$left_box yMax] / double($dbu) - 6.0}]
-  set step   [expr {($y_high - $y_low) / ($spare_count - 1)}]
+  lappend spare_groups channel$channel [list \
+    [expr {[$left_box xMax] / double($dbu) + 2.0}] [expr {[$right_box xMin] / double($dbu) - 3.0}] \
+    [expr {[$left_box yMin] / double($dbu) + 6.0}] [expr {[$left_box yMax] / double($dbu) - 6.0}]]
+}
+set sample_x 0.0
+set sample_y 0.0
+set sample_count 0
+foreach inst [$block getInsts] {
+  if {[string match u_sequencer/sample_data* [$inst getName]]} {
+    lassign [$inst getLocation] x y
+    set sample_x [expr {$sample_x + $x / double($dbu)}]
+    set sample_y [expr {$sample_y + $y / double($dbu)}]
+    incr sample_count
+  }
+}
+if {$sample_count == 0} {
+  utl::error FLW 202 "No sample register in u_sequencer."
+}
+set sample_x [expr {$sample_x / $sample_count}]
+set sample_y [expr {$sample_y / $sample_count}]
+lappend spare_groups sequencer [list [expr {$sample_x - 3.0}] [expr {$sample_x + 3.0}] \
+  [expr {$sample_y - 10.0}] [expr {$sample_y + 10.0}]]
 
+foreach {group box} $spare_groups {
+  lassign $box x_low x_high y_low y_high
+  set step [expr {($y_high - $y_low) / ($spare_count - 1)}]
   set index 0
   dict for {master number} $spare_gates {
     for {set copy 0} {$copy < $number} {incr copy} {
       set x [expr {$index % 2 ? $x_high : $x_low}]
-      lappend spare_gate_list [spare spare_lane${lane}_$index $master $x [expr {$y_low + $index * $step}]]
+      lappend spare_gate_list [spare spare_${group}_$index $master $x [expr {$y_low + $index * $step}]]
       incr index
     }
   }
   for {set copy 0} {$copy < $spare_flops} {incr copy} {
-    set flop [spare spare_lane${lane}_$index SDFHx1 [expr {($x_low + $x_high) / 2}] \
+    set flop [spare spare_${group}_$index SDFHx1 [expr {($x_low + $x_high) / 2}] \
       [expr {$y_low + $index * $step}]]
     [$flop findITerm CLK] connect $clock_net
     incr index
@@ -150,6 +173,22 @@ foreach net {VDD VSS} {
 
 write_db $::env(BUILD)/3_place.odb
 report_stage place
+
+# Accumulator read-modify-write stages, worst setup slack of each at the slow
+# corner: read from the banks to the read word, add to the sums, write back
+# to the banks
+set accumulator_banks [get_cells -hierarchical {*lag_bank*u_macro *power_bank*u_macro}]
+set read_word [get_cells -hierarchical *read_word*]
+set sum_word [get_cells -hierarchical *sum_word*]
+set report [open $::env(BUILD)/reports/place.rpt a]
+puts $report "\nAccumulator stages, worst setup slack at the slow corner (ps)"
+foreach {stage from to} [list read $accumulator_banks $read_word add $read_word $sum_word \
+                           write $sum_word $accumulator_banks] {
+  set path [lindex [find_timing_paths -from $from -to $to -path_delay max -group_path_count 1] 0]
+  puts $report [format "  %-6s %8.1f  %s" $stage [get_property $path slack] \
+    [get_full_name [get_property $path endpoint]]]
+}
+close $report
 
 # Cells and macros without the grid. save_image takes one display option a
 # call and keeps it for the next, so a small first picture turns the layers

@@ -102,7 +102,12 @@ if {$overflow > 0} {
 # ----------------------------------------------------------------------------
 
 # The clock estimate of the placement stages is replaced by the routed
-# layers, and every cell that repair adds or moves is routed again.
+# layers, and every cell that repair adds or moves is routed again. The port
+# budgets count from each clock's mean register arrival, which moved about
+# 10 ps with the routed clock wires in run 005, so the SDC is read again
+# before any repair aims at them.
+estimate_parasitics -global_routing
+read_constraints
 estimate_parasitics -global_routing
 # Extracted, run 003 still missed hold by up to 3.6 ps after a 10 ps margin
 # here, so the margin is 15 ps. At 20 ps, a trial found 6,231 endpoints to
@@ -128,6 +133,7 @@ estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100 -verbose
 set_input_delay {*}$::core -min -$port_hold_margin $::core_scan_in
 set_input_delay {*}$::fabric -min -$port_hold_margin [get_ports {scan_in[15]}]
+report_hold_endpoints route $hold_margin
 repair_timing -hold -hold_margin $hold_margin -verbose
 read_constraints
 global_route -start_incremental

@@ -153,7 +153,7 @@ proc scan_head {flops start} {
 }
 
 # Last flop: one that reset loads and that is no synchronizer first stage,
-# closest in arrival, with 0.2 ps for each um from the end of the order
+# closest in arrival, with 0.1 ps for each um from the end of the order
 proc scan_tail {order} {
     lassign [scan_center [lindex $order end]] ex ey
     set best ""
@@ -161,7 +161,7 @@ proc scan_tail {order} {
     foreach flop [lrange $order 1 end] {
         if {![dict exists $::scan_reset_loaded $flop] || [scan_is_first_stage $flop]} continue
         lassign [scan_center $flop] x y
-        set score [expr {[scan_offset $flop] + 0.2 * (abs($x - $ex) + abs($y - $ey)) / $::dbu}]
+        set score [expr {[scan_offset $flop] + 0.1 * (abs($x - $ex) + abs($y - $ey)) / $::dbu}]
         if {$score < $best_score} {
             set best $flop
             set best_score $score
@@ -170,7 +170,17 @@ proc scan_tail {order} {
     return $best
 }
 
-# Leaves of one chain, visited nearest first from the first flop
+# Mean clock arrival (ps) of some flops
+proc scan_leaf_arrival {flops} {
+    set sum 0.0
+    foreach flop $flops {
+        set sum [expr {$sum + [lindex [dict get $::scan_arrival $flop] 1]}]
+    }
+    expr {$sum / [llength $flops]}
+}
+set scan_hop_band 3.0
+
+# Leaves of one chain, from the first flop
 proc scan_leaf_order {flops start} {
     set head [scan_head $flops $start]
     set leaves [dict create]
@@ -188,10 +198,24 @@ proc scan_leaf_order {flops start} {
         lappend order {*}$part
         set point [scan_center [lindex $order end]]
     }
+    # The next leaf is the nearest that is clocked no later than the last
+    # one, so that a hop between leaves cannot miss hold: in the first
+    # one-lane trial of run 006, 726 scan inputs came within the hold margin
+    # at the fast corner, launched 60 ps before their capture on average.
+    # Where every leaf left is later, the chain goes on at the latest.
+    set time [scan_leaf_arrival [list $head]]
     while {[dict size $leaves]} {
         set best ""
         set best_distance inf
+        set latest ""
+        set latest_time -inf
         dict for {leaf members} $leaves {
+            set leaf_time [scan_leaf_arrival $members]
+            if {$leaf_time > $latest_time} {
+                set latest $leaf
+                set latest_time $leaf_time
+            }
+            if {$leaf_time > $time + $::scan_hop_band} continue
             foreach flop $members {
                 lassign [scan_center $flop] fx fy
                 set distance [expr {abs($fx - [lindex $point 0]) + abs($fy - [lindex $point 1])}]
@@ -201,6 +225,10 @@ proc scan_leaf_order {flops start} {
                 }
             }
         }
+        if {$best eq ""} {
+            set best $latest
+        }
+        set time [scan_leaf_arrival [dict get $leaves $best]]
         set part [scan_nearest_order [dict get $leaves $best] $point]
         dict unset leaves $best
         lappend order {*}$part
@@ -312,12 +340,19 @@ for {set chain 0} {$chain < 16} {incr chain} {
     dict set scan_tails $chain [scan_tail_entry $chain [lindex $old end]]
 }
 
-# A chain without a flop that reset loads takes the nearest one from
-# another chain of its clock that has two or more.
-proc scan_reset_flops {flops} {
+# A chain without a flop that reset loads within 15 ps of the aim takes
+# the nearest such flop from another chain of its clock that has two or
+# more. In the first one-lane trial of run 006 the chains in the
+# estimator's corner held only late ones and ended 80 ps after the mean.
+# Where no chain can spare one, a chain keeps its own flops that reset
+# loads, whatever their arrival, and only a chain with none at all takes
+# one of any arrival.
+set scan_tail_band 15.0
+proc scan_reset_flops {flops {band inf}} {
     set found {}
     foreach flop $flops {
-        if {[dict exists $::scan_reset_loaded $flop] && ![scan_is_first_stage $flop]} {
+        if {[dict exists $::scan_reset_loaded $flop] && ![scan_is_first_stage $flop]
+            && [scan_offset $flop] <= $band} {
             lappend found $flop
         }
     }
@@ -327,13 +362,25 @@ set scan_members $scan_old
 set scan_donated 0
 for {set chain 0} {$chain < 16} {incr chain} {
     set members [dict get $scan_members $chain]
-    if {[llength [scan_reset_flops $members]]} continue
+    if {[llength [scan_reset_flops $members $scan_tail_band]]} continue
+    set band $scan_tail_band
+    set spare_chains 0
+    dict for {donor flops} $scan_members {
+        if {$donor != $chain && [dict get $scan_clock $donor] eq [dict get $scan_clock $chain]
+            && [llength [scan_reset_flops $flops $band]] >= 2} {
+            incr spare_chains
+        }
+    }
+    if {$spare_chains == 0} {
+        if {[llength [scan_reset_flops $members]]} continue
+        set band inf
+    }
     lassign [scan_center [lindex $members end]] x y
     set best ""
     set best_distance inf
     dict for {donor flops} $scan_members {
         if {$donor == $chain || [dict get $scan_clock $donor] ne [dict get $scan_clock $chain]} continue
-        set candidates [scan_reset_flops $flops]
+        set candidates [scan_reset_flops $flops $band]
         if {[llength $candidates] < 2} continue
         foreach flop $candidates {
             lassign [scan_center $flop] fx fy

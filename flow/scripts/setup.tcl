@@ -125,3 +125,124 @@ proc report_stage {stage} {
     -fields {slew cap fanout} -format full_clock_expanded >> $file
   report_checks -scenes fast -path_delay min -group_path_count 3 >> $file
 }
+
+# ----------------------------------------------------------------------------
+# Clock tree structure
+# ----------------------------------------------------------------------------
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Clock gate above a leaf driver, or the clock port where no gate is met
+proc clock_gate_of {inst} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return [$inst getName]
+    }
+    if {![string match BUF* $master]} {
+      return ""
+    }
+    set net [[$inst findITerm A] getNet]
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+      return [lindex [lmap bterm [$net getBTerms] {$bterm getName}] 0]
+    }
+    set inst [$driver getInst]
+  }
+  return ""
+}
+
+proc clock_net_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      return [$iterm getNet]
+    }
+  }
+  return NULL
+}
+
+# ----------------------------------------------------------------------------
+# Hold endpoints
+# ----------------------------------------------------------------------------
+
+# Endpoints within the hold repair margin at each corner, grouped by the
+# pin that they end on and by how launch and capture are clocked: from one
+# leaf net, from two leaves under one clock gate (or both ungated), across
+# gates, or from a port. The mean clock latencies of a group tell a short
+# data path (equal latencies) from a tree that clocks the capture late.
+proc hold_pin_kind {pin} {
+  set iterm [sta::sta_to_db_pin $pin]
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    return sram
+  }
+  switch [[$iterm getMTerm] getName] {
+    SI      { return scan }
+    D       { return data }
+    ENA     { return gate }
+    default { return other }
+  }
+}
+
+proc hold_clocking {start end} {
+  set launch [clock_net_of [[sta::sta_to_db_pin $start] getInst]]
+  set capture [clock_net_of [[sta::sta_to_db_pin $end] getInst]]
+  if {$launch eq "NULL" || $capture eq "NULL"} {
+    return unknown
+  }
+  if {$launch eq $capture} {
+    return leaf
+  }
+  expr {[gate_of_net $launch] eq [gate_of_net $capture] ? "gate" : "across"}
+}
+
+proc gate_of_net {net} {
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    return [lindex [lmap bterm [$net getBTerms] {$bterm getName}] 0]
+  }
+  clock_gate_of [$driver getInst]
+}
+
+proc report_hold_endpoints {stage margin} {
+  set out [open $::env(BUILD)/reports/${stage}_hold.rpt w]
+  puts $out "Hold endpoints within $margin ps, before hold repair"
+  puts $out "Clock latency (ps) is the mean at launch and at capture."
+  puts $out [format "%-6s %-6s %-8s %7s %9s %9s %9s" corner pin clocking count worst_ps launch capture]
+  foreach scene {fast slow} {
+    set groups [dict create]
+    foreach path [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000000 \
+                    -endpoint_path_count 1 -slack_max $margin] {
+      set slack [get_property $path slack]
+      set capture [expr {[$path target_clk_delay] * 1e12}]
+      set launch [expr {$capture + [$path clk_skew] * 1e12}]
+      set start [get_property $path startpoint]
+      set end [get_property $path endpoint]
+      if {[sta::sta_to_db_pin $end] eq "NULL"} {
+        set key "output port"
+      } elseif {[sta::sta_to_db_pin $start] eq "NULL"} {
+        set key "[hold_pin_kind $end] port"
+      } else {
+        set key "[hold_pin_kind $end] [hold_clocking $start $end]"
+      }
+      if {![dict exists $groups $key]} {
+        dict set groups $key [list 0 inf 0.0 0.0]
+      }
+      lassign [dict get $groups $key] count worst launch_sum capture_sum
+      dict set groups $key [list [incr count] [expr {min($worst, $slack)}] \
+        [expr {$launch_sum + $launch}] [expr {$capture_sum + $capture}]]
+    }
+    foreach key [lsort [dict keys $groups]] {
+      lassign [dict get $groups $key] count worst launch_sum capture_sum
+      puts $out [format "%-6s %-6s %-8s %7d %9.1f %9.1f %9.1f" $scene {*}$key $count $worst \
+        [expr {$launch_sum / $count}] [expr {$capture_sum / $count}]]
+    }
+  }
+  close $out
+}
