@@ -132,15 +132,71 @@ $(BUILD)/6_final.odb: $(STAMPS)/finish.sha256
 	$(STAGE_ENV) PYTHON_EXE=$(PYTHON_EXE) $(call TIMED,finish) $(OPENROAD) -log $(BUILD)/logs/finish.log \
 	    $(SCRIPTS)/finish.tcl
 
-# Hand-off views: GDS, DEF, netlist and SPEF come from the finish stage, the
-# abstract, constraints and one timing model a corner from views.tcl.
-views: $(BUILD)/6_final.odb
-	@mkdir -p $(BUILD)/logs
-	for corner in slow fast; do \
-	    $(STAGE_ENV) VIEW_CORNER=$$corner $(OPENROAD) -log $(BUILD)/logs/views_$$corner.log \
-	        $(SCRIPTS)/views.tcl || exit 1; \
+# ----------------------------------------------------------------------------
+# Pulse-reject revision
+# ----------------------------------------------------------------------------
+
+# The revision is the frozen RTL and bench with the patches of eco/ applied to
+# a copy, synthesized with the same settings, and built from the base's final
+# database by eco.tcl, which changes only the revision's cones. The finish
+# stage then runs on its result as on the base.
+ECO_BUILD    := build/$(DESIGN)_eco
+ECO_SRC      := $(ECO_BUILD)/src
+ECO_PATCHES  := $(sort $(wildcard eco/*.patch))
+ECO_RTL       = $(abspath $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL)))
+ECO_SIGNOFF  := signoff/$(DESIGN)_eco.toml
+
+$(eval $(call stamp,eco_src,$(RTL) $(ECO_PATCHES) $(wildcard tb/*.sv tb/models/*.v tests/cases/*)))
+$(eval $(call stamp,eco_synth,$(CONFIG) $(ECO_PATCHES) $(SDC) $(wildcard flow/synth/*.tcl)))
+$(eval $(call stamp,eco,$(BUILD)/6_final.odb $(ECO_BUILD)/1_synth.v $(SDC) $(SCRIPTS)/setup.tcl \
+  $(SCRIPTS)/eco.tcl))
+
+.PHONY: eco eco-src eco-synth
+
+eco-src: $(ECO_SRC)/applied
+eco-synth: $(ECO_BUILD)/1_synth.v
+eco: $(ECO_BUILD)/6_final.odb
+
+$(ECO_SRC)/applied: $(STAMPS)/eco_src.sha256
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r rtl tb tests $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --forward --quiet < $$patch || exit 1; done
+	touch $@
+
+$(ECO_BUILD)/1_synth.v: $(STAMPS)/eco_synth.sha256 $(ECO_SRC)/applied
+	@mkdir -p $(ECO_BUILD)/logs
+	rm -f $(ECO_BUILD)/orfs/results/asap7/$(DESIGN)/base/1_*
+	$(call TIMED,eco_synth) $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(CONFIG)) \
+	    WORK_HOME=$(abspath $(ECO_BUILD)/orfs) FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) \
+	    VERILOG_FILES="$(ECO_RTL)" $(ORFS_ARGS) synth
+	cp $(ECO_BUILD)/orfs/results/asap7/$(DESIGN)/base/1_2_yosys.v $@
+
+$(ECO_BUILD)/5_2_route.odb: $(STAMPS)/eco.sha256
+	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports && install -d -m 700 $(ECO_BUILD)/runtime
+	cp $(BUILD)/flow_vars.tcl $(BUILD)/scan_chains_cts.txt $(ECO_BUILD)/
+	$(STAGE_ENV) BUILD=$(abspath $(ECO_BUILD)) BASE=$(abspath $(BUILD)) NUM_CORES=$(ROUTE_CORES) \
+	    $(call TIMED,eco) openroad -no_init -threads $(ROUTE_CORES) -exit \
+	    -log $(ECO_BUILD)/logs/eco.log $(SCRIPTS)/eco.tcl
+
+$(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/5_2_route.odb $(SCRIPTS)/finish.tcl
+	$(STAGE_ENV) BUILD=$(abspath $(ECO_BUILD)) PYTHON_EXE=$(PYTHON_EXE) $(call TIMED,eco_finish) \
+	    $(OPENROAD) -log $(ECO_BUILD)/logs/finish.log $(SCRIPTS)/finish.tcl
+
+# Hand-off views of both revisions. GDS, netlist and SPEF come from the
+# finish stage. The abstract, the constraints of each mode and one timing
+# model a mode and corner come from views.tcl, each corner in a session of
+# its own, and the placed pin order from write_pin_order.tcl.
+views: $(BUILD)/6_final.odb $(ECO_BUILD)/6_final.odb
+	for build in $(BUILD) $(ECO_BUILD); do \
+	    mkdir -p $$build/logs; \
+	    for mode in func shift; do for corner in slow fast; do \
+	        $(STAGE_ENV) BUILD=$(CURDIR)/$$build FLOW_SDC=$(CURDIR)/constraints/$(DESIGN)_$$mode.sdc \
+	            VIEW_CORNER=$$corner $(OPENROAD) -log $$build/logs/views_$${mode}_$$corner.log \
+	            $(SCRIPTS)/views.tcl || exit 1; \
+	    done; done; \
+	    BUILD=$(CURDIR)/$$build $(OPENROAD) -log $$build/logs/pin_order.log scripts/write_pin_order.tcl || exit 1; \
+	    cp $$build/6_final.gds $$build/6_final.v $$build/6_final_*.spef $$build/views/ || exit 1; \
 	done
-	cp $(BUILD)/6_final.gds $(BUILD)/6_final.v $(BUILD)/6_final_*.spef $(BUILD)/views/
 
 # Picture of the final layout for the run records
 picture: $(BUILD)/6_final.odb
@@ -164,54 +220,71 @@ signoff-early: $(BUILD)/3_place.odb
 # ----------------------------------------------------------------------------
 
 # The sign-off command on the final layout, then the project's own checks of
-# what it does not measure. Every check runs, and the target fails if any of
-# them failed. Each step's time and peak memory go to logs/.
+# what it does not measure, for the base and then for the pulse-reject
+# revision. Every check runs, and the target fails if any of them failed.
+# Each step's time and peak memory go to logs/. The checks read the layout
+# of CHECK_BUILD, the base's unless the revision's is named.
 MEASURED     = /usr/bin/time -f "%e s %M KB" -o $(BUILD)/logs/$(1).seconds
-CHECK_ENV    = BUILD=$(abspath $(BUILD)) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
+CHECK_BUILD ?= $(BUILD)
+CHECK_RTL   ?= rtl
+CHECK_BENCH ?= tests/four_state/curlew_cfe_reset_tb.v
+CHECK_TAG   ?=
+CHECK_ENV    = BUILD=$(abspath $(CHECK_BUILD)) PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
                NUM_CORES=$(NUM_CORES) FLOW_SCRIPTS=$(abspath $(SCRIPTS)) FLOW_HOME=$(FLOW_HOME) \
                DESIGN=$(DESIGN) FLOW_SDC=$(abspath $(FLOW_SDC))
+ECO_CHECKS   = CHECK_BUILD=$(ECO_BUILD) CHECK_RTL=$(ECO_SRC)/rtl CHECK_TAG=_eco \
+               CHECK_BENCH=$(ECO_SRC)/tests/four_state/curlew_cfe_reset_tb.v
 
 # SIGNOFF_ARGS=--record renews runs/signoff.csv after a change that moves the
 # main figures.
 SIGNOFF_ARGS ?=
 
-signoff: $(BUILD)/6_final.odb
+signoff: $(BUILD)/6_final.odb $(ECO_BUILD)/6_final.odb
 	@mkdir -p $(BUILD)/logs
 	status=0; \
 	$(call MEASURED,signoff) signoff run $(SIGNOFF_CFG) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
+	$(call MEASURED,signoff_eco) signoff run $(ECO_SIGNOFF) || status=1; \
+	for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check $(ECO_CHECKS) || status=1; \
+	done; \
 	$(MAKE) --no-print-directory times; \
 	exit $$status
 
-own-checks: $(BUILD)/6_final.odb
+own-checks: $(CHECK_BUILD)/6_final.odb
 	status=0; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
 	exit $$status
 
-check-utilization: $(BUILD)/6_final.odb
-	$(CHECK_ENV) $(call MEASURED,$@) $(OPENROAD) -log $(BUILD)/logs/$@.log scripts/check_utilization.tcl
+check-utilization: $(CHECK_BUILD)/6_final.odb
+	$(CHECK_ENV) $(call MEASURED,$@$(CHECK_TAG)) $(OPENROAD) -log $(BUILD)/logs/$@$(CHECK_TAG).log \
+	    scripts/check_utilization.tcl
 
-check-m7-tracks: $(BUILD)/6_final.odb
-	$(CHECK_ENV) $(call MEASURED,$@) $(OPENROAD) -log $(BUILD)/logs/$@.log scripts/check_m7_tracks.tcl
+check-m7-tracks: $(CHECK_BUILD)/6_final.odb
+	$(CHECK_ENV) $(call MEASURED,$@$(CHECK_TAG)) $(OPENROAD) -log $(BUILD)/logs/$@$(CHECK_TAG).log \
+	    scripts/check_m7_tracks.tcl
 
-check-clock-slew: $(BUILD)/6_final.odb
-	$(CHECK_ENV) $(call MEASURED,$@) $(OPENROAD) -log $(BUILD)/logs/$@.log scripts/clock_slew.tcl
+check-clock-slew: $(CHECK_BUILD)/6_final.odb
+	$(CHECK_ENV) $(call MEASURED,$@$(CHECK_TAG)) $(OPENROAD) -log $(BUILD)/logs/$@$(CHECK_TAG).log \
+	    scripts/clock_slew.tcl
 
-check-clock-tree: $(BUILD)/6_final.odb
-	$(CHECK_ENV) $(call MEASURED,$@) $(OPENROAD) -log $(BUILD)/logs/$@.log scripts/clock_tree_report.tcl
+check-clock-tree: $(CHECK_BUILD)/6_final.odb
+	$(CHECK_ENV) $(call MEASURED,$@$(CHECK_TAG)) $(OPENROAD) -log $(BUILD)/logs/$@$(CHECK_TAG).log \
+	    scripts/clock_tree_report.tcl
 
-check-scan-shift: $(BUILD)/6_final.odb
+check-scan-shift: $(CHECK_BUILD)/6_final.odb
 	@mkdir -p $(BUILD)/logs
-	$(call MEASURED,$@) python3 scripts/scan_shift.py $(BUILD)/6_final.v --chains $(BUILD)/scan_chains_cts.txt
+	$(call MEASURED,$@$(CHECK_TAG)) python3 scripts/scan_shift.py $(CHECK_BUILD)/6_final.v \
+	    --chains $(CHECK_BUILD)/scan_chains_cts.txt
 
-check-four-state: $(BUILD)/6_final.odb
+check-four-state: $(CHECK_BUILD)/6_final.odb
 	@mkdir -p $(BUILD)/logs
-	$(call MEASURED,$@) scripts/four_state.sh --rtl rtl
-	scripts/four_state.sh --netlist $(BUILD)/6_final.v
+	$(call MEASURED,$@$(CHECK_TAG)) scripts/four_state.sh --rtl $(CHECK_RTL) --bench $(CHECK_BENCH)
+	scripts/four_state.sh --netlist $(CHECK_BUILD)/6_final.v --bench $(CHECK_BENCH)
 
 # CI runs the sign-off front end, the flow through placement, the early
 # sign-off on the placed database and the floorplan check, and prints the
@@ -226,7 +299,7 @@ ci:
 
 times:
 	@for step in signoff_front synth floorplan place signoff_early check_floorplan cts route finish \
-	        signoff $(OWN_CHECKS); do \
+	        signoff $(OWN_CHECKS) eco_synth eco eco_finish signoff_eco $(addsuffix _eco,$(OWN_CHECKS)); do \
 	    test -f $(BUILD)/logs/$$step.seconds && \
 	        printf "%-20s %s\n" $$step "$$(tail -1 $(BUILD)/logs/$$step.seconds)"; \
 	done; true

@@ -11,13 +11,15 @@ fail() {
     exit 1
 }
 
-usage="usage: scripts/four_state.sh [--rtl DIR | --netlist FILE]"
+usage="usage: scripts/four_state.sh [--rtl DIR | --netlist FILE] [--bench FILE]"
 rtl_dir=rtl
 netlist=
+bench=tests/four_state/curlew_cfe_reset_tb.v
 while [ $# -gt 0 ]; do
     case $1 in
         --rtl)     [ $# -ge 2 ] || fail "$usage"; rtl_dir=$2; shift 2 ;;
         --netlist) [ $# -ge 2 ] || fail "$usage"; netlist=$2; shift 2 ;;
+        --bench)   [ $# -ge 2 ] || fail "$usage"; bench=$2; shift 2 ;;
         *)         fail "$usage" ;;
     esac
 done
@@ -28,7 +30,6 @@ done
 
 work=build/four_state
 mkdir -p $work
-bench=tests/four_state/curlew_cfe_reset_tb.v
 macro_models=(tb/models/fakeram_256x128.v tb/models/fakeram7_256x32.v)
 for file in $bench "${macro_models[@]}"; do
     [ -f "$file" ] || fail "missing $file"

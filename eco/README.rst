@@ -1,0 +1,114 @@
+.. ============================================================================
+.. README.rst   Pulse-reject revision of the slice
+.. ============================================================================
+
+================================
+Curlew-CFE pulse-reject revision
+================================
+
+1. Revision
+===========
+
+The pulse-reject revision reads ``iq_reject`` on the first beat of each
+pulse. A rejected pulse adds nothing to any pixel, and the pulse after it
+adds its fast-time lag and power but no slow-time lag. A rejected pulse 0
+still clears the sums, and a rejected final pulse still releases the tile's
+pixels. The function is defined in the Curlew-CFE specification, section 14,
+and the ports in the Curlew-CFE interface datasheet, section 3.6. The base
+revision ignores the bit, and both revisions are delivered.
+
+The base RTL in ``rtl/`` and the testbench in ``tb/`` are those of the base
+revision and stay as they are. The revision's sources are copies of both with
+the patches of this folder applied.
+
+2. Patches
+==========
+
+The patches apply with ``patch -p1`` from the root of a copy. The following
+table lists the files that they change.
+
+.. list-table:: Patches
+   :header-rows: 1
+   :widths: 26 24 50
+
+   * - Patch
+     - File
+     - Change
+   * - ``pulse_reject.patch``
+     - ``rtl/cfe_input.v``
+     - port register for ``iq_reject`` beside those of the other ``iq_*``
+       inputs
+   * -
+     - ``rtl/cfe_sequencer.v``
+     - pulse flag loaded on each pulse's first beat, zero samples while it
+       is set
+   * -
+     - ``rtl/curlew_cfe.v``
+     - ``iq_reject`` to the input stage, the registered bit to the sequencer
+   * -
+     - ``rtl/cfe_registers.v``
+     - revision field of ``ID`` set to 1
+   * - ``pulse_reject_tb.patch``
+     - ``tb/curlew_cfe_tb.sv``
+     - ``REVISION`` set to 1, so that ``ID`` and the reject run expect the
+       revision
+
+A rejected pulse reaches the line buffer and the lane as zero samples. Every
+product is then zero, the accumulator's first-pulse clear and final-pulse
+release work as in the base revision, and the line buffer gives the next
+pulse zeros as its slow-time reference. The two new flip-flops are plain
+registers without reset, because the first beat of every tile loads the
+pulse flag.
+
+The following table gives the change as counted by Yosys (``synth
+-flatten``), for one lane, from the base RTL and the patched copy.
+
+.. list-table:: Cell count of the change
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Count
+     - Base
+     - Revision
+     - Change
+   * - flip-flops
+     - 5,691
+     - 5,693
+     - +2
+   * - generic cells without ABC (``-noabc``)
+     - 37,474
+     - 37,484
+     - +10
+   * - sample registers with a synchronous clear
+     - 0
+     - 32
+     - +32
+
+The 32 sample registers keep their load enable and gain a clear, which
+ASAP7 builds in the gate in front of each flip-flop.
+
+3. Building
+===========
+
+``make eco-src`` copies ``rtl/``, ``tb/`` and ``tests/`` to
+``build/curlew_cfe_eco/src`` and applies every ``eco/*.patch`` in that
+folder, in name order. The copy is made again whenever the RTL, the
+testbench, the test cases or a patch changes. The revision's design
+description, ``eco/design.json``, names the patched copies, and its sign-off
+configuration is ``signoff/curlew_cfe_eco.toml``, with the base revision's
+limits.
+
+.. code-block:: text
+
+   make eco-src
+   signoff run signoff/curlew_cfe_eco.toml --only design,bench
+
+4. Verification
+===============
+
+The cases ``reject_ensemble8`` and ``reject_ensemble64`` in ``tests/cases``
+hold the expected pixels of both revisions. The testbench's run
+``+test=reject`` plays them and expects the base pixels with ``REVISION`` =
+0, which shows that the base ignores the bit, and the revision's pixels with
+``REVISION`` = 1. Every other run plays beats with ``iq_reject`` low and
+passes on both revisions unchanged.
