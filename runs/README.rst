@@ -72,3 +72,12 @@ later runs with it. The routed pictures are written by ``make picture``
      - 0 (router and sign-off deck)
      - 78,716; 6,465 hold buffers inserted
      - 57.58% utilization routed
+   * - 006
+     - one lane: placement, tree builder and clock tree stage trials, ECO routing method on run 005's layout
+     - +32.3 placed (ideal clocks), +3.6 after the tree (fourth trial)
+     - 0
+     - +9.7 after the tree (fourth trial)
+     - 0
+     - not routed
+     - 43,465 synthesized; 1,945 hold buffers at the tree (fourth trial)
+     - 52.95% starting utilization

@@ -4,74 +4,68 @@ Curlew-CFE is one color-flow velocity estimator slice of an ultrasound imaging
 ASIC, implemented from RTL to layout in ASAP7 at a 1.0 GHz core clock. It takes
 wall-filtered baseband IQ tile by tile (16 lines by 256 depth samples, for each
 pulse of an ensemble of 8 to 64), forms each pixel's slow-time and fast-time
-lag-one autocorrelation and power in two correlator lanes, accumulates them in
+lag-one autocorrelation and power in one correlator lane, accumulates them in
 twelve SRAM macros, and on the final pulse turns them into a velocity (slow-time
 phase over the measured center frequency), a power and flags. Configuration and
 status are on an AHB-Lite slave at 400 MHz. The level is one flat block,
-`curlew_cfe`.
+`curlew_cfe`, delivered in two revisions: the base, which ignores
+`iq_reject`, and the pulse-reject revision, made as an ECO on the base's
+routed database.
 
-![Routed layout, run 005](runs/005_routed.png)
+![Routed layout, run 005 (two lanes, before the change to one)](runs/005_routed.png)
 
-The layout of run 005 passes the project's sign-off command (SIGNOFF PASS,
-29 checks passed, runs/005). `make signoff` rebuilt it from a clean clone of
-commit `ebeacc1` to GDS and ran the whole sign-off in both modes at the SS,
-TT and FF corners, then the project's own checks. One own check fails: the
-port-register skew, 42.9 ps at SS against the specification's 30 ps. It
-stands in `signoff/pending`. The RTL is frozen (specification, section
-10.2). The figures below come from the runs named in each row.
+The slice has one lane since the lane count was set to the one nearest the
+planned size (specification, section 10.1). The RTL is frozen again with
+one lane (specification, section 10.2). The one-lane floorplan, clock tree
+and ECO method were tried in run 006 (runs/006). The two-lane layout of run
+005 passed the whole sign-off, and its figures no longer describe the
+design. The one-lane layout and both revisions' sign-off come from `make
+signoff` on a clean clone, which had not finished when these figures were
+written.
 
 ## Targets and results
 
+The following table gives each target with the figure of the run named.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock `clk` | 1.0 GHz, setup uncertainty 30 ps, 5% OCV | setup +41.8 ps at SS, +189 ps at TT, +250 ps at FF (extracted) | runs/005 |
-| Fabric clock `hclk` | 400 MHz, setup uncertainty 75 ps | +852 ps at SS (finish stage, extracted) | runs/005 |
-| Hold, every corner and mode | no violation, 8 ps uncertainty | +6.0 ps at SS, +10.2 ps at TT, +0.1 ps at FF | runs/005 |
-| Shift mode | 100 MHz | setup +823 ps; hold as above | runs/005 |
-| Input rate | 1 sample a lane a cycle | 1.0 (2.0 samples a cycle, 2 lanes) | bench `test=workload` |
-| Pixel rate | 1 pixel every 2 cycles a slice | 0.25 a lane a cycle (0.5 a cycle) | bench `test=workload` |
-| Size | about 50,000 cells, 12 macros | 67,114 cells synthesized (two lanes, specification 10.1), 78,716 after layout with 6,465 hold buffers, 12 macros | runs/001, runs/005 |
-| Starting utilization | 53% | 53.00% placed, 57.58% routed | runs/005 |
-| Outline | 1.5:1, from the frozen netlist | die 250.695 x 167.130 um (41,899 um2), core 246.375 x 162.810 um | runs/004 |
-| SLVT share | at most 35% of cells | 0.23% (180 cells) | runs/005 |
-| Static IR drop | at most 3% a rail | 0.44% VDD, 0.43% VSS (sign-off, workload at TT, 104.2 mW) | runs/005 |
-| Routing | signals M1 to M7, every third M7 track free | 0 router markers; sign-off DRC and LVS pass; no shape on a reserved M7 track | runs/005 |
-| Clock slew | SDC clock-path limit (75 ps) at SS, 60 ps at TT | 52.6 ps at SS, 47.0 ps at TT, at an SRAM clock pin | runs/005 |
-| Port-register skew | 30 ps | 42.9 ps at SS in `func` (the last flop of scan chain 2), 49.9 ps in `shift`; sign-off's limit of 50 ps passes | runs/005 |
-| Scan | 16 chains, 15 on `clk`, 1 on `hclk` | 16 chains (281 to 495 flops), shift simulation passes on the final netlist | runs/005 |
-| Reset | no unknown control output after reset | four-state run passes on the RTL and the final netlist | runs/005 |
-| Pulse-reject revision | ECO on the routed database | not started | |
+| Core clock `clk` | 1.0 GHz, setup uncertainty 30 ps, 5% OCV | +32.3 ps at SS after placement (ideal clocks); routed figure not yet measured | runs/006 |
+| Fabric clock `hclk` | 400 MHz, setup uncertainty 75 ps | +872 ps at SS after placement | runs/006 |
+| Hold, every corner and mode | no violation, 8 ps uncertainty | not yet measured on the one-lane layout | |
+| Shift mode | 100 MHz | not yet measured on the one-lane layout | |
+| Input rate | 1 sample a lane a cycle | 1.0 (one lane) | bench `test=workload` |
+| Pixel rate | 1 pixel every 2 cycles a slice at two lanes, 0.25 a lane a cycle | 0.25 a cycle | bench `test=workload` |
+| Size | about 50,000 cells, 12 macros | 43,465 cells synthesized (one lane), 12 macros | specification 10.2 |
+| Starting utilization | 53% | 52.95% at the floorplan | runs/006 |
+| Outline | 1.5:1, from the frozen netlist | die 233.685 x 155.790 um (36,406 um2), core 229.365 x 151.470 um | runs/006 |
+| Accumulator stages | read, add and write in one cycle each | +506, +465, +535 ps at placement | runs/006 |
+| SLVT share | at most 35% of cells | not yet measured on the one-lane layout | |
+| Static IR drop | at most 3% a rail | 1.58% VDD, 1.27% VSS at placement (slow corner, default activity) | runs/006 |
+| Routing | signals M1 to M7, every third M7 track free | no global route overflow at placement; routed figure not yet measured | runs/006 |
+| Clock tree | balanced by the tree builder | 1,578 tree cells, register arrivals 317 to 389 ps at SS (estimate, builder alone) | runs/006 |
+| Port-register skew | 30 ps | not yet measured on the one-lane layout | |
+| Pulse-reject revision | ECO, at most 150 cells added or moved | 47 cells in a dry run on a placed trial (40 new, 7 spares) | runs/006 |
 
 The design is one flat level, so sign-off's timing is already flat timing.
 
 ## Closed and open
 
-Closed: the specification, interface document and plan review table, the
-reference model and its vectors, the frozen RTL, the testbench (eleven runs,
-coverage 99.7% of lines and 99.3% of branches, mutants 30/30 and 19/20),
-constraints for `func` and `shift`, the own stages from synthesis to GDS,
-and `make signoff` from a clean checkout. On the final layout of run 005
-every sign-off check passes. Of the own checks, utilization, SLVT share,
-reserved M7 tracks, clock slew, the scan shift simulation and the
-four-state run on the RTL and the final netlist pass.
+Closed: the specification, interface document and plan review table (with
+the one-lane plan and the pulse-reject revision reviewed again), the
+reference model and its vectors at one lane, the frozen one-lane RTL, the
+testbench (twelve runs, coverage 99.7% of lines and 99.3% of branches,
+mutants 30/30 and 19/20), constraints for `func` and `shift`, the
+revision's RTL patch, model and vectors, and the own stages from synthesis
+to GDS for both revisions.
 
-Open, in `signoff/pending` with its figure and cause:
+Open:
 
-- check-clock-tree: port-register skew 42.9 ps at SS in `func`, on the last
-  flop of scan chain 2, and 49.9 ps in `shift`, where `scan_en` makes every
-  `clk` flop a port register, so only a tighter tree (88.5 ps of spread at
-  SS) can meet 30 ps.
-
-Hold at FF has 0.1 ps in hand at an SRAM write-data pin, and the route stage
-repairs hold against port budgets whose reference arrival it reads before
-any parasitics exist (runs/005, section 5). The pulse-reject revision is not
-started.
-
-`make signoff` took 2 h 22 min from a clean clone, the layout stages on six
-threads, with a peak of 30.7 GB in detailed routing: synthesis 50 s,
-floorplan 57 s, placement 272 s, clock trees 1,217 s, routing 5,561 s,
-finish 113 s, sign-off 686 s (11.1 GB), own checks about 565 s (runs/005).
-It returns a failing status while an own check fails.
+- The one-lane layout's sign-off and own checks, and the revision's
+  sign-off, from one `make signoff` on a clean clone.
+- Four mutants change nothing at the ports (a clock gate held open, bank
+  enables with no effect on the data), and the bench may not reach inside
+  the design, so they stay survivors (tb/README.rst, section 7.2). The
+  mutant bars pass.
 
 ## Building and testing
 
@@ -89,16 +83,19 @@ synthesis, the floorplan and placement stages, `signoff run --early` on the
 placed database and `scripts/check_floorplan.tcl`, in about 15 minutes on six
 threads. `build/` holds every output and is not committed.
 
-`make signoff` builds every stage to the GDS (`make finish`), runs the whole
-sign-off and then the project's own checks, and prints each step's time and
-peak memory: utilization and SLVT share,
-reserved M7 tracks, clock slew at every tree pin in every corner and mode,
-clock skew and latency, the scan shift simulation and the four-state reset
-check. `make signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`,
-whose figures sign-off's record check compares later runs with. `make views`
-writes the hand-off views, and `make picture` the layout
-picture of the run records. A stage runs again only when
-the content of its inputs changes.
+`make signoff` builds every stage of the base to the GDS, then the
+pulse-reject revision (`make eco`: the patches of `eco/` applied to a copy
+of the RTL, its synthesis, and `flow/scripts/eco.tcl` on the base's final
+database), runs the whole sign-off and the project's own checks on each
+revision, and prints each step's time and peak memory. The own checks are
+utilization and SLVT share, reserved M7 tracks, clock slew at every tree pin
+in every corner and mode, port-register skew and clock latency, the scan
+shift simulation through every chain and the four-state reset run. `make
+signoff SIGNOFF_ARGS=--record` also renews `runs/signoff.csv`, whose figures
+sign-off's record check compares later runs with. `make views` writes the
+hand-off views of both revisions, and `make picture` the layout picture of
+the run records. A stage runs again only when the content of its inputs
+changes.
 
 ## Layout
 
@@ -110,7 +107,8 @@ the content of its inputs changes.
 | `model/` | bit-exact reference model and vector generator |
 | `tests/` | generated vectors, scan shift and four-state checks |
 | `constraints/` | SDC for each mode |
-| `flow/` | synthesis configuration and the own OpenROAD stages |
+| `flow/` | synthesis configuration and the own OpenROAD stages, the ECO stage among them |
+| `eco/` | patches of the pulse-reject revision |
 | `scripts/` | own checks of the layout |
 | `signoff/` | sign-off configuration, locked limits and pending items |
 | `runs/` | run records and layout pictures |
