@@ -246,7 +246,7 @@ signoff: $(BUILD)/6_final.odb $(ECO_BUILD)/6_final.odb
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check || status=1; \
 	done; \
-	$(call MEASURED,signoff_eco) signoff run $(ECO_SIGNOFF) || status=1; \
+	$(call MEASURED,signoff_eco) signoff run $(ECO_SIGNOFF) $(SIGNOFF_ARGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	    $(MAKE) --no-print-directory $$check $(ECO_CHECKS) || status=1; \
 	done; \

@@ -877,12 +877,26 @@ Static IR drop is at most 3% for each rail, all of it at this level, with
 
 The ``clk`` tree serves the core registers, the 12 SRAMs and the clock gates,
 and the ``hclk`` tree the register file and the fabric side of the crossings.
-The SRAM clock pins are taken off the tree before clock tree synthesis and
-driven afterwards by a buffer of their own for each SRAM, tapped on the
-ungated tree about two levels up, which gives the early SRAM clock of
-section 10.3. Repeaters at most 25 um apart carry that clock to the macro
-pin, to keep its slew within the clock-path limit. Skew at the port
-registers is kept within 30 ps.
+The tree builder clusters the registers, takes the clock gates' clock pins
+as the sinks of an upper tree and keeps the number of levels alike below
+every gate. A gate whose registers arrive early on average gets delay ahead
+of its clock pin, so its whole subtree moves at once, and no leaf gets
+delay of its own. A tree net whose far pins exceed the slew target is split
+between its buffer and copies of it on the same input, so that no register
+gains a level. The SRAM clock pins are taken off the tree before clock tree
+synthesis and driven afterwards by a buffer of their own for each SRAM,
+tapped on the ungated tree about two levels up, which gives the early SRAM
+clock of section 10.3. Repeaters at most 25 um apart carry that clock to the
+macro pin, to keep its slew within the clock-path limit.
+
+Skew at the port registers is kept within 30 ps of each clock's mean
+register arrival, because the port budgets count from that mean. In
+``func`` this covers every register on a path from or to a port, the first
+and last flop of each scan chain included. In ``shift`` ``scan_en`` reaches
+every ``clk`` flop, so the check covers the registers of the other ports,
+the first and last flop of each chain among them, and ``scan_en`` itself is
+held by its 30% port budget, with its setup and hold slack measured in
+every corner.
 
 13. Test
 ========

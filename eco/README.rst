@@ -52,6 +52,10 @@ table lists the files that they change.
      - ``tb/curlew_cfe_tb.sv``
      - ``REVISION`` set to 1, so that ``ID`` and the reject run expect the
        revision
+   * - ``pulse_reject_four_state.patch``
+     - ``tests/four_state/curlew_cfe_reset_tb.v``
+     - ``REVISION`` set to 1, so that the four-state run expects the
+       revision's ``ID``
 
 A rejected pulse reaches the line buffer and the lane as zero samples. Every
 product is then zero, the accumulator's first-pulse clear and final-pulse
@@ -102,6 +106,17 @@ limits.
 
    make eco-src
    signoff run signoff/curlew_cfe_eco.toml --only design,bench
+
+``make eco-synth`` synthesizes the patched copy with the base's settings
+into ``build/curlew_cfe_eco/1_synth.v``, the netlist that the sign-off's
+equivalence check compares the revision's layout with. ``make eco`` runs
+``flow/scripts/eco.tcl`` on the base's ``6_final.odb`` and then the finish
+stage on its result. The script builds the change cell by cell from the
+base's own nets (the ``iq_reject`` port, ``beat_valid``, ``beat_first``,
+``beat_data``, the sequencer's depth and line registers and the ID read
+select), taking spares of the sequencer's group where one of the master
+stands within 40 um, joins the two new flip-flops to their neighbours'
+clock leaves and scan chains, and routes only the nets that it changed.
 
 4. Verification
 ===============

@@ -151,8 +151,10 @@ proc eco_cell {name master location pins {use_spare 1}} {
   return $inst
 }
 
+# Nets take another stem than the cells, because a SPEF reader takes
+# NAME:NODE for a pin of instance NAME wherever one exists.
 proc new_net {name} {
-  set net [odb::dbNet_create $::block $name]
+  set net [odb::dbNet_create $::block ${name}_net]
   touch $net
   return $net
 }
@@ -166,7 +168,36 @@ proc new_net {name} {
 set first_port   [inst_of u_input/first_port]
 set input_leaf   [net_of u_input/first_port CLK]
 set reject_port  [eco_cell u_input/reject_port SDFHx1 [location_of $first_port] \
-  [list D [$block findNet iq_reject] CLK $input_leaf] 0]
+  [list CLK $input_leaf] 0]
+
+# The port's path gets the same cells as iq_first's, its input buffer and
+# the hold buffers that the base's repair put ahead of first_port, because
+# both registers share their leaf and their port budget. The base left the
+# unread port without even an input buffer.
+set chain {}
+set net [net_of u_input/first_port D]
+while {[driver_of $net] ne "NULL"} {
+  set driver [[driver_of $net] getInst]
+  if {![string match BUF* [[$driver getMaster] getName]]} {
+    utl::error FLW 613 "[$driver getName] on iq_first's path is not a buffer."
+  }
+  set chain [linsert $chain 0 $driver]
+  set net [[$driver findITerm A] getNet]
+}
+if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] iq_first] < 0} {
+  utl::error FLW 614 "first_port's D path does not start at iq_first."
+}
+set net [$block findNet iq_reject]
+set index 0
+foreach buffer $chain {
+  set next [new_net eco_reject_path_$index]
+  regexp {^(.*)_ASAP7_75t_[A-Z]+$} [[$buffer getMaster] getName] -> master
+  eco_cell eco_reject_path_$index $master [location_of $buffer] [list A $net Y $next] 0
+  set net $next
+  incr index
+}
+connect [$reject_port findITerm D] $net
+set input_path_count [llength $chain]
 
 # ----------------------------------------------------------------------------
 # Pulse flag in the sequencer
@@ -327,9 +358,21 @@ proc join_chain {flop neighbour} {
   if {$successor eq ""} {
     utl::error FLW 607 "[$neighbour getName] ends chain $chain, which must keep its end."
   }
-  connect [$flop findITerm SI] [[$neighbour findITerm QN] getNet]
+  # The shift path from the neighbour may pass hold buffers before the
+  # successor. The new flop takes the neighbour's QN, on the same leaf, and
+  # drives that path from its own QN, buffers and all.
+  set neighbour_qn [[$neighbour findITerm QN] getNet]
+  set pin [[inst_of [database_name $successor]] findITerm SI]
+  while {[$pin getNet] ne $neighbour_qn} {
+    set driver [driver_of [$pin getNet]]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      utl::error FLW 612 "The shift path into $successor does not come from [$neighbour getName]."
+    }
+    set pin [[$driver getInst] findITerm A]
+  }
+  connect $pin [[$flop findITerm QN] getNet]
+  connect [$flop findITerm SI] $neighbour_qn
   connect [$flop findITerm SE] [[$neighbour findITerm SE] getNet]
-  connect [[inst_of [database_name $successor]] findITerm SI] [[$flop findITerm QN] getNet]
 
   set lines {}
   foreach line $::chain_lines {
