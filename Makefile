@@ -149,7 +149,7 @@ ECO_SIGNOFF  := signoff/$(DESIGN)_eco.toml
 $(eval $(call stamp,eco_src,$(RTL) $(ECO_PATCHES) $(wildcard tb/*.sv tb/models/*.v tests/cases/*)))
 $(eval $(call stamp,eco_synth,$(CONFIG) $(ECO_PATCHES) $(SDC) $(wildcard flow/synth/*.tcl)))
 $(eval $(call stamp,eco,$(BUILD)/6_final.odb $(ECO_BUILD)/1_synth.v $(SDC) $(SCRIPTS)/setup.tcl \
-  $(SCRIPTS)/eco.tcl))
+  $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_route.tcl))
 
 .PHONY: eco eco-src eco-synth
 
@@ -177,6 +177,14 @@ $(ECO_BUILD)/5_2_route.odb: $(STAMPS)/eco.sha256
 	$(STAGE_ENV) BUILD=$(abspath $(ECO_BUILD)) BASE=$(abspath $(BUILD)) NUM_CORES=$(ROUTE_CORES) \
 	    $(call TIMED,eco) openroad -no_init -threads $(ROUTE_CORES) -exit \
 	    -log $(ECO_BUILD)/logs/eco.log $(SCRIPTS)/eco.tcl
+	for pass in 2 3; do \
+	    grep -q "^Detailed routing violations: 0$$" $(ECO_BUILD)/reports/eco.rpt && \
+	        ! grep -q "violations: [1-9]" $(ECO_BUILD)/reports/eco.rpt && break; \
+	    grep -q "^Pass [0-9].*violations: 0$$" $(ECO_BUILD)/reports/eco.rpt && break; \
+	    $(STAGE_ENV) BUILD=$(abspath $(ECO_BUILD)) NUM_CORES=$(ROUTE_CORES) ECO_PASS=$$pass \
+	        openroad -no_init -threads $(ROUTE_CORES) -exit \
+	        -log $(ECO_BUILD)/logs/eco_pass$$pass.log $(SCRIPTS)/eco_route.tcl || exit 1; \
+	done
 
 $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/5_2_route.odb $(SCRIPTS)/finish.tcl
 	$(STAGE_ENV) BUILD=$(abspath $(ECO_BUILD)) PYTHON_EXE=$(PYTHON_EXE) $(call TIMED,eco_finish) \

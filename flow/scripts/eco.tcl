@@ -434,14 +434,11 @@ dict for {name location} $start_location {
 # Routing of the changed nets
 # ----------------------------------------------------------------------------
 
-# The router would take up every net again, so every net whose pins did not
-# change is held as fixed special wiring while the changed ones are routed,
-# and gets its own wiring back afterwards. The router keeps the base's pin
-# access, because on this database it stopped with a segmentation fault
-# while writing access points back, and pin_access over the whole design
-# slowed its passes tenfold. A new cell takes the access of a placed cell
-# of its master and orientation on the same phase of the M1 to M4 tracks
-# (108 nm across, 2,160 nm up).
+# Only the changed nets are routed, every other held as it is
+# (eco_route.tcl). The router keeps the base's pin access, and pin_access
+# over the whole design slowed its passes tenfold, so a new cell takes the
+# access of a placed cell of its master and orientation on the same phase
+# of the M1 to M4 tracks (108 nm across, 2,160 nm up).
 global_connect
 proc copy_access {inst} {
   lassign [$inst getLocation] x y
@@ -460,65 +457,12 @@ foreach name $added {
   copy_access [inst_of $name]
 }
 
-foreach net [dict values $touched] {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  $net clearGuides
-}
-
-set path_iterator [odb::dbWirePathItr]
-set path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
-set held {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched [$net getName]]} continue
-  set wire [$net getWire]
-  set kept [odb::dbWire_create $net 1]
-  $kept append $wire
-  set special [odb::dbSWire_create $net ROUTED]
-  $path_iterator begin $wire
-  while {[$path_iterator getNextPath $path]} {
-    while {[$path_iterator getNextShape $path_shape]} {
-      set shape [$path_shape cget -shape]
-      if {[$shape isVia]} {
-        lassign [$shape getViaXY] x y
-        set via [expr {[$shape getTechVia] ne "NULL" ? [$shape getTechVia] : [$shape getVia]}]
-        odb::dbSBox_create $special $via $x $y NONE
-      } else {
-        odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] \
-          [$shape xMax] [$shape yMax] NONE
-      }
-    }
-  }
-  odb::dbWire_destroy $wire
-  $net clearGuides
-  $net setSpecial
-  lappend held $net
-}
-
-global_route -verbose
-tee -variable route_log [list detailed_route -output_drc $reports/eco_drc.rpt -droute_end_iter 24 \
-  -verbose 1 -no_pin_access]
-set counts [regexp -all -inline -line {Number of violations = (\d+)} $route_log]
-if {[llength $counts] == 0} {
-  utl::error FLW 608 "The detailed router's violation count was not found in its log."
-}
-set violations [lindex $counts end 1]
-
-foreach net $held {
-  foreach special [$net getSWires] {
-    odb::dbSWire_destroy $special
-  }
-  $net clearSpecial
-  set wire [odb::dbWire_create $net]
-  $wire append [$net getGlobalWire]
-  odb::dbWire_destroy [$net getGlobalWire]
-}
-if {![design_is_routed -verbose]} {
-  utl::error FLW 609 "Some nets are not routed."
-}
+source $::env(FLOW_SCRIPTS)/eco_route.tcl
+set violations [route_only [dict values $touched]]
 write_db $::env(BUILD)/5_2_route.odb
+set net_file [open $::env(BUILD)/eco_nets.txt w]
+puts $net_file [join [lsort [dict keys $touched]] \n]
+close $net_file
 
 # ----------------------------------------------------------------------------
 # Report
@@ -526,11 +470,15 @@ write_db $::env(BUILD)/5_2_route.odb
 
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(BUILD)/eco.spef
+foreach scene {slow fast} {
+  read_spef -corner $scene $::env(BUILD)/eco.spef
+}
 set slack_after [slack_line after]
 
 set report [open $reports/eco.rpt w]
 puts $report "Cells added: [llength $added], spares used: [llength $spares_used], cells moved: [llength $moved]"
-puts $report "Nets routed again: [dict size $touched], held as they were: [llength $held]"
+puts $report "Nets routed again: [dict size $touched], held as they were: $held_count"
 puts $report "Detailed routing violations: $violations"
 puts $report $slack_before
 puts $report "$slack_after (extracted)"
