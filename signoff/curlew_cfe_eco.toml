@@ -23,8 +23,8 @@ gds   = "$layout.gds"
 [frozen]
 start  = "build/curlew_cfe/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_input/reject_port", "u_sequencer/pulse_reject", "eco_*", "spare_sequencer_*", "FILLER_*"]
-reason = "the revision's two flip-flops join the clock leaves of their neighbours; its gates are new (eco_*) or spares of the sequencer's group renamed into the change; fill gives way around them"
+except = ["u_input/reject_port", "u_sequencer/pulse_reject", "spare_sequencer_*"]
+reason = "the revision's two flip-flops join the clock leaves of their neighbours, and the sequencer's spares that the change takes are renamed into it"
 
 [[goal]]
 figure = "eco_cells"
