@@ -9,9 +9,9 @@ Curlew-CFE runs
 Each run that decided something has a record beside this table. Slack is at
 the slow corner (SS, 5% derate) for setup and the fast corner (FF) for hold,
 in ps. Before the clock tree, clocks are ideal. ``signoff.csv`` holds the
-main figures of run 005's sign-off, written by ``signoff run
-signoff/curlew_cfe.toml --record``, and sign-off's record check compares
-later runs with it. The routed pictures are written by ``make picture``
+main figures of run 007's sign-off of both revisions, written by ``make
+signoff SIGNOFF_ARGS=--record``, and sign-off's record check compares later
+runs with it. The routed pictures are written by ``make picture``
 (``scripts/layout_picture.tcl``).
 
 .. list-table:: Runs
@@ -81,3 +81,12 @@ later runs with it. The routed pictures are written by ``make picture``
      - not routed
      - 43,465 synthesized; 1,945 hold buffers at the tree (fourth trial)
      - 52.95% starting utilization
+   * - 007
+     - ``make signoff`` from a clean clone, both revisions; base fails electrical only, revision also routing (both pending)
+     - +0.2 after the tree, +0.8 at global route, +16.1 extracted
+     - 0
+     - +9.9 after the tree, +14.8 at global route; extracted +22.8 at SS, +6.5 at FF
+     - 0
+     - 0 (router and sign-off deck); revision 8 corner-spacing markers
+     - 47,205; 1,536 hold buffers
+     - 55.83% utilization routed

@@ -1,0 +1,436 @@
+.. ============================================================================
+.. integration.rst   Curlew-CFE notes for chip integration
+.. ============================================================================
+
+=================================
+Curlew-CFE integration datasheet
+=================================
+
+1. Design
+=========
+
+Curlew-CFE is one color-flow velocity estimator slice, hardened as the flat
+ASAP7 block ``curlew_cfe`` with one correlator lane. The core clock ``clk``
+runs at 1.0 GHz and the fabric clock ``hclk`` at 400 MHz. The IQ input
+stream enters at the west edge, the pixel stream leaves at the east edge,
+and the AHB-Lite register file, the clocks, the resets and the scan ports
+are on the north edge. The south edge has no pin. The die is
+233.685 x 155.790 um (36,406 um2).
+
+Two revisions are delivered. The base revision ignores ``iq_reject``, and the
+pulse-reject revision reads it (Curlew-CFE specification, section 14). The
+pulse-reject revision is made on the base's routed database and keeps its
+outline, pins, supply grid and clock tree, so either revision fits the same
+place in the chip. Software tells them apart by the ``ID`` register.
+
+2. Views
+========
+
+``make views`` writes the views of each revision from its final database.
+The following table gives the two folders.
+
+.. list-table:: Revisions
+   :header-rows: 1
+   :widths: 24 34 20 22
+
+   * - Revision
+     - Views folder
+     - ``ID`` (0x00)
+     - ``iq_reject``
+   * - base
+     - ``build/curlew_cfe/views``
+     - 0xCFE1_0001
+     - ignored
+   * - pulse reject
+     - ``build/curlew_cfe_eco/views``
+     - 0xCFE1_0101
+     - read on each pulse's first beat
+
+Both folders hold the same file names, listed in the following table. The
+cell is ``curlew_cfe`` in every view, so a chip database holds the views of
+one revision only.
+
+.. list-table:: Files of a views folder
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Contents
+   * - ``curlew_cfe.lef``
+     - abstract: outline, signal pins, M9 supply pins and obstructions
+       (section 5)
+   * - ``curlew_cfe_func_slow.lib``, ``curlew_cfe_func_fast.lib``
+     - timing models of functional mode at SS and FF
+   * - ``curlew_cfe_shift_slow.lib``, ``curlew_cfe_shift_fast.lib``
+     - timing models of scan shift at SS and FF
+   * - ``curlew_cfe_func.sdc``, ``curlew_cfe_shift.sdc``
+     - the block's constraints of each mode, as applied to the final layout
+   * - ``curlew_cfe_pins.txt``
+     - every signal pin by edge and order, with layer and centre
+   * - ``6_final.gds``
+     - layout
+   * - ``6_final.v``
+     - netlist, without fillers and taps
+   * - ``6_final_SS.spef``, ``6_final_TT.spef``, ``6_final_FF.spef``
+     - parasitics
+
+Each timing model is written in a session that holds only its own corner,
+because with several corners loaded the fast model took the slow clock to
+output and hid hold at the top. The models include the block's clock
+insertion delay in their arcs. Their inputs are characterized with an ideal
+edge, so the chip times the transition of its own drivers at the pins. The
+block was signed off with ``BUFx4_ASAP7_75t_L`` driving every input and
+10 fF on every output.
+
+The mode SDCs name the block's own register clock pins as reference pins of
+the port delays (section 6), so they apply to the netlist with its
+parasitics and not to the timing models. The kit has one set of extraction
+rules, so the three SPEF files hold the same parasitics. The 12 SRAM macros
+(``fakeram_256x128``, ``fakeram7_256x32``) have no layout in the kit and are
+empty cells in ``6_final.gds``, so the chip's stream-out must supply them.
+
+3. Pins
+=======
+
+Signal pins are 0.240 um deep and 0.024 um wide, with their centres
+0.120 um inside the die edge. West and east pins are on M4 and north pins on
+M5, each on a routing track. Within a group the pins are 0.384 um apart (one
+track in eight), and the IQ control group begins five pitches (1.92 um)
+above the last IQ data pin. The IQ groups are centred between the macro row
+and the top of the core, the pixel group at mid height and the AHB-Lite
+group at 35% of the die width. The clock and reset pair starts at the middle
+of the north edge, and the test group ends about 10 um from the north-east
+corner.
+
+The following table gives the pins by edge and group. West and east run
+from south to north and the north edge from west to east. Coordinates are
+pin centres in um from the die's south-west corner, taken from
+``curlew_cfe_pins.txt`` of the final layout, which lists every pin.
+
+.. list-table:: Pin order
+   :header-rows: 1
+   :widths: 8 14 8 30 7 16 17
+
+   * - Edge
+     - Group
+     - Order
+     - Pins
+     - Layer
+     - First pin
+     - Last pin
+   * - west
+     - IQ data
+     - 1 to 32
+     - ``iq_data[0]`` to ``iq_data[31]``
+     - M4
+     - 112.044
+     - 123.948
+   * - west
+     - IQ control
+     - 33 to 37
+     - ``iq_valid``, ``iq_first``, ``iq_last``, ``iq_reject``, ``iq_ready``
+     - M4
+     - 125.868
+     - 127.404
+   * - east
+     - pixel
+     - 1 to 50
+     - ``px_data[0]`` to ``px_data[47]``, ``px_valid``, ``px_ready``
+     - M4
+     - 68.316
+     - 87.132
+   * - north
+     - AHB-Lite
+     - 1 to 84
+     - ``hclk``, ``hresetn``, ``hsel``, ``htrans[0:1]``, ``hwrite``,
+       ``hsize[0:2]``, ``haddr[0:7]``, ``hwdata[0:31]``, ``hready``,
+       ``hrdata[0:31]``, ``hreadyout``, ``hresp``
+     - M5
+     - 65.676
+     - 97.548
+   * - north
+     - core clock
+     - 85, 86
+     - ``clk``, ``rst_n``
+     - M5
+     - 116.844
+     - 117.228
+   * - north
+     - test
+     - 87 to 120
+     - ``scan_en``, ``test_mode``, ``scan_in[0:15]``, ``scan_out[0:15]``
+     - M5
+     - 210.636
+     - 223.308
+
+Buses run from bit 0 upward. West pins have x = 0.120, and east and north
+pins lie 0.120 um inside the east and north edges.
+
+4. Power
+========
+
+4.1 Supply pins
+---------------
+
+The supply pins are the block's M9 straps, vertical, 1.6 um wide, VDD and
+VSS in pairs with a pitch of 10.8 um and 3.8 um between the two nets. They
+run the height of the core. The first strap centres are
+4.86 um (VSS) and 10.26 um (VDD) from the die's west edge, with 21 straps of each net, and the exact
+shapes are those of the abstract. Below M9 the grid is M8 horizontal straps
+over M6 straps of the same net, narrow M7 straps on unreserved tracks, M5
+vertical pairs every 2.7 um, and M1 and M2 rails. The M5 straps also cross
+each SRAM's M4 supply rails.
+
+The chip's grid reaches the block only through these straps, from the layer
+above (Pad in the ASAP7 stack) by V9 vias, which can land anywhere along a
+strap. The abstract obstructs M8 and M9 over the block, so the chip runs no
+M8 or M9 wire of its own there.
+
+4.2 IR drop
+-----------
+
+The static IR drop limit is 3% of the supply for each rail, and the block
+takes all of it. The chip's grid and bumps must therefore add none, which
+means that every M9 strap must be held at the supply voltage. The final
+sign-off measured 0.58% on VDD and 0.62% on VSS (run 007)
+at a workload power of 86.3 mW.
+
+5. Routing resources and blockages
+==================================
+
+The chip owns every third M7 track over the block, counted from the die's
+left edge. M7 tracks have a pitch of 0.064 um and an offset of 0.016 um, so
+the reserved centre lines are at x = 0.016 + 0.192 k um. No shape of the
+block comes within 0.048 um of a reserved centre line (half the minimum M7
+width of 0.032 um plus the minimum spacing), so the chip can route a
+minimum-width M7 wire on every reserved track over the whole block.
+
+The following table gives every blockage of the block and what the chip
+sees of it.
+
+.. list-table:: Blockages
+   :header-rows: 1
+   :widths: 26 16 30 28
+
+   * - Blockage
+     - Layers
+     - Extent
+     - Seen by the chip
+   * - routing obstruction
+     - M1 to M6, M8, M9
+     - the whole block, except a strip along the south edge that holds no
+       shape
+     - no chip wire over the block on these layers
+   * - M7 obstruction
+     - M7
+     - strips between the reserved tracks, 0.048 um clear of each
+       reserved centre line
+     - chip wires on the reserved tracks only
+   * - implant obstruction
+     - LVTN, LVTP, SLVTN, SLVTP
+     - as the routing obstruction
+     - no chip cell over the block
+   * - SRAM halo
+     - placement
+     - 1.08 um around each macro, inside the block
+     - nothing
+   * - channel mouths
+     - placement, soft
+     - 4.32 um above and below the top of each macro channel, inside the
+       block
+     - nothing
+
+6. Clocks and port timing
+=========================
+
+6.1 Clocks
+----------
+
+The following table gives the clocks. They are asynchronous to each other,
+and the crossings inside the block are bounded by the block's own
+constraints. The insertion delay is the mean clock arrival at the block's
+registers, counted from the clock pin, in the final layout.
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 10 14 14 31 31
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Insertion delay at SS
+     - Insertion delay at FF
+   * - ``clk``
+     - 1.0 GHz
+     - 100 MHz
+     - 352.1
+     - 217.2
+   * - ``hclk``
+     - 400 MHz
+     - 100 MHz
+     - 141.7
+     - 85.1
+
+The chip's tree must deliver each clock to the block's pin earlier than to
+the chip registers that exchange data with the block, by this insertion
+delay, because the port budgets below are counted from the block's mean
+register arrival. The timing models hold the same insertion delay in their
+arcs, so a top-level analysis with the models shows any shortfall directly.
+
+6.2 Port budgets
+----------------
+
+A budget is the delay that the chip may use outside the block, for an
+input from the launching clock edge to the pin and for an output from the
+pin to the capturing edge. Every minimum delay is 0, and the chip must meet
+that for hold as well. The following table gives the budgets in ps.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+   :widths: 18 42 12 14 14
+
+   * - Interface
+     - Ports
+     - Clock
+     - ``func``
+     - ``shift``
+   * - IQ input stream
+     - ``iq_valid``, ``iq_data``, ``iq_first``, ``iq_last``, ``iq_reject``
+       in, ``iq_ready`` out
+     - ``clk``
+     - 450
+     - 3000
+   * - pixel stream
+     - ``px_ready`` in, ``px_valid``, ``px_data`` out
+     - ``clk``
+     - 500
+     - 3000
+   * - AHB-Lite
+     - ``hresetn``, ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``,
+       ``hwdata``, ``hready`` in, ``hrdata``, ``hreadyout``, ``hresp`` out
+     - ``hclk``
+     - 1100
+     - 3000
+   * - scan chains 0 to 14
+     - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - ``clk``
+     - 300
+     - 3000
+   * - scan chain 15
+     - ``scan_in[15]``, ``scan_out[15]``
+     - ``hclk``
+     - 750
+     - 3000
+   * - scan enable
+     - ``scan_en``
+     - both
+     - 300 (``clk``), 750 (``hclk``), held at 0
+     - 3000
+   * - test mode
+     - ``test_mode``
+     - ``clk``
+     - held at 0
+     - held at 1
+   * - core reset
+     - ``rst_n``
+     - none
+     - bounded to 1000
+     - held at 1
+
+In shift every port has 30% of the 10 ns period outside the block. The
+``iq_*`` inputs enter flip-flops at the west edge with no logic in front of
+them, and ``hreadyout`` and ``hresp`` come straight from registers.
+
+7. Resets
+=========
+
+Both resets are active low. The following table gives their use, the
+minimum low time and the first access after release (Curlew-CFE interface
+datasheet, section 8).
+
+.. list-table:: Resets
+   :header-rows: 1
+   :widths: 12 30 14 44
+
+   * - Reset
+     - Timing
+     - Minimum low
+     - First access after release
+   * - ``rst_n``
+     - asynchronous, through a two-stage synchronizer on ``clk``, acting
+       and releasing at the third ``clk`` edge
+     - 16 ``clk`` cycles
+     - the core takes the configuration at the fifth ``clk`` edge after
+       ``rst_n`` rises (the sixth if the synchronizer resolves late), and
+       ``iq_ready`` then follows flow control. Beats are discarded up to
+       the next ``iq_first``, so the first beat taken must start a tile
+   * - ``hresetn``
+     - released synchronously to ``hclk``, used directly as a synchronous
+       reset
+     - 8 ``hclk`` cycles
+     - a transfer whose address phase is taken at the first ``hclk`` edge
+       with ``hresetn`` high is served. The register defaults reach the
+       core within 4 ``hclk`` cycles, and their ENABLE is 0, so the host
+       writes the configuration and ``CTRL`` with ENABLE and APPLY before
+       the stream resumes
+
+A core reset leaves the register file as it is, and a fabric reset never
+drops a tile. After both resets ``iq_ready`` stays low until the host
+applies ENABLE. In test mode ``rst_n`` bypasses the synchronizer and drives
+the core reset directly.
+
+8. Scan
+=======
+
+Every register is a scan flip-flop in one of 16 chains. Chains 0 to 14 are
+clocked by ``clk`` and use ``scan_in[14:0]`` and ``scan_out[14:0]``, and
+chain 15 is clocked by ``hclk`` and uses ``scan_in[15]`` and
+``scan_out[15]``. ``scan_en`` selects shift in every flip-flop and is the
+test enable of every clock gate. The chains hold
+281 to 365 flops in the base, and one more in chains 0 and 1 of the pulse-reject revision.
+
+Patterns shift with both clocks at 10 ns (100 MHz), ``test_mode`` at 1,
+``rst_n`` and ``hresetn`` held high, and ``scan_en`` at 1. Each flip-flop
+takes the inverted output of the one before it, so a chain inverts at every
+step. ``scan_chains_cts.txt`` in each revision's build folder gives every
+chain in order, with the positions that hold their bit inverted. The last
+flip-flop of every chain is one that reset loads, so ``scan_out`` is known
+after reset. The pulse-reject revision adds two flip-flops, each to the
+chain of the register next to it, and keeps every chain's ends. Only shift
+is constrained as a test mode, and capture has no constraints of its own.
+
+9. Estimates
+============
+
+The SRAM macros have a typical Liberty view only. They are timed with a 10%
+derate on their delays and on their setup and hold checks at every corner,
+and each is taken to draw 3.5 mW (``fakeram_256x128``) or 1.2 mW
+(``fakeram7_256x32``). Every figure that rests on them is an estimate, in
+particular the slack of paths that start or end at an SRAM pin (the SRAM
+input hold at FF above all), the workload power and the static IR drop of
+section 4.2.
+
+10. Sign-off state
+==================
+
+Each revision is signed off on its own final layout by the project's
+sign-off command, in both modes at the SS, TT and FF corners, followed by
+the project's own layout checks. The following table gives the state of
+each revision.
+
+.. list-table:: Sign-off
+   :header-rows: 1
+   :widths: 18 22 30 30
+
+   * - Revision
+     - Run
+     - Result
+     - Open items
+   * - base
+     - run 007
+     - SIGNOFF OPEN: every check passes but electrical
+     - slew of 34 scan-enable pins, 340.6 ps at SS against 320 ps; port-register skew +34.2 ps at SS against 30 ps (own check)
+   * - pulse reject
+     - run 007
+     - SIGNOFF OPEN: every check passes but electrical and routing
+     - the base's two, and 8 corner-spacing markers where the ECO routing meets held nets

@@ -12,60 +12,79 @@ status are on an AHB-Lite slave at 400 MHz. The level is one flat block,
 `iq_reject`, and the pulse-reject revision, made as an ECO on the base's
 routed database.
 
-![Routed layout, run 005 (two lanes, before the change to one)](runs/005_routed.png)
+![Routed layout, run 007](runs/007_routed.png)
 
 The slice has one lane since the lane count was set to the one nearest the
-planned size (specification, section 10.1). The RTL is frozen again with
-one lane (specification, section 10.2). The one-lane floorplan, clock tree
-and ECO method were tried in run 006 (runs/006). The two-lane layout of run
-005 passed the whole sign-off, and its figures no longer describe the
-design. The one-lane layout and both revisions' sign-off come from `make
-signoff` on a clean clone, which had not finished when these figures were
-written.
+planned size (specification, section 10.1), and the RTL is frozen again
+with one lane (specification, section 10.2). Run 007 rebuilt both revisions
+from a clean clone with `make signoff` and signed them off (runs/007). The
+base passes every sign-off check but one, the slew of 34 scan-enable pins
+(340.6 ps at SS against Liberty's 320 ps), and the revision also misses
+eight corner-spacing markers where its routing meets held nets. Both stand
+in `signoff/pending`, so both verdicts are SIGNOFF OPEN and neither
+revision is signed off. Of the own checks, only the port-register skew
+misses, by 4.2 ps at SS. The figures below come from run 007 on commit
+`46692f6` unless a row names another run.
 
 ## Targets and results
 
 The following table gives each target with the figure of the run named.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Base, run 007 | Pulse-reject revision, run 007 |
 |---|---|---|---|
-| Core clock `clk` | 1.0 GHz, setup uncertainty 30 ps, 5% OCV | +32.3 ps at SS after placement (ideal clocks); routed figure not yet measured | runs/006 |
-| Fabric clock `hclk` | 400 MHz, setup uncertainty 75 ps | +872 ps at SS after placement | runs/006 |
-| Hold, every corner and mode | no violation, 8 ps uncertainty | not yet measured on the one-lane layout | |
-| Shift mode | 100 MHz | not yet measured on the one-lane layout | |
-| Input rate | 1 sample a lane a cycle | 1.0 (one lane) | bench `test=workload` |
-| Pixel rate | 1 pixel every 2 cycles a slice at two lanes, 0.25 a lane a cycle | 0.25 a cycle | bench `test=workload` |
-| Size | about 50,000 cells, 12 macros | 43,465 cells synthesized (one lane), 12 macros | specification 10.2 |
-| Starting utilization | 53% | 52.95% at the floorplan | runs/006 |
-| Outline | 1.5:1, from the frozen netlist | die 233.685 x 155.790 um (36,406 um2), core 229.365 x 151.470 um | runs/006 |
-| Accumulator stages | read, add and write in one cycle each | +506, +465, +535 ps at placement | runs/006 |
-| SLVT share | at most 35% of cells | not yet measured on the one-lane layout | |
-| Static IR drop | at most 3% a rail | 1.58% VDD, 1.27% VSS at placement (slow corner, default activity) | runs/006 |
-| Routing | signals M1 to M7, every third M7 track free | no global route overflow at placement; routed figure not yet measured | runs/006 |
-| Clock tree | balanced by the tree builder | 1,578 tree cells, register arrivals 317 to 389 ps at SS (estimate, builder alone) | runs/006 |
-| Port-register skew | 30 ps | not yet measured on the one-lane layout | |
-| Pulse-reject revision | ECO, at most 150 cells added or moved | 47 cells in a dry run on a placed trial (40 new, 7 spares) | runs/006 |
+| Core clock `clk` | 1.0 GHz, setup uncertainty 30 ps, 5% OCV | setup +16.1 ps at SS, +181.8 ps at TT, +242.8 ps at FF (extracted) | the same to 1 ps |
+| Fabric clock `hclk` | 400 MHz, setup uncertainty 75 ps | +856.5 ps at SS (finish stage, extracted) | the same |
+| Hold, every corner and mode | no violation, 8 ps uncertainty | +22.8 ps at SS, +16.0 ps at TT, +6.5 ps at FF | the same |
+| Shift mode | 100 MHz | setup +841.7 ps; hold as above; `scan_en` within its 30% budget (hold +31.4 ps at FF) | the same |
+| Input rate | 1 sample a lane a cycle | 1.0 (one lane), bench `test=workload` | 1.0 |
+| Pixel rate | 0.25 pixels a lane a cycle | 0.25, bench `test=workload` | 0.25 |
+| Size | about 50,000 cells, 12 macros | 43,465 cells synthesized, 47,205 placed with 1,536 hold buffers, 12 macros | 43,352 synthesized, 47,246 placed |
+| Starting utilization | 53% | 52.95% at the floorplan, 55.83% routed | 55.84% routed |
+| Outline | 1.5:1, from the frozen netlist | die 233.685 x 155.790 um (36,406 um2), core 229.365 x 151.470 um | the same (frozen) |
+| SLVT share | at most 35% of cells | 0.35% (165 cells) | 0.35% |
+| Static IR drop | at most 3% a rail | 0.58% VDD, 0.62% VSS (workload at TT, 86.3 mW) | the same |
+| Routing | signals M1 to M7, every third M7 track free | 0 router markers; DRC and LVS pass; no shape on a reserved M7 track | DRC and LVS pass; 8 corner-spacing markers (pending) |
+| Electrical | Liberty's slew, capacitance and fanout | 34 scan-enable pins at 340.6 ps of slew at SS (pending) | the same |
+| Clock slew | SDC clock-path limit (75 ps) at SS, 60 ps at TT | 59.6 ps at SS, 54.7 ps at TT | the same |
+| Clock tree | balanced by the tree builder | 1,578 builder cells, 24 slew copies and buffers, 21 gate delays; skew 62.9 ps at SS; clock power 6.1 mW at TT | frozen |
+| Port-register skew | 30 ps | +34.2 ps at SS (pending), +25.7 ps at TT, +20.9 ps at FF | +34.2 ps at SS (pending), +25.6 ps at TT, +20.9 ps at FF |
+| Scan | 16 chains, 15 on `clk`, 1 on `hclk` | 281 to 365 flops, shift simulation passes | the two new flops in chains 0 and 1, shift simulation passes through all 5,735 flops |
+| Reset | no unknown control output after reset | four-state run passes on the RTL and the final netlist | passes on the patched RTL and the revision's netlist |
+| ECO size | at most 150 cells added or moved | | 55 added (48 new, 7 spares), 0 moved, 116 nets rerouted; equivalent to the patched RTL |
 
 The design is one flat level, so sign-off's timing is already flat timing.
 
 ## Closed and open
 
-Closed: the specification, interface document and plan review table (with
-the one-lane plan and the pulse-reject revision reviewed again), the
-reference model and its vectors at one lane, the frozen one-lane RTL, the
-testbench (twelve runs, coverage 99.7% of lines and 99.3% of branches,
-mutants 30/30 and 19/20), constraints for `func` and `shift`, the
-revision's RTL patch, model and vectors, and the own stages from synthesis
-to GDS for both revisions.
+Closed: the specification, interface document, integration notes and
+plan review table (with the one-lane plan and the pulse-reject revision
+reviewed again), the reference model and its vectors at one lane, the
+frozen one-lane RTL, the testbench (twelve runs, coverage 99.7% of lines
+and 99.3% of branches, mutants 30/30 and 19/20), constraints for `func`
+and `shift`, the revision's RTL patch, model and vectors, the own stages
+from synthesis to GDS for both revisions, `make signoff` from a clean
+clone for both, and `make views` for both.
 
-Open:
+Open, in `signoff/pending` with its figure and cause:
 
-- The one-lane layout's sign-off and own checks, and the revision's
-  sign-off, from one `make signoff` on a clean clone.
-- Four mutants change nothing at the ports (a clock gate held open, bank
-  enables with no effect on the data), and the bench may not reach inside
-  the design, so they stay survivors (tb/README.rst, section 7.2). The
-  mutant bars pass.
+- electrical (both revisions): 34 scan-enable pins at 340.6 ps of slew at
+  SS, driven by the last buffer (BUFx2) of the scan-enable delay chain.
+- routing (revision): 8 corner-spacing markers between nets that the ECO
+  routed and neighbours that it held as fixed wiring.
+- check-clock-tree: port-register skew +34.2 ps at SS on the last flop of
+  a scan chain.
+
+Four mutants change nothing at the ports (a clock gate held open, bank
+enables with no effect on the data), and the bench may not reach inside
+the design, so they stay survivors (tb/README.rst, section 7.2); the
+mutant bars pass.
+
+`make signoff` took, on six threads: synthesis 48 s, floorplan 58 s,
+placement 227 s, clock trees 648 s, routing 3,861 s (peak 21.4 GB),
+finish 91 s, the revision's synthesis 48 s, ECO 249 s and a second
+routing pass 73 s, its finish 82 s, the base's sign-off 633 s (8.9 GB) and
+own checks 318 s, the revision's sign-off 762 s (10.5 GB) and own checks
+357 s (runs/007). It returns a failing status while a check fails.
 
 ## Building and testing
 
