@@ -294,19 +294,22 @@ check-four-state: $(CHECK_BUILD)/6_final.odb
 	$(call MEASURED,$@$(CHECK_TAG)) scripts/four_state.sh --rtl $(CHECK_RTL) --bench $(CHECK_BENCH)
 	scripts/four_state.sh --netlist $(CHECK_BUILD)/6_final.v --bench $(CHECK_BENCH)
 
-# CI runs the sign-off front end, the flow through placement, the early
-# sign-off on the placed database and the floorplan check, and prints the
-# time of each step.
+# CI runs the sign-off front end of the base and the revision's bench on
+# its patched RTL, the flow through placement, the early sign-off on the
+# placed database and the floorplan check, and prints the time of each
+# step.
 ci:
 	@mkdir -p $(BUILD)/logs
 	$(call TIMED,signoff_front) signoff run $(SIGNOFF_CFG) --only lock,design,bench,coverage,mutants
+	$(MAKE) eco-src
+	$(call TIMED,signoff_front_eco) signoff run $(ECO_SIGNOFF) --only design,bench
 	$(MAKE) place
 	$(MAKE) signoff-early
 	$(MAKE) check-floorplan
 	@$(MAKE) --no-print-directory times
 
 times:
-	@for step in signoff_front synth floorplan place signoff_early check_floorplan cts route finish \
+	@for step in signoff_front signoff_front_eco synth floorplan place signoff_early check_floorplan cts route finish \
 	        signoff $(OWN_CHECKS) eco_synth eco eco_finish signoff_eco $(addsuffix _eco,$(OWN_CHECKS)); do \
 	    test -f $(BUILD)/logs/$$step.seconds && \
 	        printf "%-20s %s\n" $$step "$$(tail -1 $(BUILD)/logs/$$step.seconds)"; \

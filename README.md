@@ -98,9 +98,10 @@ The test command, which CI runs, is
     make ci
 
 It runs `signoff run signoff/curlew_cfe.toml --only lock,design,bench,coverage,mutants`,
-synthesis, the floorplan and placement stages, `signoff run --early` on the
-placed database and `scripts/check_floorplan.tcl`, in about 15 minutes on six
-threads. `build/` holds every output and is not committed.
+the pulse-reject revision's bench on its patched RTL (`signoff run
+signoff/curlew_cfe_eco.toml --only design,bench`), synthesis, the floorplan
+and placement stages, `signoff run --early` on the placed database and
+`scripts/check_floorplan.tcl`, in about 10 minutes on six threads. `build/` holds every output and is not committed.
 
 `make signoff` builds every stage of the base to the GDS, then the
 pulse-reject revision (`make eco`: the patches of `eco/` applied to a copy
