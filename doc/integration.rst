@@ -431,6 +431,6 @@ each revision.
      - SIGNOFF OPEN: every check passes but electrical
      - slew of 34 scan-enable pins, 340.6 ps at SS against 320 ps; port-register skew +34.2 ps at SS against 30 ps (own check)
    * - pulse reject
-     - run 007
-     - SIGNOFF OPEN: every check passes but electrical and routing
-     - the base's two, and 8 corner-spacing markers where the ECO routing meets held nets
+     - run 008
+     - SIGNOFF OPEN: every check passes but electrical, routing and drc
+     - the base's two, and 2 corner-spacing markers where the ECO routing meets held nets, one of them also a DRC marker

@@ -9,8 +9,8 @@ Curlew-CFE runs
 Each run that decided something has a record beside this table. Slack is at
 the slow corner (SS, 5% derate) for setup and the fast corner (FF) for hold,
 in ps. Before the clock tree, clocks are ideal. ``signoff.csv`` holds the
-main figures of run 007's sign-off of both revisions, written by ``make
-signoff SIGNOFF_ARGS=--record``, and sign-off's record check compares later
+main figures of run 007's sign-off of the base and run 008's of the
+revision, written with ``--record``, and sign-off's record check compares later
 runs with it. The routed pictures are written by ``make picture``
 (``scripts/layout_picture.tcl``).
 
@@ -90,3 +90,12 @@ runs with it. The routed pictures are written by ``make picture``
      - 0 (router and sign-off deck); revision 8 corner-spacing markers
      - 47,205; 1,536 hold buffers
      - 55.83% utilization routed
+   * - 008
+     - revision only, rebuilt on run 007's base with the ECO neighbour pass
+     - +16.1 extracted (as run 007)
+     - 0
+     - extracted +6.5 at FF (as run 007)
+     - 0
+     - 2 corner-spacing markers, 1 DRC marker (same place)
+     - 47,246; 55 cells changed by the ECO
+     - 55.84% utilization routed

@@ -699,6 +699,20 @@ while {$se_delay < $se_target} {
   set se_end [[driver_of [[sta::sta_to_db_pin [lindex $se_pins 0]] getNet]] getName]
   set se_delay [expr {[data_arrival_min [get_pins $se_end] slow] - $se_start}]
 }
+
+# The chain's last buffer drives every load that the port buffer drove, in
+# run 007 36 SE pins over 14 x 23 um from a BUFx2 at 340.6 ps of slew, over
+# Liberty's 320. A strong buffer at the loads' centre takes them over. The
+# slew is read here with scan_en free, because the functional SDC holds it
+# constant and no repair sees it.
+insert_buffer -buffer_cell BUFx12f_ASAP7_75t_$vt -load_pins $se_pins -location [pins_centre $se_pins] \
+  -buffer_name scan_enable_drive -net_name scan_enable_driven
+incr se_count
+estimate_parasitics -placement
+set se_slew 0.0
+foreach pin $se_pins {
+  set se_slew [expr {max($se_slew, [pin_slew $pin slow])}]
+}
 set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 estimate_parasitics -placement
@@ -844,8 +858,8 @@ puts $report "\nCells added: tree $tree_count, clock slew $slew_count, gate bala
   clock slew after balancing $late_slew_count, setup repair $setup_count, hold repair $hold_count"
 puts $report "Clock slew repair at the slow corner (estimate): [join $slew_report {; }]"
 puts $report "SRAM clock pin slew at the slow corner (estimate, ps): $sram_slews"
-puts $report [format "Scan enable delay: %d buffers, %.1f ps at the slow corner (estimate) for %.1f wanted" \
-  $se_count $se_delay $se_target]
+puts $report [format "Scan enable delay: %d buffers, %.1f ps at the slow corner (estimate) for %.1f wanted,\
+  worst slew at its first loads %.1f ps" $se_count $se_delay $se_target $se_slew]
 puts $report "Scan chains ordered by clock leaf:\n  [join $scan_summary "\n  "]"
 puts $report "Register clock arrivals at the slow corner before gate balancing: $spread_before"
 puts $report "Register clock arrivals at the slow corner after gate balancing: $spread_after"

@@ -19,18 +19,22 @@ planned size (specification, section 10.1), and the RTL is frozen again
 with one lane (specification, section 10.2). Run 007 rebuilt both revisions
 from a clean clone with `make signoff` and signed them off (runs/007). The
 base passes every sign-off check but one, the slew of 34 scan-enable pins
-(340.6 ps at SS against Liberty's 320 ps), and the revision also misses
-eight corner-spacing markers where its routing meets held nets. Both stand
-in `signoff/pending`, so both verdicts are SIGNOFF OPEN and neither
-revision is signed off. Of the own checks, only the port-register skew
-misses, by 4.2 ps at SS. The figures below come from run 007 on commit
-`46692f6` unless a row names another run.
+(340.6 ps at SS against Liberty's 320 ps). The revision, rebuilt on that
+base in run 008 with a routing pass over the changed nets' neighbours
+(runs/008), also misses two corner-spacing markers where its routing meets
+held nets, one of which the DRC deck finds too. All stand in
+`signoff/pending`, so both verdicts are SIGNOFF OPEN and neither revision
+is signed off. Of the own checks, only the port-register skew misses, by
+4.2 ps at SS. The base's figures come from run 007 on commit `46692f6`, the
+revision's from run 008 on `e01ebff`. The clock tree stage has since been
+changed to end the scan-enable delay chain on a strong buffer, which has
+not been routed yet.
 
 ## Targets and results
 
 The following table gives each target with the figure of the run named.
 
-| Target | Specification | Base, run 007 | Pulse-reject revision, run 007 |
+| Target | Specification | Base, run 007 | Pulse-reject revision, run 008 |
 |---|---|---|---|
 | Core clock `clk` | 1.0 GHz, setup uncertainty 30 ps, 5% OCV | setup +16.1 ps at SS, +181.8 ps at TT, +242.8 ps at FF (extracted) | the same to 1 ps |
 | Fabric clock `hclk` | 400 MHz, setup uncertainty 75 ps | +856.5 ps at SS (finish stage, extracted) | the same |
@@ -43,14 +47,14 @@ The following table gives each target with the figure of the run named.
 | Outline | 1.5:1, from the frozen netlist | die 233.685 x 155.790 um (36,406 um2), core 229.365 x 151.470 um | the same (frozen) |
 | SLVT share | at most 35% of cells | 0.35% (165 cells) | 0.35% |
 | Static IR drop | at most 3% a rail | 0.58% VDD, 0.62% VSS (workload at TT, 86.3 mW) | the same |
-| Routing | signals M1 to M7, every third M7 track free | 0 router markers; DRC and LVS pass; no shape on a reserved M7 track | DRC and LVS pass; 8 corner-spacing markers (pending) |
+| Routing | signals M1 to M7, every third M7 track free | 0 router markers; DRC and LVS pass; no shape on a reserved M7 track | LVS passes; 2 corner-spacing markers, one also a DRC marker (pending) |
 | Electrical | Liberty's slew, capacitance and fanout | 34 scan-enable pins at 340.6 ps of slew at SS (pending) | the same |
 | Clock slew | SDC clock-path limit (75 ps) at SS, 60 ps at TT | 59.6 ps at SS, 54.7 ps at TT | the same |
 | Clock tree | balanced by the tree builder | 1,578 builder cells, 24 slew copies and buffers, 21 gate delays; skew 62.9 ps at SS; clock power 6.1 mW at TT | frozen |
 | Port-register skew | 30 ps | +34.2 ps at SS (pending), +25.7 ps at TT, +20.9 ps at FF | +34.2 ps at SS (pending), +25.6 ps at TT, +20.9 ps at FF |
 | Scan | 16 chains, 15 on `clk`, 1 on `hclk` | 281 to 365 flops, shift simulation passes | the two new flops in chains 0 and 1, shift simulation passes through all 5,735 flops |
 | Reset | no unknown control output after reset | four-state run passes on the RTL and the final netlist | passes on the patched RTL and the revision's netlist |
-| ECO size | at most 150 cells added or moved | | 55 added (48 new, 7 spares), 0 moved, 116 nets rerouted; equivalent to the patched RTL |
+| ECO size | at most 150 cells added or moved | | 55 added (48 new, 7 spares), 0 moved, 130 nets rerouted; equivalent to the patched RTL |
 
 The design is one flat level, so sign-off's timing is already flat timing.
 
@@ -68,9 +72,12 @@ clone for both, and `make views` for both.
 Open, in `signoff/pending` with its figure and cause:
 
 - electrical (both revisions): 34 scan-enable pins at 340.6 ps of slew at
-  SS, driven by the last buffer (BUFx2) of the scan-enable delay chain.
-- routing (revision): 8 corner-spacing markers between nets that the ECO
-  routed and neighbours that it held as fixed wiring.
+  SS, driven by the last buffer (BUFx2) of the scan-enable delay chain; the
+  tree stage now ends the chain on a BUFx12f (66 ps on its estimate), not
+  yet routed.
+- routing and drc (revision): 2 corner-spacing markers where the ECO's
+  routing meets nets that it held as fixed wiring, one of them also found by
+  the DRC deck.
 - check-clock-tree: port-register skew +34.2 ps at SS on the last flop of
   a scan chain.
 
