@@ -39,7 +39,7 @@ STAGE_ENV    = DESIGN=$(DESIGN) BUILD=$(abspath $(BUILD)) FLOW_SDC=$(abspath $(F
 OPENROAD     = openroad -no_init -threads $(NUM_CORES) -exit
 TIMED        = /usr/bin/time -f "%e s %M KB" -o $(BUILD)/logs/$(1).seconds
 
-.PHONY: all synth floorplan place cts route finish views picture signoff ci times clean-layout check-floorplan \
+.PHONY: all synth floorplan place cts route finish views handoff-views handoff picture signoff ci times clean-layout check-floorplan \
         signoff-early own-checks $(OWN_CHECKS) FORCE
 
 all: finish
@@ -213,6 +213,33 @@ views: $(BUILD)/6_final.odb $(ECO_BUILD)/6_final.odb
 picture: $(BUILD)/6_final.odb
 	BUILD=$(abspath $(BUILD)) QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(BUILD))/runtime \
 	    $(OPENROAD) scripts/layout_picture.tcl
+
+# ----------------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------------
+
+# The committed hand-off folder of each revision holds its views from make
+# views and the sign-off report named by HANDOFF_REPORT, and the manifest
+# gives the sums of these and of the built files, which are not committed.
+# The rebuilt check compares the folder with the views, so a release runs
+# make views handoff-views, then make signoff, then make handoff.
+HANDOFF            := handoff
+HANDOFF_VIEWS      := $(DESIGN).lef $(DESIGN)_func_slow.lib $(DESIGN)_func_fast.lib \
+                      $(DESIGN)_shift_slow.lib $(DESIGN)_shift_fast.lib \
+                      $(DESIGN)_func.sdc $(DESIGN)_shift.sdc $(DESIGN)_pins.txt
+HANDOFF_REPORT     ?= build/signoff/$(DESIGN)/report.json
+HANDOFF_REPORT_ECO ?= build/signoff/$(DESIGN)_eco/report.json
+
+handoff-views:
+	rm -rf $(HANDOFF)/base $(HANDOFF)/pulse_reject
+	mkdir -p $(HANDOFF)/base $(HANDOFF)/pulse_reject
+	cp $(addprefix $(BUILD)/views/,$(HANDOFF_VIEWS)) $(HANDOFF)/base/
+	cp $(addprefix $(ECO_BUILD)/views/,$(HANDOFF_VIEWS)) $(HANDOFF)/pulse_reject/
+
+handoff: handoff-views
+	cp $(HANDOFF_REPORT) $(HANDOFF)/base/signoff_report.json
+	cp $(HANDOFF_REPORT_ECO) $(HANDOFF)/pulse_reject/signoff_report.json
+	python3 scripts/write_manifest.py --report signoff_report.json --output $(HANDOFF)/manifest.rst
 
 # ----------------------------------------------------------------------------
 # Checks
