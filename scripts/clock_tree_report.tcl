@@ -198,19 +198,25 @@ foreach {direction ports} [list -from [get_ports $inputs] -to [all_outputs]] {
 # ----------------------------------------------------------------------------
 
 set failed 0
+set clock_means [dict create]
 set section [open [section_file $mode] w]
+set offsets_file [open $build/reports/port_registers.rpt.$mode w]
+puts $offsets_file [format "%-6s %-5s %-56s %s" mode clock register_clock_pin \
+  [join [lmap corner $corners {format "%8s" $corner}] " "]]
 foreach clock {clk hclk} {
   if {![dict exists $registers $clock]} {
     puts "FAIL $mode: no register on $clock"
     exit 1
   }
   set period [get_property [get_clocks $clock] period]
+  set corner_mean [dict create]
   foreach corner $corners {
     set times {}
     dict for {pin corner_times} [dict get $registers $clock] {
       lappend times [dict get $corner_times $corner]
     }
     set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    dict set corner_mean $corner $mean
     set low [tcl::mathfunc::min {*}$times]
     set high [tcl::mathfunc::max {*}$times]
 
@@ -244,7 +250,21 @@ foreach clock {clk hclk} {
       }
     }
   }
+  dict set clock_means $clock $corner_mean
 }
+# Offsets of every port register from its clock's mean, ps
+dict for {clock pins} $registers {
+  dict for {pin corner_times} $pins {
+    if {![dict exists $port_registers $pin]} continue
+    set offsets {}
+    foreach corner $corners {
+      lappend offsets [format "%+8.1f" [expr {[dict get $corner_times $corner] - [dict get $clock_means $clock $corner]}]]
+    }
+    puts $offsets_file [format "%-6s %-5s %-56s %s" $mode $clock $pin [join $offsets " "]]
+  }
+}
+close $offsets_file
+
 # scan_en against its 30% budget in shift, worst setup and hold slack
 if {$mode eq "shift"} {
   foreach corner $corners {

@@ -79,7 +79,8 @@ load_ff = 10.0
 macro_mw.fakeram_256x128 = 3.5
 macro_mw.fakeram7_256x32 = 1.2
 
-# throughput: one sample per lane per cycle, one pixel every two cycles at two lanes
+# throughput: one sample per lane per cycle, and a quarter pixel per lane per cycle
+# (one pixel every two cycles at two lanes)
 [[goal]]
 figure = "sample_rate_per_lane"
 value = "bench_samples_per_cycle / bench_lanes"
@@ -89,3 +90,10 @@ min = 1.0
 figure = "pixel_rate_per_lane"
 value = "bench_pixels_per_cycle / bench_lanes"
 min = 0.25
+
+# outline: 1.5:1 at 53% starting utilization of the frozen one-lane netlist,
+# die 233.685 x 155.790 um
+[[goal]]
+figure = "die_area_um2"
+min = 36400
+max = 36410

@@ -732,10 +732,14 @@ estimate_parasitics -placement
 # balancing aims every leaf at the latest, so the registers on port paths
 # tend to arrive late: run 004's extracted tree put u_input's data_port[11]
 # 36 ps after the clk mean at SS. A port register more than 10 ps after or
-# 25 ps before its clock's mean moves to the leaf within 20 um that has the
-# same clock gate and arrives closest to 5 ps before the mean, if one comes
-# within 15 ps of the mean. The scan chains' last flops drive scan_out in
-# func too, so this step follows the chain order.
+# 25 ps before its clock's mean moves to the tree net within 20 um that has
+# the same clock gate and arrives closest to 5 ps before the mean, if one
+# comes within 15 ps of the mean. Run 007 offered only leaf nets, and the
+# scan chains' last flops, which are port registers through scan_out and
+# must be ones that reset loads, found none: 0 of 327 moved, and
+# u_accumulator/bank_enable[0] stayed 34.2 ps late at SS. A net one level
+# up from a late leaf arrives a buffer delay earlier, so every net of the
+# tree below the same gate is a candidate, bar those that reach an SRAM.
 set port_late      10.0
 set port_early     25.0
 set port_reach     20.0
@@ -771,36 +775,75 @@ proc port_offsets {registers means} {
   return $offsets
 }
 
+# Tree net -> {clock gate offset_ps pin_locations}, the offset being the
+# mean arrival at the net's loads less the clock's mean
+proc port_candidate_nets {means} {
+  sta::worst_slack_cmd max
+  set loads [dict create]
+  foreach pin [clock_tree_pins] {
+    dict lappend loads [[sta::sta_to_db_pin $pin] getNet] $pin
+  }
+  set candidates [dict create]
+  dict for {net pins} $loads {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} continue
+    set gate [clock_gate_of [$driver getInst]]
+    if {$gate eq ""} continue
+    set to_sram 0
+    set clock ""
+    set sum 0.0
+    set locations {}
+    foreach pin $pins {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {[[[$iterm getInst] getMaster] isBlock] || [string match sram_clock* [[$iterm getInst] getName]]} {
+        set to_sram 1
+        break
+      }
+      set found [sink_arrival $pin]
+      if {$found eq ""} {
+        set to_sram 1
+        break
+      }
+      lassign $found clock time
+      set sum [expr {$sum + $time}]
+      set box [$iterm getBBox]
+      lappend locations [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}] \
+        [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]]
+    }
+    if {$to_sram || $clock eq ""} continue
+    set offset [expr {$sum / [llength $pins] - [dict get $means $clock]}]
+    if {abs($offset) > $::port_band} continue
+    dict set candidates $net [list $clock $gate $offset $locations]
+  }
+  return $candidates
+}
+
 set port_means [dict map {clock stats} [clock_stats] {lindex $stats 1}]
 set port_list [port_registers]
 set port_before [port_offsets $port_list $port_means]
+set port_nets [port_candidate_nets $port_means]
 
-set leaf_info {}
-dict for {leaf info} [clock_leaves] {
-  lassign $info clock mean
-  set inst [$block findInst $leaf]
-  set offset [expr {$mean - [dict get $port_means $clock]}]
-  if {abs($offset) > $port_band} continue
-  lappend leaf_info [list $clock [clock_gate_of $inst] $offset [location_of $inst] \
-    [[sta::sta_to_db_pin [lindex $info 2 0]] getNet]]
-}
 set port_moved 0
 dict for {name iterm} $port_list {
   lassign [dict get $port_before $name] clock offset
   if {$offset <= $port_late && $offset >= -$port_early} continue
   set net [$iterm getNet]
+  if {[llength [$net getITerms]] < 3} continue
   set gate [clock_gate_of [[driver_of $net] getInst]]
   lassign [location_of [$iterm getInst]] x y
   set best ""
   set best_score inf
-  foreach entry $leaf_info {
-    lassign $entry leaf_clock leaf_gate leaf_offset location leaf_net
-    if {$leaf_clock ne $clock || $leaf_gate ne $gate || $gate eq "" || $leaf_net eq $net} continue
-    set distance [expr {abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y)}]
+  dict for {candidate info} $port_nets {
+    lassign $info net_clock net_gate net_offset locations
+    if {$net_clock ne $clock || $net_gate ne $gate || $gate eq "" || $candidate eq $net} continue
+    set distance inf
+    foreach location $locations {
+      set distance [expr {min($distance, abs([lindex $location 0] - $x) + abs([lindex $location 1] - $y))}]
+    }
     if {$distance > $port_reach} continue
-    set score [expr {abs($leaf_offset - $port_aim) + 0.5 * $distance}]
+    set score [expr {abs($net_offset - $port_aim) + 0.5 * $distance}]
     if {$score < $best_score} {
-      set best $leaf_net
+      set best $candidate
       set best_score $score
     }
   }
@@ -823,6 +866,23 @@ set port_after [port_offsets $port_list $port_means]
 set ::clock_tree_built 1
 read_constraints
 set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Electrical repair
+# ----------------------------------------------------------------------------
+
+# The scan enable chain, the scan order and the port registers' leaves are
+# all made after placement's repair, and the functional SDC holds scan_en
+# and test_mode constant, so repair_design would pass over their nets. Run
+# 007 left 34 scan enable pins at 340.6 ps of slew at SS. Both ports are
+# freed for this repair, as at placement.
+set test_ports [get_ports {scan_en test_mode}]
+unset_case_analysis $test_ports
+set before [instance_count]
+repair_design -slew_margin 10 -cap_margin 10
+set design_count [expr {[instance_count] - $before}]
+set_case_analysis 0 $test_ports
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
@@ -855,7 +915,8 @@ report_stage cts
 set report [open $::env(BUILD)/reports/cts.rpt a]
 
 puts $report "\nCells added: tree $tree_count, clock slew $slew_count, gate balancing $balance_count,\
-  clock slew after balancing $late_slew_count, setup repair $setup_count, hold repair $hold_count"
+  clock slew after balancing $late_slew_count, electrical repair $design_count, setup repair $setup_count,\
+  hold repair $hold_count"
 puts $report "Clock slew repair at the slow corner (estimate): [join $slew_report {; }]"
 puts $report "SRAM clock pin slew at the slow corner (estimate, ps): $sram_slews"
 puts $report [format "Scan enable delay: %d buffers, %.1f ps at the slow corner (estimate) for %.1f wanted,\

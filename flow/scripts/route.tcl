@@ -123,8 +123,13 @@ set port_hold_margin 25
 
 # Run 003's extracted wires left 26 pins of one line-buffer net at 321 to
 # 324 ps of slew against Liberty's 320, so repair keeps 10% in hand.
+# The functional SDC holds scan_en and test_mode constant, and repair_design
+# passes over a net under case analysis, so both are freed for it.
+set test_ports [get_ports {scan_en test_mode}]
 set before [llength [$block getInsts]]
+unset_case_analysis $test_ports
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 $test_ports
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
