@@ -40,7 +40,7 @@ OPENROAD     = openroad -no_init -threads $(NUM_CORES) -exit
 TIMED        = /usr/bin/time -f "%e s %M KB" -o $(BUILD)/logs/$(1).seconds
 
 .PHONY: all synth floorplan place cts route finish views handoff-views handoff picture signoff ci times clean-layout check-floorplan \
-        signoff-early own-checks $(OWN_CHECKS) FORCE
+        signoff-early own-checks port-margins $(OWN_CHECKS) FORCE
 
 all: finish
 
@@ -323,6 +323,12 @@ check-four-state: $(CHECK_BUILD)/6_final.odb
 	@mkdir -p $(BUILD)/logs
 	$(call MEASURED,$@$(CHECK_TAG)) scripts/four_state.sh --rtl $(CHECK_RTL) --bench $(CHECK_BENCH)
 	scripts/four_state.sh --netlist $(CHECK_BUILD)/6_final.v --bench $(CHECK_BENCH)
+
+# Worst setup and hold slack of every port group, each mode and corner, for
+# the integration notes. It reads the finished layout of CHECK_BUILD and
+# does not depend on it, so that a report never starts a rebuild.
+port-margins:
+	$(CHECK_ENV) $(OPENROAD) scripts/port_margins.tcl
 
 # CI runs the sign-off front end of the base and the revision's bench on
 # its patched RTL, the flow through placement, the early sign-off on the
