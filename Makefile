@@ -178,16 +178,12 @@ $(ECO_BUILD)/5_2_route.odb: $(STAMPS)/eco.sha256
 	    $(call TIMED,eco) openroad -no_init -threads $(ROUTE_CORES) -exit \
 	    -log $(ECO_BUILD)/logs/eco.log $(SCRIPTS)/eco.tcl
 	for pass in 2 3; do \
-	    grep -q "^Detailed routing violations: 0$$" $(ECO_BUILD)/reports/eco.rpt && \
-	        ! grep -q "violations: [1-9]" $(ECO_BUILD)/reports/eco.rpt && break; \
-	    grep -q "^Pass [0-9].*violations: 0$$" $(ECO_BUILD)/reports/eco.rpt && break; \
+	    test -f $@ && break; \
+	    test -f $(ECO_BUILD)/eco_access_nets.txt || exit 1; \
 	    $(STAGE_ENV) BUILD=$(abspath $(ECO_BUILD)) NUM_CORES=$(ROUTE_CORES) ECO_PASS=$$pass \
-	        openroad -no_init -threads $(ROUTE_CORES) -exit \
+	        $(call TIMED,eco_pass$$pass) openroad -no_init -threads $(ROUTE_CORES) -exit \
 	        -log $(ECO_BUILD)/logs/eco_pass$$pass.log $(SCRIPTS)/eco_route.tcl || exit 1; \
-	done
-	$(STAGE_ENV) BUILD=$(abspath $(ECO_BUILD)) NUM_CORES=$(ROUTE_CORES) ECO_PASS=neighbours \
-	    $(call TIMED,eco_neighbours) openroad -no_init -threads $(ROUTE_CORES) -exit \
-	    -log $(ECO_BUILD)/logs/eco_neighbours.log $(SCRIPTS)/eco_route.tcl
+	done; test -f $@
 
 $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/5_2_route.odb $(SCRIPTS)/finish.tcl
 	$(STAGE_ENV) BUILD=$(abspath $(ECO_BUILD)) PYTHON_EXE=$(PYTHON_EXE) $(call TIMED,eco_finish) \
@@ -346,7 +342,7 @@ ci:
 
 times:
 	@for step in signoff_front signoff_front_eco synth floorplan place signoff_early check_floorplan cts route finish \
-	        signoff $(OWN_CHECKS) eco_synth eco eco_neighbours eco_finish signoff_eco $(addsuffix _eco,$(OWN_CHECKS)); do \
+	        signoff $(OWN_CHECKS) eco_synth eco eco_pass2 eco_pass3 eco_finish signoff_eco $(addsuffix _eco,$(OWN_CHECKS)); do \
 	    test -f $(BUILD)/logs/$$step.seconds && \
 	        printf "%-20s %s\n" $$step "$$(tail -1 $(BUILD)/logs/$$step.seconds)"; \
 	done; true

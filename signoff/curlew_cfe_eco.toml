@@ -23,6 +23,7 @@ gds   = "$layout.gds"
 [frozen]
 start  = "build/curlew_cfe/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+layers = ["V7", "M8", "V8", "M9"]
 except = ["u_input/reject_port", "u_sequencer/pulse_reject", "spare_sequencer_*"]
 reason = "the revision's two flip-flops join the clock leaves of their neighbours, and the sequencer's spares that the change takes are renamed into it"
 

@@ -11,6 +11,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block   [ord::get_db_block]
 set dbu     [[ord::get_db_tech] getDbUnitsPerMicron]
 set reports $::env(BUILD)/reports
+file delete $::env(BUILD)/eco_access_nets.txt
 regexp {_([A-Z]+)$} $::env(TAP_CELL_NAME) -> vt
 
 # ----------------------------------------------------------------------------
@@ -25,16 +26,12 @@ foreach inst [$block getInsts] {
 foreach {scene corner} {slow SS fast FF} {
   read_spef -corner $scene $::env(BASE)/6_final_$corner.spef
 }
-proc slack_line {label} {
-  set setup [get_property [lindex [find_timing_paths -path_delay max -scenes slow -group_path_count 1] 0] slack]
-  set hold {}
-  foreach scene {slow fast} {
-    lappend hold [get_property [lindex [find_timing_paths -path_delay min -scenes $scene \
-      -group_path_count 1] 0] slack]
-  }
-  format "%-8s setup %7.1f ps at the slow corner, hold %6.1f ps slow, %6.1f ps fast" $label $setup {*}$hold
-}
+source $::env(FLOW_SCRIPTS)/eco_route.tcl
 set slack_before [slack_line before]
+
+# The global router follows every edit below and routes the changed nets
+# again at the end, around the base's routes.
+global_route -start_incremental
 
 # ----------------------------------------------------------------------------
 # Netlist access
@@ -431,63 +428,38 @@ dict for {name location} $start_location {
 }
 
 # ----------------------------------------------------------------------------
-# Routing of the changed nets
+# Global routing of the changed nets
 # ----------------------------------------------------------------------------
 
-# Only the changed nets are routed, every other held as it is
-# (eco_route.tcl). The router keeps the base's pin access, and pin_access
-# over the whole design slowed its passes tenfold, so a new cell takes the
-# access of a placed cell of its master and orientation on the same phase
-# of the M1 to M4 tracks (108 nm across, 2,160 nm up).
 global_connect
-proc copy_access {inst} {
-  lassign [$inst getLocation] x y
-  foreach other [$::block getInsts] {
-    if {$other eq $inst || [$other getMaster] ne [$inst getMaster]
-        || [$other getOrient] ne [$inst getOrient] || [lsearch -exact $::added [$other getName]] >= 0} continue
-    lassign [$other getLocation] other_x other_y
-    if {($x - $other_x) % 108 == 0 && ($y - $other_y) % 2160 == 0} {
-      $inst setPinAccessIdx [$other getPinAccessIdx]
-      return
-    }
+foreach net [dict values $touched] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
-  utl::error FLW 611 "No placed [[$inst getMaster] getName] shares the track phase of [$inst getName]."
 }
-foreach name $added {
-  copy_access [inst_of $name]
+global_route -end_incremental -verbose
+foreach net [dict values $touched] {
+  if {[llength [$net getGuides]] == 0 && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    utl::error FLW 616 "Changed net [$net getName] has no route guides."
+  }
 }
-
-source $::env(FLOW_SCRIPTS)/eco_route.tcl
-set violations [route_only [dict values $touched]]
-write_db $::env(BUILD)/5_2_route.odb
+write_db $::env(BUILD)/5_1_grt.odb
 set net_file [open $::env(BUILD)/eco_nets.txt w]
 puts $net_file [join [lsort [dict keys $touched]] \n]
 close $net_file
 
-# ----------------------------------------------------------------------------
-# Report
-# ----------------------------------------------------------------------------
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(BUILD)/eco.spef
-foreach scene {slow fast} {
-  read_spef -corner $scene $::env(BUILD)/eco.spef
-}
-set slack_after [slack_line after]
-
 set report [open $reports/eco.rpt w]
 puts $report "Cells added: [llength $added], spares used: [llength $spares_used], cells moved: [llength $moved]"
-puts $report "Nets routed again: [dict size $touched], held as they were: $held_count"
-puts $report "Detailed routing violations: $violations"
+puts $report "Nets changed: [dict size $touched]"
 puts $report $slack_before
-puts $report "$slack_after (extracted)"
 puts $report "Scan: [join $chain_report {; }]"
 puts $report "\nSpares used:\n  [join $spares_used "\n  "]"
 puts $report "\nCells added:\n  [join $added "\n  "]"
-puts $report "\nCells moved:\n  [join $moved "\n  "]"
+puts $report "\nCells moved:\n  [join $moved "\n  "]\n"
 close $report
 
-if {$violations > 0} {
-  utl::warn FLW 610 "ECO routing ends with $violations violations."
-}
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+
+route_eco 1
