@@ -40,7 +40,7 @@ OPENROAD     = openroad -no_init -threads $(NUM_CORES) -exit
 TIMED        = /usr/bin/time -f "%e s %M KB" -o $(BUILD)/logs/$(1).seconds
 
 .PHONY: all synth floorplan place cts route finish views handoff-views handoff picture signoff ci times clean-layout check-floorplan \
-        signoff-early own-checks port-margins $(OWN_CHECKS) FORCE
+        signoff-early own-checks port-margins test-net-slew $(OWN_CHECKS) FORCE
 
 all: finish
 
@@ -325,6 +325,12 @@ check-four-state: $(CHECK_BUILD)/6_final.odb
 # does not depend on it, so that a report never starts a rebuild.
 port-margins:
 	$(CHECK_ENV) $(OPENROAD) scripts/port_margins.tcl
+
+# Slew at SS of the nets that case analysis or the tree stage keeps from the
+# flow's usual repair (scan_en, test_mode, the resets and the tie nets), for
+# the run records
+test-net-slew:
+	$(CHECK_ENV) $(OPENROAD) scripts/test_net_slew.tcl
 
 # CI runs the sign-off front end of the base and the revision's bench on
 # its patched RTL, the flow through placement, the early sign-off on the
