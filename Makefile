@@ -218,7 +218,8 @@ picture: $(BUILD)/6_final.odb
 # views and the sign-off report named by HANDOFF_REPORT, and the manifest
 # gives the sums of these and of the built files, which are not committed.
 # The rebuilt check compares the folder with the views, so a release runs
-# make views handoff-views, then make signoff, then make handoff.
+# make signoff, make views handoff-views, signoff run --release on both
+# configurations, then make handoff.
 HANDOFF            := handoff
 HANDOFF_VIEWS      := $(DESIGN).lef $(DESIGN)_func_slow.lib $(DESIGN)_func_fast.lib \
                       $(DESIGN)_shift_slow.lib $(DESIGN)_shift_fast.lib \

@@ -89,6 +89,13 @@ rules, so the three SPEF files hold the same parasitics. The 12 SRAM macros
 (``fakeram_256x128``, ``fakeram7_256x32``) have no layout in the kit and are
 empty cells in ``6_final.gds``, so the chip's stream-out must supply them.
 
+Release 1.0 keeps the views of each revision that an integrator reads first
+(abstract, timing models, mode SDCs, pin order and the sign-off report) in
+``handoff/base`` and ``handoff/pulse_reject``. ``handoff/manifest.rst``
+gives the size and SHA-256 of those and of the built database, GDS,
+netlist and SPEF files, with a sum of the GDS and SPEF content without
+their date stamps.
+
 3. Pins
 =======
 
@@ -192,8 +199,8 @@ M8 or M9 wire of its own there.
 The static IR drop limit is 3% of the supply for each rail, and the block
 takes all of it. The chip's grid and bumps must therefore add none, which
 means that every M9 strap must be held at the supply voltage. The final
-sign-off measured 0.58% on VDD and 0.62% on VSS (run 007)
-at a workload power of 86.3 mW.
+sign-off measured at most 0.62% on either rail (run 009) at a workload
+power of 86.4 mW.
 
 5. Routing resources and blockages
 ==================================
@@ -263,13 +270,13 @@ registers, counted from the clock pin, in the final layout.
    * - ``clk``
      - 1.0 GHz
      - 100 MHz
-     - 352.1
-     - 217.2
+     - 349.3
+     - 215.1
    * - ``hclk``
      - 400 MHz
      - 100 MHz
      - 141.7
-     - 85.1
+     - 85.0
 
 The chip's tree must deliver each clock to the block's pin earlier than to
 the chip registers that exchange data with the block, by this insertion
@@ -340,6 +347,197 @@ that for hold as well. The following table gives the budgets in ps.
 In shift every port has 30% of the 10 ns period outside the block. The
 ``iq_*`` inputs enter flip-flops at the west edge with no logic in front of
 them, and ``hreadyout`` and ``hresp`` come straight from registers.
+
+6.3 Margins at the ports
+------------------------
+
+The following table gives the worst slack that each port group keeps
+inside its budget in ``func``, in ps, at SS and FF for each revision (run
+009, ``make port-margins``). A chip's flat timing reads a block's boundary
+hold a few ps worse than the block alone, so the smallest hold margins
+(``htrans`` and ``haddr`` at FF, 10 to 12 ps) bound what the chip's own
+clock skew at the block's ports may take from them. ``rst_n`` is bounded
+by its maximum delay alone (934 ps of setup slack at SS), and
+``scan_en`` and ``test_mode`` are held in ``func``.
+
+.. list-table:: Port margins in ``func`` (ps)
+   :header-rows: 2
+   :widths: 12 24 8 8 8 8 8 8 8 8
+
+   * - Interface
+     - Ports
+     - Base
+     -
+     -
+     -
+     - Pulse reject
+     -
+     -
+     -
+   * -
+     -
+     - setup SS
+     - hold SS
+     - setup FF
+     - hold FF
+     - setup SS
+     - hold SS
+     - setup FF
+     - hold FF
+   * - IQ stream
+     - ``iq_data`` in
+     - 238.8
+     - 94.0
+     - 377.5
+     - 23.7
+     - 240.8
+     - 91.1
+     - 378.1
+     - 20.2
+   * - IQ stream
+     - ``iq_valid``, ``iq_first``, ``iq_last``, ``iq_reject`` in
+     - 244.2
+     - 82.2
+     - 380.6
+     - 26.7
+     - 245.4
+     - 79.1
+     - 380.7
+     - 23.6
+   * - IQ stream
+     - ``iq_ready`` out
+     - 348.4
+     - 133.2
+     - 434.8
+     - 65.6
+     - 347.4
+     - 133.9
+     - 434.6
+     - 66.9
+   * - pixel stream
+     - ``px_ready`` in
+     - 57.8
+     - 83.5
+     - 245.0
+     - 29.4
+     - 57.6
+     - 83.9
+     - 244.1
+     - 29.1
+   * - pixel stream
+     - ``px_valid`` out
+     - 275.3
+     - 148.4
+     - 364.5
+     - 81.4
+     - 275.6
+     - 148.1
+     - 365.5
+     - 81.8
+   * - pixel stream
+     - ``px_data`` out
+     - 315.8
+     - 85.4
+     - 396.5
+     - 38.0
+     - 316.2
+     - 85.1
+     - 397.5
+     - 38.4
+   * - AHB-Lite
+     - ``haddr`` in
+     - 1070.8
+     - 35.1
+     - 1190.8
+     - 11.6
+     - 1071.3
+     - 34.5
+     - 1191.4
+     - 11.1
+   * - AHB-Lite
+     - ``htrans`` in
+     - 1092.2
+     - 33.1
+     - 1200.4
+     - 10.5
+     - 1092.6
+     - 32.5
+     - 1200.9
+     - 10.1
+   * - AHB-Lite
+     - ``hwdata`` in
+     - 917.5
+     - 38.5
+     - 1061.5
+     - 15.0
+     - 918.1
+     - 38.8
+     - 1061.9
+     - 15.3
+   * - AHB-Lite
+     - ``hsize`` in
+     - 1055.8
+     - 58.1
+     - 1181.6
+     - 23.8
+     - 1056.3
+     - 57.6
+     - 1182.2
+     - 23.5
+   * - AHB-Lite
+     - ``hresetn``, ``hsel``, ``hwrite``, ``hready`` in
+     - 858.0
+     - 41.8
+     - 1061.3
+     - 15.3
+     - 858.4
+     - 41.6
+     - 1061.3
+     - 15.1
+   * - AHB-Lite
+     - ``hrdata`` out
+     - 955.0
+     - 126.6
+     - 1129.7
+     - 63.3
+     - 930.8
+     - 126.6
+     - 1117.1
+     - 63.0
+   * - AHB-Lite
+     - ``hreadyout``, ``hresp`` out
+     - 1159.5
+     - 126.8
+     - 1239.8
+     - 63.2
+     - 1158.9
+     - 127.2
+     - 1239.1
+     - 63.4
+   * - scan
+     - ``scan_in`` in
+     - 394.3
+     - 32.6
+     - 521.5
+     - 23.1
+     - 394.6
+     - 32.6
+     - 520.9
+     - 23.3
+   * - scan
+     - ``scan_out`` out
+     - 278.3
+     - 129.6
+     - 439.2
+     - 64.0
+     - 277.7
+     - 129.3
+     - 440.3
+     - 64.4
+
+In ``shift`` every port's hold margin equals its ``func`` margin, every
+setup margin exceeds 4.4 ns, and ``scan_en`` keeps 87.8 ps of hold at SS
+and 33.8 ps at FF in the base (88.4 and 34.5 ps in the revision).
 
 7. Resets
 =========
@@ -427,10 +625,10 @@ each revision.
      - Result
      - Open items
    * - base
-     - run 007
-     - SIGNOFF OPEN: every check passes but electrical
-     - slew of 34 scan-enable pins, 340.6 ps at SS against 320 ps; port-register skew +34.2 ps at SS against 30 ps (own check)
+     - run 009
+     - SIGNOFF FAIL: every check passes but clocks
+     - clock slew of 21 input port registers' clock pins, 79.6 ps at TT against 60 ps and 81.2 ps at SS against 75 ps (also the own clock slew check)
    * - pulse reject
-     - run 008
-     - SIGNOFF OPEN: every check passes but electrical, routing and drc
-     - the base's two, and 2 corner-spacing markers where the ECO routing meets held nets, one of them also a DRC marker
+     - run 009
+     - SIGNOFF FAIL: every check passes but clocks
+     - the same net, 22 pins at 81.8 ps at TT

@@ -9,8 +9,7 @@ Curlew-CFE runs
 Each run that decided something has a record beside this table. Slack is at
 the slow corner (SS, 5% derate) for setup and the fast corner (FF) for hold,
 in ps. Before the clock tree, clocks are ideal. ``signoff.csv`` holds the
-main figures of run 007's sign-off of the base and run 008's of the
-revision, written with ``--record``, and sign-off's record check compares later
+main figures of run 009's sign-off of both revisions, written with ``--record``, and sign-off's record check compares later
 runs with it. The routed pictures are written by ``make picture``
 (``scripts/layout_picture.tcl``).
 
@@ -99,3 +98,12 @@ runs with it. The routed pictures are written by ``make picture``
      - 2 corner-spacing markers, 1 DRC marker (same place)
      - 47,246; 55 cells changed by the ECO
      - 55.84% utilization routed
+   * - 009
+     - release build: ``make signoff`` from a clean clone of ``f04256e``, both revisions, ``make views``, ``--release``; both fail the clock slew at TT on one net (pending)
+     - +0.2 after the tree, +0.4 at global route, +21.6 extracted
+     - 0
+     - +9.9 after the tree, +14.8 at global route; extracted +20.0 at SS, +5.7 at FF
+     - 0
+     - 0 (router and sign-off deck), both revisions
+     - 47,334; revision 47,377 with 57 cells added by the ECO
+     - 55.86% utilization routed

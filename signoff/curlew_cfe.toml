@@ -94,3 +94,22 @@ reason = "configuration bundle, held while the request is high and captured on t
 scheme = "qualified"
 from   = ["u_crossing.hold_ready", "u_crossing.hold_tile_active", "u_crossing.hold_error_count", "u_crossing.hold_tile_count", "u_crossing.hold_status_fresh"]
 reason = "status bundle, held while the request is high and captured on the synchronized request"
+
+# ---------------------------------------------------------------------------
+# Committed hand-off views, equal to the ones just built
+# ---------------------------------------------------------------------------
+[[rebuilt]]
+committed = "handoff/base/curlew_cfe.lef"
+built     = "build/curlew_cfe/views/curlew_cfe.lef"
+
+[[rebuilt]]
+committed = "handoff/base/curlew_cfe_*.lib"
+built     = "build/curlew_cfe/views/curlew_cfe_*.lib"
+
+[[rebuilt]]
+committed = "handoff/base/curlew_cfe_*.sdc"
+built     = "build/curlew_cfe/views/curlew_cfe_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/base/curlew_cfe_pins.txt"
+built     = "build/curlew_cfe/views/curlew_cfe_pins.txt"

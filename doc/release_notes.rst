@@ -1,0 +1,303 @@
+.. ============================================================================
+.. release_notes.rst   Curlew-CFE release 1.0
+.. ============================================================================
+
+=====================================
+Curlew-CFE release notes, version 1.0
+=====================================
+
+1. Design
+=========
+
+Curlew-CFE is one color-flow velocity estimator slice of an ultrasound
+imaging ASIC, hardened in ASAP7 as the flat block ``curlew_cfe`` with one
+correlator lane and twelve SRAM macros. The core clock ``clk`` runs at
+1.0 GHz and the AHB-Lite fabric clock ``hclk`` at 400 MHz. The die is
+233.685 x 155.790 um.
+
+Two revisions are released. The base revision ignores ``iq_reject``. The
+pulse-reject revision reads it (Curlew-CFE specification, section 14), and
+is made by an ECO script on the base's routed database that keeps the
+outline, pins, supply grid, placement and clock tree, so either revision
+fits the same place in the chip. The following table gives the ``ID``
+register value and the folders of each revision.
+
+.. list-table:: Revisions
+   :header-rows: 1
+   :widths: 18 26 26 14 16
+
+   * - Revision
+     - Build folder
+     - Hand-off folder
+     - ``ID`` (0x00)
+     - ``iq_reject``
+   * - base
+     - ``build/curlew_cfe``
+     - ``handoff/base``
+     - 0xCFE1_0001
+     - ignored
+   * - pulse reject
+     - ``build/curlew_cfe_eco``
+     - ``handoff/pulse_reject``
+     - 0xCFE1_0101
+     - read on each pulse's first beat
+
+Both revisions were built by one ``make signoff`` from a clean clone of
+commit ``f04256e`` (run 009). Every figure in these notes comes from
+that run.
+
+2. Deliverables
+===============
+
+Each revision delivers the files in the following table. The views in the
+hand-off folder are committed. The routed database, GDS, netlist and
+parasitics are not committed, because the project keeps no layout or
+netlist in its repository. make rebuilds them from the release commit,
+and the manifest (``handoff/manifest.rst``) gives the size and SHA-256 of
+every file of both revisions.
+
+.. list-table:: Deliverables of each revision
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Deliverable
+     - File
+     - Make target
+   * - routed database
+     - ``6_final.odb`` in the build folder
+     - ``make signoff``
+   * - layout
+     - ``6_final.gds`` in the build folder
+     - ``make signoff``
+   * - netlist
+     - ``6_final.v`` in the build folder, without fill and tap cells
+     - ``make signoff``
+   * - parasitics
+     - ``6_final_SS.spef``, ``6_final_TT.spef``, ``6_final_FF.spef`` in the
+       build folder
+     - ``make signoff``
+   * - abstract
+     - ``curlew_cfe.lef`` in the hand-off folder
+     - ``make views handoff-views``
+   * - timing models
+     - ``curlew_cfe_func_slow.lib``, ``curlew_cfe_func_fast.lib``,
+       ``curlew_cfe_shift_slow.lib``, ``curlew_cfe_shift_fast.lib`` in the
+       hand-off folder
+     - ``make views handoff-views``
+   * - constraints
+     - ``curlew_cfe_func.sdc``, ``curlew_cfe_shift.sdc`` in the hand-off
+       folder
+     - ``make views handoff-views``
+   * - pin order
+     - ``curlew_cfe_pins.txt`` in the hand-off folder
+     - ``make views handoff-views``
+   * - sign-off report
+     - ``signoff_report.json`` in the hand-off folder, from the release run
+     - ``signoff run --release``, ``make handoff``
+
+The GDS and the SPEF files carry the date of their build (the GDS library
+and structure dates and the SPEF ``*DATE`` line), so they do not repeat
+byte for byte. The manifest also gives the sum of their content without
+the date, which repeats between builds of the same layout. The kit has one
+set of extraction rules, so the three SPEF files of a revision hold the
+same parasitics, and the manifest shows one content sum for them.
+
+3. Rebuilding
+=============
+
+Every deliverable is rebuilt from a clean clone of the release commit with
+the installed tools named in the README, the layout stages on six threads
+and the routing stages on eight. The following table gives the steps in
+their order, with their time and peak memory in run 009.
+
+.. list-table:: Release build
+   :header-rows: 1
+   :widths: 34 36 15 15
+
+   * - Command
+     - Writes
+     - Time
+     - Peak memory
+   * - ``make signoff SIGNOFF_ARGS=--record``
+     - both revisions' databases, GDS, netlists and SPEF, their sign-off reports and own checks
+     - 2 h 47 min
+     - 22.1 GB
+   * - ``make views``
+     - abstract, timing models, mode SDCs and pin order of both revisions
+     - 269 s
+     - 1.4 GB
+   * - ``make handoff-views``
+     - copies of the views in ``handoff/``
+     - not timed (16 copies)
+     - not measured
+   * - ``signoff run signoff/curlew_cfe.toml --release`` and ``signoff run
+       signoff/curlew_cfe_eco.toml --release``, side by side
+     - the release runs' reports
+     - 1,203 s and 1,257 s
+     - 8.9 GB and 10.1 GB
+   * - ``make handoff``
+     - the release reports in ``handoff/``, and the manifest
+     - 11 s
+     - 0.3 GB
+
+The rebuilt check of the release run compares each committed view with the
+one just written by ``make views``: Liberty figures may differ by 1% or
+0.5 ps, and every other view must be equal.
+
+4. Targets and results
+======================
+
+The following table gives each target of the specification with the
+figure of each revision in run 009.
+
+.. list-table:: Targets and results, run 009
+   :header-rows: 1
+   :widths: 16 24 30 30
+
+   * - Target
+     - Specification
+     - Base
+     - Pulse-reject revision
+   * - Core clock ``clk``
+     - 1.0 GHz, setup uncertainty 30 ps, 5% OCV
+     - setup +21.6 ps at SS, +184.2 ps at TT, +245.0 ps at FF (extracted)
+     - +21.6 ps at SS, +183.7 ps at TT, +244.1 ps at FF
+   * - Fabric clock ``hclk``
+     - 400 MHz, setup uncertainty 75 ps
+     - +857.3 ps at SS (finish stage, extracted)
+     - the same to 1 ps
+   * - Hold, every corner and mode
+     - no violation, 8 ps uncertainty
+     - +20.0 ps at SS, +14.1 ps at TT, +5.7 ps at FF
+     - +20.1 ps at SS, +14.2 ps at TT, +5.5 ps at FF
+   * - Shift mode
+     - 100 MHz
+     - setup +844.2 ps; ``scan_en`` within its 30% budget (hold +33.8 ps at FF)
+     - setup +844.2 ps; ``scan_en`` hold +34.5 ps at FF
+   * - Input rate
+     - 1 sample a lane a cycle
+     - 1.0 (one lane), bench ``test=workload``
+     - 1.0
+   * - Pixel rate
+     - 0.25 pixels a lane a cycle
+     - 0.25, bench ``test=workload``
+     - 0.25
+   * - Size
+     - about 50,000 cells, 12 macros
+     - 43,465 cells synthesized, 47,334 placed, 12 macros
+     - 43,352 synthesized, 47,377 placed
+   * - Starting utilization
+     - 53%
+     - 52.95% at the floorplan, 55.86% routed
+     - 55.87% routed
+   * - Outline
+     - 1.5:1, from the frozen netlist
+     - die 233.685 x 155.790 um (36,406 um2), core 229.365 x 151.470 um
+     - the same (frozen)
+   * - SLVT share
+     - at most 35% of cells
+     - 0.35% (164 cells)
+     - 0.35%
+   * - Static IR drop
+     - at most 3% a rail
+     - 0.62% (workload at TT, 86.4 mW)
+     - 0.62% (86.5 mW)
+   * - Routing
+     - signals M1 to M7, every third M7 track free
+     - 0 router markers; DRC and LVS pass; no shape on a reserved M7 track
+     - the same
+   * - Electrical
+     - Liberty's slew, capacitance and fanout
+     - passes; worst ``scan_en`` load 177.1 ps at SS
+     - passes
+   * - Clock slew
+     - SDC clock-path limit (75 ps) at SS, 60 ps at TT
+     - 81.2 ps at SS, 79.6 ps at TT on one net (pending)
+     - 83.4 ps at SS, 81.8 ps at TT (pending)
+   * - Clock tree
+     - balanced by the tree builder
+     - 1,578 builder cells, 24 slew copies and buffers, 21 gate delays; skew 78.1 ps at SS; clock power 6.2 mW at TT
+     - frozen
+   * - Port-register skew
+     - 30 ps
+     - -17.1 ps at SS, -14.2 ps at TT, +15.9 ps at FF
+     - -16.6 ps at SS, -14.2 ps at TT, +17.2 ps at FF
+   * - Scan
+     - 16 chains, 15 on ``clk``, 1 on ``hclk``
+     - 281 to 365 flops, shift simulation passes
+     - the two new flops in chains 0 and 1, shift simulation passes through all 5,735 flops
+   * - Reset
+     - no unknown control output after reset
+     - four-state run passes on the RTL and the final netlist
+     - passes on the patched RTL and the revision's netlist
+   * - ECO size
+     - at most 150 cells added or moved
+     -
+     - 57 added, 0 moved, 520 nets rerouted; equivalent to the patched RTL; routing and DRC pass
+   * - Path
+     - Contents
+   * - ---
+     - ---
+   * - ``doc/``
+     - specification, interface, plan review, constraints and synthesis notes
+   * - ``rtl/``
+     - Verilog, one module a file
+   * - ``tb/``
+     - testbench and the macros' simulation models
+   * - ``model/``
+     - bit-exact reference model and vector generator
+   * - ``tests/``
+     - generated vectors, scan shift and four-state checks
+   * - ``constraints/``
+     - SDC for each mode
+   * - ``flow/``
+     - synthesis configuration and the own OpenROAD stages, the ECO stage among them
+   * - ``eco/``
+     - patches of the pulse-reject revision
+   * - ``scripts/``
+     - own checks of the layout
+   * - ``signoff/``
+     - sign-off configuration, locked limits and pending items
+   * - ``runs/``
+     - run records and layout pictures
+   * - ``handoff/``
+     - hand-off views of both revisions, their sign-off reports and the manifest
+
+5. Open items
+=============
+
+Release 1.0 carries one item, which stands in ``signoff/pending`` and
+fails the release bars of both revisions. The following table gives it.
+
+.. list-table:: Open items
+   :header-rows: 1
+   :widths: 20 14 26 40
+
+   * - Item
+     - Revision
+     - Figure
+     - Cause
+   * - clock slew at the input port registers (sign-off ``clocks`` and the own clock slew check)
+     - both
+     - 79.6 ps at TT against 60 ps, 81.2 ps at SS against 75 ps (base); 81.8 and 83.4 ps (revision)
+     - the clock tree stage moved 21 input port registers, late on its estimate, onto one slew copy's net at the west edge to bring the port-register skew within 30 ps; three attempts at the skew are recorded in run 009's record
+
+Every other check of sign-off and every own check passes on both
+revisions.
+
+6. Not delivered
+================
+
+The following are not part of the release:
+
+- a layout of the SRAM macros (``fakeram_256x128``, ``fakeram7_256x32``),
+  which have none in the kit and are empty cells in ``6_final.gds``, so the
+  chip's stream-out must supply them
+- timing models at the typical corner, and power or leakage data in the
+  timing models
+- the DEF of the final layout, which the finish stage writes but the
+  manifest does not list
+- any file of the ASAP7 kit, which the views name but do not contain
+
+Figures that rest on the SRAMs' typical-only timing views and on their
+assumed power are estimates (integration notes, section 9).
