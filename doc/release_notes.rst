@@ -234,34 +234,6 @@ figure of each revision in run 009.
      - at most 150 cells added or moved
      -
      - 57 added, 0 moved, 520 nets rerouted; equivalent to the patched RTL; routing and DRC pass
-   * - Path
-     - Contents
-   * - ---
-     - ---
-   * - ``doc/``
-     - specification, interface, plan review, constraints and synthesis notes
-   * - ``rtl/``
-     - Verilog, one module a file
-   * - ``tb/``
-     - testbench and the macros' simulation models
-   * - ``model/``
-     - bit-exact reference model and vector generator
-   * - ``tests/``
-     - generated vectors, scan shift and four-state checks
-   * - ``constraints/``
-     - SDC for each mode
-   * - ``flow/``
-     - synthesis configuration and the own OpenROAD stages, the ECO stage among them
-   * - ``eco/``
-     - patches of the pulse-reject revision
-   * - ``scripts/``
-     - own checks of the layout
-   * - ``signoff/``
-     - sign-off configuration, locked limits and pending items
-   * - ``runs/``
-     - run records and layout pictures
-   * - ``handoff/``
-     - hand-off views of both revisions, their sign-off reports and the manifest
 
 5. Open items
 =============
