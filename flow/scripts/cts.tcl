@@ -68,6 +68,66 @@ clock_tree_synthesis \
   -repair_clock_nets
 set tree_count [expr {[instance_count] - $placed_count}]
 
+# ----------------------------------------------------------------------------
+# Leaf drivers at their loads
+# ----------------------------------------------------------------------------
+
+# The global router gives a clock net the clock layers (M4 to M7) only if
+# it drives no register; a leaf net takes the signal layers from M2 up.
+# The builder left some leaf buffers of the small gated subtrees far from
+# their registers (up to 60 um from their centre), and in run 010 one such
+# net of the estimator's capture clock ran about 25 um on M2 and M3 and
+# read 60.3 ps at TT, where the estimate had 31.7 ps and run 009's route
+# of the same net 39.0 ps. A leaf buffer whose registers' centre lies more
+# than 15 um away moves to that centre, so that the long wire is its input,
+# which the clock layers carry. On run 010's placement this moved 50 leaf
+# buffers, and the routed and extracted base read at most 40.2 ps at TT on
+# a leaf net and 58.5 ps on the tree (an upper net of the line buffer's
+# gated clock), against 60 ps.
+set leaf_reach 15.0
+set leaf_moves 0
+set register_clock_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+  set iterm [sta::sta_to_db_pin $pin]
+  set master [[$iterm getInst] getMaster]
+  if {![string match ICG* [$master getName]] && ![$master isBlock]} {
+    dict set register_clock_pins [$iterm getName] 1
+  }
+}
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} continue
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+  set net [$output getNet]
+  if {[$net getSigType] ne "CLOCK"} continue
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    if {![dict exists $register_clock_pins [$iterm getName]]} {
+      if {[string match clkload* [[$iterm getInst] getName]]} continue
+      set leaf 0
+      break
+    }
+    set box [$iterm getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+    incr count
+  }
+  if {!$leaf || $count == 0} continue
+  set x [expr {$sum_x / $count}]
+  set y [expr {$sum_y / $count}]
+  set box [$inst getBBox]
+  set from_x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set from_y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  if {(abs($x - $from_x) + abs($y - $from_y)) / $dbu <= $leaf_reach} continue
+  $inst setLocation [expr {round($x - [$box getDX] / 2.0)}] [expr {round($y - [$box getDY] / 2.0)}]
+  incr leaf_moves
+}
+utl::info FLW 318 "$leaf_moves leaf buffers moved to their registers' centre."
+
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement
@@ -957,7 +1017,8 @@ estimate_parasitics -placement
 report_stage cts
 set report [open $::env(BUILD)/reports/cts.rpt a]
 
-puts $report "\nCells added: tree $tree_count, clock slew $slew_count, gate balancing $balance_count,\
+puts $report "\nLeaf buffers moved to their registers' centre: $leaf_moves"
+puts $report "Cells added: tree $tree_count, clock slew $slew_count, gate balancing $balance_count,\
   clock slew after balancing $late_slew_count, electrical repair $design_count, setup repair $setup_count,\
   hold repair $hold_count"
 puts $report "Clock slew repair at the slow corner (estimate): [join $slew_report {; }]"
