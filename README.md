@@ -14,20 +14,23 @@ routed database.
 
 ![Routed layout, run 010](runs/010_routed.png)
 
-This is release 1.0. Both revisions were built by one `make signoff` from a
-clean clone of commit `b3a6a79` (run 010, runs/010_release_build.rst), and
-every figure below comes from that run. Release 1.0 is not signed off.
-Each revision passes every sign-off check but one, by 0.3 ps: one leaf
-net of the estimator's gated capture clock, whose driver stands 44 um
-from its farthest register, was routed on M2 and M3 and reads 60.3 ps of
-clock slew at TT in the base (60.4 ps in the revision) on three pins,
-against the specification's 60 ps. That item stands in `signoff/pending`
-with its attempts, and release 1.0 carries it. `signoff run --release`
-therefore fails on both revisions. Run 009's overloaded clock net at the
-west edge is gone: the port-register skew is now met by lifting tree
-buffers rather than moving registers (+22.3 ps at SS against 30 ps), and
-the clk skew fell from 78.1 to 57.2 ps. The scan-enable slew and the
-revision's corner-spacing markers stay closed.
+This is release 1.0 in progress. The figures below come from run 010, in
+which both revisions were built by one `make signoff` from a clean clone of
+commit `b3a6a79` (runs/010_release_build.rst). In that run each revision
+passed every sign-off check but one, by 0.3 ps: one leaf net of the
+estimator's gated capture clock, whose driver stood 44 um from its
+farthest register, was routed on M2 and M3 and read 60.3 ps of clock slew
+at TT in the base (60.4 ps in the revision) on three pins, against the
+specification's 60 ps, so `signoff run --release` failed on both. Commit
+`657f533` moves every leaf buffer of the clock tree that stands more than
+15 um from its registers' centre to that centre right after the tree
+builder; a routed trial of the base on run 010's placement read at most
+58.5 ps at TT and passed sign-off's `clocks` check. With it the pending
+list is empty, and the release build of both revisions from a clean clone
+of `657f533` (run 011) has not yet been recorded here, so release 1.0 is
+not signed off until its record lands. The port-register skew (+22.3 ps
+at SS against 30 ps), the scan-enable slew and the revision's
+corner-spacing markers stay closed in run 010.
 
 The slice has one lane since the lane count was set to the one nearest the
 planned size (specification, section 10.1), and the RTL is frozen with one
@@ -78,20 +81,15 @@ revisions) and the revision's routing (no router or DRC marker), and run
 010 keeps the port-register skew within 23.1 ps at every corner without
 overloading a clock net.
 
-Open, in `signoff/pending` with its figure and cause, and carried by
-release 1.0:
-
-- clocks (both revisions) and the own clock slew check: three clock pins
-  of one leaf net of the estimator's gated capture clock read 60.3 ps of
-  slew at TT (60.4 ps in the revision) against 60 ps. The net's driver
-  stands 44 um from its farthest register, and the global router keeps
-  the clock layers only for clock nets that drive no register, so the net
-  ran about 25 um on M2 and M3 (39.0 ps on run 009's route of the same
-  net). A remedy (leaf buffers moved to their registers' centre) read
-  58.5 ps at TT in a routed trial of the base, whose sign-off passed every
-  check but the views comparison; it is kept on the branch `leaf-drivers`
-  and has not been through a release build of both revisions (record of
-  run 010, section 4).
+Open: the clock slew item of run 010 (both revisions, and the own clock
+slew check): three clock pins of one leaf net read 60.3 ps at TT (60.4 ps
+in the revision) against 60 ps, because the net's driver stood 44 um from
+its farthest register and the global router, which keeps the clock layers
+only for clock nets that drive no register, ran it about 25 um on M2 and
+M3. Commit `657f533` carries the remedy (leaf buffers moved to their
+registers' centre; 58.5 ps at TT in a routed trial of the base) and empties
+`signoff/pending`; the item closes only when a release build of both
+revisions from that commit signs off (record of run 010, section 4).
 
 Four mutants change nothing at the ports (a clock gate held open, bank
 enables with no effect on the data), and the bench may not reach inside
