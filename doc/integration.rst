@@ -199,7 +199,7 @@ M8 or M9 wire of its own there.
 The static IR drop limit is 3% of the supply for each rail, and the block
 takes all of it. The chip's grid and bumps must therefore add none, which
 means that every M9 strap must be held at the supply voltage. The final
-sign-off measured at most 0.70% on either rail (run 010) at a workload
+sign-off measured at most 0.69% on either rail (run 011) at a workload
 power of 86.4 mW.
 
 5. Routing resources and blockages
@@ -270,13 +270,13 @@ registers, counted from the clock pin, in the final layout.
    * - ``clk``
      - 1.0 GHz
      - 100 MHz
-     - 349.3
-     - 215.1
+     - 349.4
+     - 214.8
    * - ``hclk``
      - 400 MHz
      - 100 MHz
-     - 141.7
-     - 85.0
+     - 142.2
+     - 85.3
 
 The chip's tree must deliver each clock to the block's pin earlier than to
 the chip registers that exchange data with the block, by this insertion
@@ -353,10 +353,16 @@ them, and ``hreadyout`` and ``hresp`` come straight from registers.
 
 The following table gives the worst slack that each port group keeps
 inside its budget in ``func``, in ps, at SS and FF for each revision (run
-010, ``make port-margins``). A chip's flat timing reads a block's boundary
+011, ``make port-margins``). A chip's flat timing reads a block's boundary
 hold a few ps worse than the block alone, so the smallest hold margins
-(``htrans`` and ``haddr`` at FF, 10 to 12 ps) bound what the chip's own
-clock skew at the block's ports may take from them. ``rst_n`` is bounded
+(``htrans`` and ``haddr`` at FF, 10.6 to 11.5 ps) bound what the chip's
+own clock skew at the block's ports may take from them. The smallest
+setup margin is ``px_ready``'s at SS (23.2 ps in the base, 24.0 ps in the
+revision), which is also the block's worst setup path: three hold buffers
+and the input buffer stand in front of the queue's ready logic. Inside the
+block, hold keeps +4.6 ps at FF in the base (+5.5 ps in the revision), on
+a shift path between two leaves of the tree; a flat analysis of the chip
+may read that a few ps worse too. ``rst_n`` is bounded
 by its maximum delay alone (933 ps of setup slack at SS), and
 ``scan_en`` and ``test_mode`` are held in ``func``.
 
@@ -386,158 +392,158 @@ by its maximum delay alone (933 ps of setup slack at SS), and
      - hold FF
    * - IQ stream
      - ``iq_data`` in
-     - 289.1
-     - 65.5
-     - 398.1
-     - 18.6
-     - 290.1
-     - 64.6
-     - 398.4
-     - 17.4
+     - 285.0
+     - 67.3
+     - 396.7
+     - 20.9
+     - 286.7
+     - 67.9
+     - 395.9
+     - 19.1
    * - IQ stream
      - ``iq_valid``, ``iq_first``, ``iq_last``, ``iq_reject`` in
-     - 290.3
-     - 71.1
-     - 399.3
-     - 23.2
-     - 291.9
-     - 69.5
-     - 400.1
-     - 21.5
+     - 286.2
+     - 72.8
+     - 397.9
+     - 25.5
+     - 288.7
+     - 72.8
+     - 397.8
+     - 23.1
    * - IQ stream
      - ``iq_ready`` out
-     - 323.4
-     - 158.7
-     - 420.8
+     - 327.3
+     - 157.7
+     - 422.2
+     - 75.8
+     - 325.5
+     - 157.1
+     - 422.9
      - 77.6
-     - 322.3
-     - 159.5
-     - 420.3
-     - 78.7
    * - pixel stream
      - ``px_ready`` in
-     - 59.3
-     - 54.9
-     - 248.8
-     - 19.9
-     - 60.1
-     - 54.0
-     - 248.6
-     - 18.7
+     - 23.2
+     - 55.9
+     - 229.6
+     - 20.9
+     - 24.0
+     - 57.5
+     - 228.1
+     - 20.0
    * - pixel stream
      - ``px_valid`` out
-     - 285.2
-     - 144.1
-     - 374.6
-     - 74.2
-     - 284.3
-     - 144.8
-     - 374.1
-     - 75.2
+     - 287.5
+     - 144.9
+     - 373.9
+     - 74.0
+     - 287.6
+     - 142.7
+     - 376.0
+     - 74.6
    * - pixel stream
      - ``px_data`` out
-     - 313.0
-     - 87.5
-     - 395.1
-     - 38.8
-     - 313.4
+     - 316.9
      - 87.1
      - 395.8
+     - 37.5
+     - 315.6
+     - 86.0
+     - 397.0
      - 38.8
    * - AHB-Lite
      - ``haddr`` in
-     - 1070.1
-     - 35.2
-     - 1190.3
-     - 11.9
-     - 1070.3
-     - 35.1
+     - 1070.2
+     - 34.6
      - 1190.6
      - 11.5
+     - 1070.4
+     - 34.9
+     - 1190.6
+     - 11.6
    * - AHB-Lite
      - ``htrans`` in
-     - 1091.7
+     - 1092.7
      - 33.0
-     - 1199.9
-     - 10.7
-     - 1091.9
-     - 32.6
-     - 1200.3
-     - 10.2
+     - 1200.6
+     - 10.6
+     - 1092.8
+     - 32.9
+     - 1200.6
+     - 10.6
    * - AHB-Lite
      - ``hwdata`` in
-     - 918.0
-     - 38.1
-     - 1080.8
-     - 14.9
-     - 918.5
-     - 38.3
-     - 1081.2
-     - 14.9
+     - 916.5
+     - 38.7
+     - 1071.2
+     - 15.1
+     - 917.4
+     - 38.4
+     - 1071.6
+     - 15.0
    * - AHB-Lite
      - ``hsize`` in
-     - 1055.1
-     - 58.9
-     - 1181.1
-     - 24.6
-     - 1055.3
-     - 58.5
+     - 1055.2
+     - 58.8
      - 1181.4
-     - 24.0
+     - 24.5
+     - 1055.4
+     - 58.7
+     - 1181.4
+     - 24.4
    * - AHB-Lite
      - ``hresetn``, ``hsel``, ``hwrite``, ``hready`` in
-     - 858.6
+     - 857.2
      - 41.7
-     - 1059.6
-     - 15.5
-     - 858.7
-     - 41.7
-     - 1059.5
-     - 15.2
+     - 1060.2
+     - 15.4
+     - 857.3
+     - 42.0
+     - 1060.1
+     - 15.6
    * - AHB-Lite
      - ``hrdata`` out
-     - 952.0
-     - 126.6
-     - 1128.0
-     - 63.1
-     - 927.9
-     - 126.6
-     - 1115.6
-     - 63.1
+     - 957.1
+     - 126.7
+     - 1131.4
+     - 63.2
+     - 933.3
+     - 126.8
+     - 1119.4
+     - 63.2
    * - AHB-Lite
      - ``hreadyout``, ``hresp`` out
-     - 1159.8
-     - 127.1
-     - 1240.0
-     - 62.9
-     - 1159.3
-     - 127.2
-     - 1239.4
-     - 63.1
+     - 1160.7
+     - 126.3
+     - 1240.5
+     - 62.7
+     - 1160.6
+     - 126.2
+     - 1240.4
+     - 62.7
    * - scan
      - ``scan_in`` in
-     - 397.2
-     - 32.8
-     - 516.8
-     - 23.4
-     - 397.2
-     - 32.8
-     - 517.7
-     - 23.4
+     - 395.8
+     - 33.2
+     - 517.1
+     - 23.8
+     - 397.1
+     - 33.1
+     - 517.0
+     - 23.8
    * - scan
      - ``scan_out`` out
-     - 260.5
-     - 130.6
-     - 430.6
-     - 63.0
-     - 259.7
-     - 131.4
-     - 430.3
-     - 64.1
+     - 285.0
+     - 134.0
+     - 446.7
+     - 64.8
+     - 283.3
+     - 132.5
+     - 447.5
+     - 65.8
 
 In ``shift`` every port's hold margin equals its ``func`` margin, every
-setup margin exceeds 4.4 ns, and ``scan_en`` keeps 100.1 ps of hold at SS
-and 35.6 ps at FF in the base (100.9 and 35.7 ps in the revision).
+setup margin exceeds 4.4 ns, and ``scan_en`` keeps 96.7 ps of hold at SS
+and 37.0 ps at FF in the base (96.9 and 37.3 ps in the revision).
 
 7. Resets
 =========
@@ -625,10 +631,10 @@ each revision.
      - Result
      - Open items
    * - base
-     - run 010
-     - SIGNOFF FAIL: every check passes but clocks
-     - clock slew of three register clock pins on one leaf net of the estimator's capture clock, 60.3 ps at TT against 60 ps (also the own clock slew check)
+     - run 011, commit ``657f533``
+     - SIGNOFF PASS with ``--release`` (30 checks passed); every own check passes
+     - none
    * - pulse reject
-     - run 010
-     - SIGNOFF FAIL: every check passes but clocks
-     - the same net, 60.4 ps at TT
+     - run 011, commit ``657f533``
+     - SIGNOFF PASS with ``--release`` (31 checks passed); every own check passes
+     - none

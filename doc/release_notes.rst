@@ -43,8 +43,9 @@ register value and the folders of each revision.
      - read on each pulse's first beat
 
 Both revisions were built by one ``make signoff`` from a clean clone of
-commit ``b3a6a79`` (run 010). Every figure in these notes comes from
-that run.
+commit ``657f533`` (run 011), and both pass ``signoff run --release``
+(SIGNOFF PASS) on that build. Every figure in these notes comes from that
+run.
 
 2. Deliverables
 ===============
@@ -108,7 +109,7 @@ same parasitics, and the manifest shows one content sum for them.
 Every deliverable is rebuilt from a clean clone of the release commit with
 the installed tools named in the README, the layout stages on six threads
 and the routing stages on eight. The following table gives the steps in
-their order, with their time and peak memory in run 010.
+their order, with their time and peak memory in run 011.
 
 .. list-table:: Release build
    :header-rows: 1
@@ -120,11 +121,11 @@ their order, with their time and peak memory in run 010.
      - Peak memory
    * - ``make signoff SIGNOFF_ARGS=--record``
      - both revisions' databases, GDS, netlists and SPEF, their sign-off reports and own checks
-     - 2 h 37 min
-     - 22.8 GB
+     - 3 h 24 min
+     - 22.2 GB
    * - ``make views``
      - abstract, timing models, mode SDCs and pin order of both revisions
-     - 232 s
+     - 354 s
      - 1.4 GB
    * - ``make handoff-views``
      - copies of the views in ``handoff/``
@@ -133,14 +134,17 @@ their order, with their time and peak memory in run 010.
    * - ``signoff run signoff/curlew_cfe.toml --release`` and ``signoff run
        signoff/curlew_cfe_eco.toml --release``, side by side
      - the release runs' reports
-     - 1,290 s and 1,285 s
-     - 9.2 GB and 10.2 GB
+     - 1,687 s and 1,635 s
+     - 9.3 GB and 9.3 GB
    * - ``make handoff``
      - the release reports in ``handoff/``, and the manifest
-     - 12 s
+     - 13 s
      - 0.3 GB
 
-The rebuilt check of the release run compares each committed view with the
+The machine of run 011 took about 1.1 to 1.9 times as long for each step
+as that of run 010 (2 h 37 min for ``make signoff``), and the revision's
+ECO routed in two passes (record of run 011, section 2). The rebuilt
+check of the release run compares each committed view with the
 one just written by ``make views``: Liberty figures may differ by 1% or
 0.5 ps, and every other view must be equal.
 
@@ -148,9 +152,9 @@ one just written by ``make views``: Liberty figures may differ by 1% or
 ======================
 
 The following table gives each target of the specification with the
-figure of each revision in run 010.
+figure of each revision in run 011 (commit ``657f533``).
 
-.. list-table:: Targets and results, run 010
+.. list-table:: Targets and results, run 011
    :header-rows: 1
    :widths: 16 24 30 30
 
@@ -160,20 +164,20 @@ figure of each revision in run 010.
      - Pulse-reject revision
    * - Core clock ``clk``
      - 1.0 GHz, setup uncertainty 30 ps, 5% OCV
-     - setup +24.5 ps at SS, +181.4 ps at TT, +248.8 ps at FF (extracted)
-     - +24.6 ps at SS, +182.4 ps at TT, +248.6 ps at FF
+     - setup +23.2 ps at SS, +156.9 ps at TT, +229.6 ps at FF (extracted)
+     - +24.0 ps at SS, +154.7 ps at TT, +228.1 ps at FF
    * - Fabric clock ``hclk``
      - 400 MHz, setup uncertainty 75 ps
-     - +857.7 ps at SS (finish stage, extracted)
-     - +857.8 ps
+     - +856.6 ps at SS (finish stage, extracted)
+     - +856.4 ps
    * - Hold, every corner and mode
      - no violation, 8 ps uncertainty
-     - +27.3 ps at SS, +17.0 ps at TT, +7.0 ps at FF
-     - +27.3 ps at SS, +17.0 ps at TT, +6.2 ps at FF
+     - +19.6 ps at SS, +13.5 ps at TT, +4.6 ps at FF
+     - +20.2 ps at SS, +13.5 ps at TT, +5.5 ps at FF
    * - Shift mode
      - 100 MHz
-     - setup +811.0 ps; ``scan_en`` within its 30% budget (hold +35.2 ps at FF)
-     - setup +811.0 ps; ``scan_en`` hold +37.2 ps at FF
+     - setup +808.9 ps; ``scan_en`` within its 30% budget (hold +37.0 ps at FF, ``make port-margins``)
+     - setup +808.9 ps; ``scan_en`` hold +37.3 ps at FF
    * - Input rate
      - 1 sample a lane a cycle
      - 1.0 (one lane), bench ``test=workload``
@@ -184,44 +188,44 @@ figure of each revision in run 010.
      - 0.25
    * - Size
      - about 50,000 cells, 12 macros
-     - 43,465 cells synthesized, 47,207 placed, 12 macros
-     - 43,352 synthesized, 47,247 placed
+     - 43,465 cells synthesized, 47,101 placed, 12 macros
+     - 43,352 synthesized, 47,141 placed
    * - Starting utilization
      - 53%
-     - 52.95% at the floorplan, 55.83% routed
-     - 55.85% routed
+     - 52.95% at the floorplan, 55.81% routed
+     - 55.82% routed
    * - Outline
      - 1.5:1, from the frozen netlist
      - die 233.685 x 155.790 um (36,406 um2), core 229.365 x 151.470 um
      - the same (frozen)
    * - SLVT share
      - at most 35% of cells
-     - 0.42% (198 cells)
-     - 0.42%
+     - 0.34% (162 cells)
+     - 0.34%
    * - Static IR drop
      - at most 3% a rail
      - 0.69% (workload at TT, 86.4 mW)
-     - 0.70% (86.4 mW)
+     - 0.69% (86.4 mW)
    * - Routing
      - signals M1 to M7, every third M7 track free
      - 0 router markers; DRC and LVS pass; no shape on a reserved M7 track
      - the same
    * - Electrical
      - Liberty's slew, capacitance and fanout
-     - passes; worst ``scan_en`` load 180.4 ps at SS
+     - passes; worst ``scan_en`` load 185.2 ps at SS
      - passes
    * - Clock slew
      - SDC clock-path limit (75 ps) at SS, 60 ps at TT
-     - 64.4 ps at SS; 60.3 ps at TT on three pins of one leaf net (pending)
-     - 64.4 ps at SS; 60.4 ps at TT (pending)
+     - 63.6 ps at SS, 58.5 ps at TT, 57.5 ps at FF on the tree (own check); register clock pins 37.2 ps at TT (sign-off)
+     - the same
    * - Clock tree
      - balanced by the tree builder
-     - 1,578 builder cells, 24 slew copies and buffers, 21 gate delays, 3 buffers lifted one level; skew 57.2 ps at SS; clock power 6.2 mW at TT
+     - 1,578 builder cells, 50 leaf buffers moved to their registers, 18 slew copies, 21 gate delays, 3 buffers lifted one level; skew 64.6 ps at SS; clock power 6.2 mW at TT
      - frozen
    * - Port-register skew
      - 30 ps
-     - +22.3 ps at SS, +18.2 ps at TT, +15.6 ps at FF
-     - +23.1 ps at SS, +19.1 ps at TT, +16.3 ps at FF
+     - -12.4 to +16.1 ps at SS, -12.9 to +12.6 ps at TT, -13.5 to +10.6 ps at FF
+     - -12.3 to +15.6 ps at SS, -12.9 to +12.2 ps at TT, -13.5 to +10.3 ps at FF
    * - Scan
      - 16 chains, 15 on ``clk``, 1 on ``hclk``
      - 281 to 365 flops, shift simulation passes
@@ -233,29 +237,26 @@ figure of each revision in run 010.
    * - ECO size
      - at most 150 cells added or moved
      -
-     - 54 added, 0 moved, 526 nets rerouted; equivalent to the patched RTL; routing and DRC pass
+     - 54 added, 0 moved, 525 nets rerouted; equivalent to the patched RTL; routing and DRC pass
 
 5. Open items
 =============
 
-Release 1.0 carries one item, which stands in ``signoff/pending`` and
-fails the release bars of both revisions. The following table gives it.
+Release 1.0 carries no open item: ``signoff/pending`` is empty, both
+revisions pass every check of ``signoff run --release`` and every own
+check of the project. The item that release builds 009 and 010 left open,
+the clock slew of one leaf clock net routed on M2 and M3 (60.3 ps at TT
+in run 010), closed in run 011 with the leaf buffers moved to their
+registers (14.0 ps on the same pin).
 
-.. list-table:: Open items
-   :header-rows: 1
-   :widths: 20 14 26 40
+The following are passed with little to spare and are worth the
+integrator's notice (integration notes, section 6.3):
 
-   * - Item
-     - Revision
-     - Figure
-     - Cause
-   * - clock slew on one leaf net of the estimator's capture clock (sign-off ``clocks`` and the own clock slew check)
-     - both
-     - 60.3 ps at TT against 60 ps on three register clock pins (base); 60.4 ps (revision)
-     - the net's driver stands 44 um from its farthest register, and the global router keeps the clock layers only for clock nets that drive no register, so the net ran about 25 um on M2 and M3; a remedy (leaf buffers moved to their registers' centre) read 58.5 ps at TT in a routed trial of the base and is not in this release (record of run 010, sections 4 and 7)
-
-Every other check of sign-off and every own check passes on both
-revisions.
+- hold inside the block at FF, +4.6 ps in the base and +5.5 ps in the
+  revision, on a shift path between two leaves of the tree
+- the clock slew of one upper net of the line buffer's gated clock, 58.5
+  ps at TT on the own check against 60 ps
+- ``px_ready``'s setup at SS, +23.2 ps in the base
 
 6. Not delivered
 ================

@@ -9,7 +9,7 @@ Curlew-CFE runs
 Each run that decided something has a record beside this table. Slack is at
 the slow corner (SS, 5% derate) for setup and the fast corner (FF) for hold,
 in ps. Before the clock tree, clocks are ideal. ``signoff.csv`` holds the
-main figures of run 010's sign-off of both revisions, written with ``--record``, and sign-off's record check compares later
+main figures of run 011's sign-off of both revisions, written with ``--record``, and sign-off's record check compares later
 runs with it. The routed pictures are written by ``make picture``
 (``scripts/layout_picture.tcl``).
 
@@ -116,3 +116,12 @@ runs with it. The routed pictures are written by ``make picture``
      - 0 (router and sign-off deck), both revisions
      - 47,207; 1,613 hold buffers at the tree; revision 47,247 with 54 cells added by the ECO
      - 55.83% utilization routed
+   * - 011
+     - release build: ``make signoff`` from a clean clone of ``657f533`` (leaf buffers moved to their registers), both revisions, ``make views``, ``--release``; both SIGNOFF PASS with the release bars, nothing pending
+     - +0.9 after the tree, -14.1 at global route (2 endpoints), +23.2 extracted
+     - 0 (-23.7 at global route)
+     - +9.9 after the tree, +13.6 at global route; extracted +19.6 at SS, +4.6 at FF
+     - 0
+     - 0 (router and sign-off deck), both revisions
+     - 47,101; 1,584 hold buffers at the tree; revision 47,141 with 54 cells added by the ECO
+     - 55.81% utilization routed

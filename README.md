@@ -12,25 +12,18 @@ status are on an AHB-Lite slave at 400 MHz. The level is one flat block,
 `iq_reject`, and the pulse-reject revision, made as an ECO on the base's
 routed database.
 
-![Routed layout, run 010](runs/010_routed.png)
+![Routed layout, run 011](runs/011_routed.png)
 
-This is release 1.0 in progress. The figures below come from run 010, in
-which both revisions were built by one `make signoff` from a clean clone of
-commit `b3a6a79` (runs/010_release_build.rst). In that run each revision
-passed every sign-off check but one, by 0.3 ps: one leaf net of the
-estimator's gated capture clock, whose driver stood 44 um from its
-farthest register, was routed on M2 and M3 and read 60.3 ps of clock slew
-at TT in the base (60.4 ps in the revision) on three pins, against the
-specification's 60 ps, so `signoff run --release` failed on both. Commit
-`657f533` moves every leaf buffer of the clock tree that stands more than
-15 um from its registers' centre to that centre right after the tree
-builder; a routed trial of the base on run 010's placement read at most
-58.5 ps at TT and passed sign-off's `clocks` check. With it the pending
-list is empty, and the release build of both revisions from a clean clone
-of `657f533` (run 011) has not yet been recorded here, so release 1.0 is
-not signed off until its record lands. The port-register skew (+22.3 ps
-at SS against 30 ps), the scan-enable slew and the revision's
-corner-spacing markers stay closed in run 010.
+This is release 1.0, signed off. Both revisions were built by one `make
+signoff` from a clean clone of commit `657f533` (run 011,
+runs/011_release_build.rst), and on that build both pass `signoff run
+--release`: SIGNOFF PASS for the base (30 checks) and for the pulse-reject
+revision (31 checks), in `func` and `shift` at SS, TT and FF, with every
+own check passing and `signoff/pending` empty. Every figure below comes
+from that run. Run 011 closed the last open item, the clock slew of one
+leaf clock net that run 010 routed on M2 and M3 (60.3 ps at TT against 60
+ps): the tree stage now moves each leaf buffer that stands more than 15 um
+from its registers' centre to that centre, and the same pin reads 14.0 ps.
 
 The slice has one lane since the lane count was set to the one nearest the
 planned size (specification, section 10.1), and the RTL is frozen with one
@@ -40,30 +33,30 @@ notes are doc/release_notes.rst.
 
 ## Targets and results
 
-The following table gives each target with the figure of run 010
-(commit `b3a6a79`).
+The following table gives each target with the figure of run 011
+(commit `657f533`).
 
 | Target | Specification | Base | Pulse-reject revision |
 |---|---|---|---|
-| Core clock `clk` | 1.0 GHz, setup uncertainty 30 ps, 5% OCV | setup +24.5 ps at SS, +181.4 ps at TT, +248.8 ps at FF (extracted) | +24.6 ps at SS, +182.4 ps at TT, +248.6 ps at FF |
-| Fabric clock `hclk` | 400 MHz, setup uncertainty 75 ps | +857.7 ps at SS (finish stage, extracted) | +857.8 ps |
-| Hold, every corner and mode | no violation, 8 ps uncertainty | +27.3 ps at SS, +17.0 ps at TT, +7.0 ps at FF | +27.3 ps at SS, +17.0 ps at TT, +6.2 ps at FF |
-| Shift mode | 100 MHz | setup +811.0 ps; `scan_en` within its 30% budget (hold +35.2 ps at FF) | setup +811.0 ps; `scan_en` hold +37.2 ps at FF |
+| Core clock `clk` | 1.0 GHz, setup uncertainty 30 ps, 5% OCV | setup +23.2 ps at SS, +156.9 ps at TT, +229.6 ps at FF (extracted) | +24.0 ps at SS, +154.7 ps at TT, +228.1 ps at FF |
+| Fabric clock `hclk` | 400 MHz, setup uncertainty 75 ps | +856.6 ps at SS (finish stage, extracted) | +856.4 ps |
+| Hold, every corner and mode | no violation, 8 ps uncertainty | +19.6 ps at SS, +13.5 ps at TT, +4.6 ps at FF | +20.2 ps at SS, +13.5 ps at TT, +5.5 ps at FF |
+| Shift mode | 100 MHz | setup +808.9 ps; `scan_en` within its 30% budget (hold +37.0 ps at FF) | setup +808.9 ps; `scan_en` hold +37.3 ps at FF |
 | Input rate | 1 sample a lane a cycle | 1.0 (one lane), bench `test=workload` | 1.0 |
 | Pixel rate | 0.25 pixels a lane a cycle | 0.25, bench `test=workload` | 0.25 |
-| Size | about 50,000 cells, 12 macros | 43,465 cells synthesized, 47,207 placed, 12 macros | 43,352 synthesized, 47,247 placed |
-| Starting utilization | 53% | 52.95% at the floorplan, 55.83% routed | 55.85% routed |
+| Size | about 50,000 cells, 12 macros | 43,465 cells synthesized, 47,101 placed, 12 macros | 43,352 synthesized, 47,141 placed |
+| Starting utilization | 53% | 52.95% at the floorplan, 55.81% routed | 55.82% routed |
 | Outline | 1.5:1, from the frozen netlist | die 233.685 x 155.790 um (36,406 um2), core 229.365 x 151.470 um | the same (frozen) |
-| SLVT share | at most 35% of cells | 0.42% (198 cells) | 0.42% |
-| Static IR drop | at most 3% a rail | 0.69% (workload at TT, 86.4 mW) | 0.70% (86.4 mW) |
+| SLVT share | at most 35% of cells | 0.34% (162 cells) | 0.34% |
+| Static IR drop | at most 3% a rail | 0.69% (workload at TT, 86.4 mW) | 0.69% (86.4 mW) |
 | Routing | signals M1 to M7, every third M7 track free | 0 router markers; DRC and LVS pass; no shape on a reserved M7 track | the same |
-| Electrical | Liberty's slew, capacitance and fanout | passes; worst `scan_en` load 180.4 ps at SS | passes |
-| Clock slew | SDC clock-path limit (75 ps) at SS, 60 ps at TT | 64.4 ps at SS; 60.3 ps at TT on three pins of one leaf net (pending) | 64.4 ps at SS; 60.4 ps at TT (pending) |
-| Clock tree | balanced by the tree builder | 1,578 builder cells, 24 slew copies and buffers, 21 gate delays, 3 buffers lifted one level; skew 57.2 ps at SS; clock power 6.2 mW at TT | frozen |
-| Port-register skew | 30 ps | +22.3 ps at SS, +18.2 ps at TT, +15.6 ps at FF | +23.1 ps at SS, +19.1 ps at TT, +16.3 ps at FF |
+| Electrical | Liberty's slew, capacitance and fanout | passes; worst `scan_en` load 185.2 ps at SS | passes; 185.2 ps |
+| Clock slew | SDC clock-path limit (75 ps) at SS, 60 ps at TT | tree pins 63.6 ps at SS, 58.5 ps at TT, 57.5 ps at FF (own check); register clock pins 37.2 ps at TT (sign-off) | the same |
+| Clock tree | balanced by the tree builder | 1,578 builder cells, 50 leaf buffers moved to their registers, 18 slew copies, 21 gate delays, 3 buffers lifted one level; skew 64.6 ps at SS; clock power 6.2 mW at TT | frozen |
+| Port-register skew | 30 ps | -12.4 to +16.1 ps at SS, -12.9 to +12.6 ps at TT, -13.5 to +10.6 ps at FF | -12.3 to +15.6 ps at SS, -12.9 to +12.2 ps at TT, -13.5 to +10.3 ps at FF |
 | Scan | 16 chains, 15 on `clk`, 1 on `hclk` | 281 to 365 flops, shift simulation passes | the two new flops in chains 0 and 1, shift simulation passes through all 5,735 flops |
 | Reset | no unknown control output after reset | four-state run passes on the RTL and the final netlist | passes on the patched RTL and the revision's netlist |
-| ECO size | at most 150 cells added or moved | | 54 added, 0 moved, 526 nets rerouted; equivalent to the patched RTL; routing and DRC pass |
+| ECO size | at most 150 cells added or moved | | 54 added, 0 moved, 525 nets rerouted; equivalent to the patched RTL; routing and DRC pass |
 
 The design is one flat level, so sign-off's timing is already flat timing.
 
@@ -76,33 +69,36 @@ lines and 99.3% of branches, mutants 30/30 and 19/20), constraints for
 `func` and `shift`, the revision's RTL patch, model and vectors, the own
 stages from synthesis to GDS for both revisions, `make signoff` from a
 clean clone for both, `make views` and the hand-off folder with its
-manifest. Run 009 closed the scan-enable slew (electrical passes on both
-revisions) and the revision's routing (no router or DRC marker), and run
-010 keeps the port-register skew within 23.1 ps at every corner without
-overloading a clock net.
+manifest, and release 1.0 itself: both revisions signed off with the
+release bars in run 011. Run 009 closed the scan-enable slew and the
+revision's routing, run 010 the port-register skew without an overloaded
+clock net, and run 011 the clock slew of the leaf nets.
 
-Open: the clock slew item of run 010 (both revisions, and the own clock
-slew check): three clock pins of one leaf net read 60.3 ps at TT (60.4 ps
-in the revision) against 60 ps, because the net's driver stood 44 um from
-its farthest register and the global router, which keeps the clock layers
-only for clock nets that drive no register, ran it about 25 um on M2 and
-M3. Commit `657f533` carries the remedy (leaf buffers moved to their
-registers' centre; 58.5 ps at TT in a routed trial of the base) and empties
-`signoff/pending`; the item closes only when a release build of both
-revisions from that commit signs off (record of run 010, section 4).
+Open: nothing is pending. Passed with little to spare, and named in the
+integration notes: hold inside the block at FF (+4.6 ps in the base, on a
+shift path between two leaves), one upper net of the line buffer's gated
+clock (58.5 ps at TT on the own check against 60 ps) and `px_ready`'s
+setup at SS (+23.2 ps, also the worst setup path). The time file of
+synthesis is rewritten by the own checks' `make` calls, so the closing
+table of `make signoff` shows under a second for it (record of run 011,
+section 7).
 
 Four mutants change nothing at the ports (a clock gate held open, bank
 enables with no effect on the data), and the bench may not reach inside
 the design, so they stay survivors (tb/README.rst, section 7.2); the
 mutant bars pass.
 
-`make signoff` took 2 h 37 min in run 010, the layout stages on six threads
-and the routing stages on eight: synthesis 45 s, floorplan 48 s, placement
-203 s, clock trees 714 s, routing 3,216 s (peak 22.4 GB), finish 82 s, the
-revision's synthesis 41 s, ECO 2,553 s (22.8 GB), its finish 84 s, the
-base's sign-off 695 s (8.9 GB) and own checks 378 s, the revision's
-sign-off 952 s (10.5 GB) and own checks 358 s.
-`make views` took 232 s. It returns a failing status while a check fails.
+`make signoff` took 3 h 24 min in run 011 (peak 22.2 GB), the layout
+stages on six threads and the routing stages on eight, on a machine that
+ran each step 1.1 to 1.9 times as long as run 010's: synthesis 72 s,
+floorplan 91 s, placement 337 s, clock trees 1,063 s, routing 3,962 s
+(22.2 GB), finish 119 s, the revision's synthesis 64 s, ECO 1,007 s and a
+second routing pass of 2,922 s after DRT-1231 on one net, its finish 98 s,
+the base's sign-off 775 s (9.0 GB) and own checks 411 s, the revision's
+sign-off 811 s (10.5 GB) and own checks 445 s. `make views` took 354 s,
+and the two release runs side by side 1,687 s and 1,635 s. `make signoff`
+returns a failing status because its `rebuilt` check runs before the
+views are written; the release runs pass it.
 
 ## Building and testing
 
