@@ -115,7 +115,7 @@ It runs `signoff run signoff/curlew_cfe.toml --only lock,design,bench,coverage,m
 the pulse-reject revision's bench on its patched RTL (`signoff run
 signoff/curlew_cfe_eco.toml --only design,bench`), synthesis, the floorplan
 and placement stages, `signoff run --early` on the placed database and
-`scripts/check_floorplan.tcl`, in about 10 minutes on six threads. `build/` holds every output and is not committed.
+`scripts/check_floorplan.tcl`, in 9 to 14 minutes on six threads (526 s on the machine of run 010, 800 s on that of run 011). `build/` holds every output and is not committed.
 
 `make signoff` builds every stage of the base to the GDS, then the
 pulse-reject revision (`make eco`: the patches of `eco/` applied to a copy
