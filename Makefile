@@ -84,6 +84,17 @@ FORCE:
 
 synth: $(BUILD)/1_synth.v
 
+# Yosys names a function's result, and each cell's source attribute, after
+# the source file as it was read, which is an absolute path. The netlist
+# takes the path of the sources' root ($(1)) out of every name and
+# attribute, so that it is the same in any folder, and the step fails if
+# the path is still in it.
+define strip_paths
+STRIP='$(1)/' perl -pe 's/\Q$$ENV{STRIP}\E//g' $(2) > $(3).tmp
+if grep -qF '$(1)/' $(3).tmp; then echo "$(3): the path $(1) is still in the netlist"; exit 1; fi
+mv $(3).tmp $(3)
+endef
+
 $(BUILD)/1_synth.v: $(STAMPS)/synth.sha256
 	@mkdir -p $(BUILD)/logs
 	rm -f $(ORFS_RESULTS)/1_*
@@ -95,7 +106,7 @@ $(BUILD)/1_synth.v: $(STAMPS)/synth.sha256
 	    $(ORFS_ARGS) vars
 	grep -E '^set env\(($(subst $(space),|,$(FLOW_VARS)))\) ' \
 	    $(ORFS_WORK)/objects/asap7/$(DESIGN)/base/vars.tcl > $(BUILD)/flow_vars.tcl
-	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+	$(call strip_paths,$(CURDIR),$(ORFS_RESULTS)/1_2_yosys.v,$@)
 
 # ----------------------------------------------------------------------------
 # Layout stages
@@ -169,7 +180,7 @@ $(ECO_BUILD)/1_synth.v: $(STAMPS)/eco_synth.sha256 $(ECO_SRC)/applied
 	$(call TIMED,eco_synth) $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath $(CONFIG)) \
 	    WORK_HOME=$(abspath $(ECO_BUILD)/orfs) FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) \
 	    VERILOG_FILES="$(ECO_RTL)" $(ORFS_ARGS) synth
-	cp $(ECO_BUILD)/orfs/results/asap7/$(DESIGN)/base/1_2_yosys.v $@
+	$(call strip_paths,$(abspath $(ECO_SRC)),$(ECO_BUILD)/orfs/results/asap7/$(DESIGN)/base/1_2_yosys.v,$@)
 
 $(ECO_BUILD)/5_2_route.odb: $(STAMPS)/eco.sha256
 	@mkdir -p $(ECO_BUILD)/logs $(ECO_BUILD)/reports && install -d -m 700 $(ECO_BUILD)/runtime
