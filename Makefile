@@ -39,8 +39,8 @@ STAGE_ENV    = DESIGN=$(DESIGN) BUILD=$(abspath $(BUILD)) FLOW_SDC=$(abspath $(F
 OPENROAD     = openroad -no_init -threads $(NUM_CORES) -exit
 TIMED        = /usr/bin/time -f "%e s %M KB" -o $(BUILD)/logs/$(1).seconds
 
-.PHONY: all synth floorplan place cts route finish views handoff-views handoff picture signoff ci times clean-layout check-floorplan \
-        signoff-early own-checks port-margins test-net-slew $(OWN_CHECKS) FORCE
+.PHONY: all synth floorplan place cts route finish views write-views handoff-views handoff picture signoff ci times \
+        clean-layout check-floorplan signoff-early own-checks port-margins test-net-slew eco-paths $(OWN_CHECKS) FORCE
 
 all: finish
 
@@ -205,6 +205,11 @@ $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/5_2_route.odb $(SCRIPTS)/finish.tcl
 # model a mode and corner come from views.tcl, each corner in a session of
 # its own, and the placed pin order from write_pin_order.tcl.
 views: $(BUILD)/6_final.odb $(ECO_BUILD)/6_final.odb
+	@mkdir -p $(BUILD)/logs
+	$(call TIMED,views) $(MAKE) --no-print-directory write-views
+
+# The views of both finished layouts, without looking at the stages
+write-views:
 	for build in $(BUILD) $(ECO_BUILD); do \
 	    mkdir -p $$build/logs; \
 	    for mode in func shift; do for corner in slow fast; do \
@@ -285,7 +290,7 @@ ECO_CHECKS   = CHECK_BUILD=$(ECO_BUILD) CHECK_RTL=$(ECO_SRC)/rtl CHECK_TAG=_eco 
 # main figures.
 SIGNOFF_ARGS ?=
 
-signoff: $(BUILD)/6_final.odb $(ECO_BUILD)/6_final.odb
+signoff: $(BUILD)/6_final.odb $(ECO_BUILD)/6_final.odb views
 	@mkdir -p $(BUILD)/logs
 	status=0; \
 	$(call MEASURED,signoff) signoff run $(SIGNOFF_CFG) $(SIGNOFF_ARGS) || status=1; \
@@ -299,6 +304,11 @@ signoff: $(BUILD)/6_final.odb $(ECO_BUILD)/6_final.odb
 	$(MAKE) --no-print-directory times; \
 	exit $$status
 
+# Each own check reads the finished layout of CHECK_BUILD and does not
+# depend on the stages, so that a check run by make signoff, or by hand
+# after make finish or make eco, never starts a stage again.
+check_layout = test -f $(CHECK_BUILD)/6_final.odb || { echo "$(CHECK_BUILD)/6_final.odb is missing"; exit 1; }
+
 own-checks: $(CHECK_BUILD)/6_final.odb
 	status=0; \
 	for check in $(OWN_CHECKS); do \
@@ -306,28 +316,34 @@ own-checks: $(CHECK_BUILD)/6_final.odb
 	done; \
 	exit $$status
 
-check-utilization: $(CHECK_BUILD)/6_final.odb
+check-utilization:
+	@$(check_layout)
 	$(CHECK_ENV) $(call MEASURED,$@$(CHECK_TAG)) $(OPENROAD) -log $(BUILD)/logs/$@$(CHECK_TAG).log \
 	    scripts/check_utilization.tcl
 
-check-m7-tracks: $(CHECK_BUILD)/6_final.odb
+check-m7-tracks:
+	@$(check_layout)
 	$(CHECK_ENV) $(call MEASURED,$@$(CHECK_TAG)) $(OPENROAD) -log $(BUILD)/logs/$@$(CHECK_TAG).log \
 	    scripts/check_m7_tracks.tcl
 
-check-clock-slew: $(CHECK_BUILD)/6_final.odb
+check-clock-slew:
+	@$(check_layout)
 	$(CHECK_ENV) $(call MEASURED,$@$(CHECK_TAG)) $(OPENROAD) -log $(BUILD)/logs/$@$(CHECK_TAG).log \
 	    scripts/clock_slew.tcl
 
-check-clock-tree: $(CHECK_BUILD)/6_final.odb
+check-clock-tree:
+	@$(check_layout)
 	$(CHECK_ENV) $(call MEASURED,$@$(CHECK_TAG)) $(OPENROAD) -log $(BUILD)/logs/$@$(CHECK_TAG).log \
 	    scripts/clock_tree_report.tcl
 
-check-scan-shift: $(CHECK_BUILD)/6_final.odb
+check-scan-shift:
+	@$(check_layout)
 	@mkdir -p $(BUILD)/logs
 	$(call MEASURED,$@$(CHECK_TAG)) python3 scripts/scan_shift.py $(CHECK_BUILD)/6_final.v \
 	    --chains $(CHECK_BUILD)/scan_chains_cts.txt
 
-check-four-state: $(CHECK_BUILD)/6_final.odb
+check-four-state:
+	@$(check_layout)
 	@mkdir -p $(BUILD)/logs
 	$(call MEASURED,$@$(CHECK_TAG)) scripts/four_state.sh --rtl $(CHECK_RTL) --bench $(CHECK_BENCH)
 	scripts/four_state.sh --netlist $(CHECK_BUILD)/6_final.v --bench $(CHECK_BENCH)
@@ -337,6 +353,13 @@ check-four-state: $(CHECK_BUILD)/6_final.odb
 # does not depend on it, so that a report never starts a rebuild.
 port-margins:
 	$(CHECK_ENV) $(OPENROAD) scripts/port_margins.tcl
+
+# Setup, hold and slew of every net that the revision's ECO changed, in the
+# base and in the revision, each mode at SS, TT and FF, for the run
+# records. It reads both finished layouts and does not depend on them.
+eco-paths:
+	$(CHECK_ENV) BASE_BUILD=$(abspath $(BUILD)) ECO_BUILD=$(abspath $(ECO_BUILD)) \
+	    $(OPENROAD) scripts/eco_paths.tcl
 
 # Slew at SS of the nets that case analysis or the tree stage keeps from the
 # flow's usual repair (scan_en, test_mode, the resets and the tie nets), for
@@ -360,7 +383,8 @@ ci:
 
 times:
 	@for step in signoff_front signoff_front_eco synth floorplan place signoff_early check_floorplan cts route finish \
-	        signoff $(OWN_CHECKS) eco_synth eco eco_pass2 eco_pass3 eco_finish signoff_eco $(addsuffix _eco,$(OWN_CHECKS)); do \
+	        eco_synth eco eco_pass2 eco_pass3 eco_finish views signoff $(OWN_CHECKS) signoff_eco \
+	        $(addsuffix _eco,$(OWN_CHECKS)); do \
 	    test -f $(BUILD)/logs/$$step.seconds && \
 	        printf "%-20s %s\n" $$step "$$(tail -1 $(BUILD)/logs/$$step.seconds)"; \
 	done; true

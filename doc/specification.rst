@@ -992,12 +992,136 @@ sequencer's 32 sample registers, and one gate in the register file for the
 revision field of ``ID``. It is made at the samples rather than beside the
 accumulator banks, where a rejected pulse would need its power sum masked
 before the add (26 bits) and the flag carried down the lane by about eight
-more flip-flops, against 32 bits of sample here. The revision is made on the
-routed base database by a script, so its cells go in beside the cells that
-they change: near the input stage and the sequencer, and one near the
-``hrdata`` pins at the north edge. The sequencer's spare cells, placed
-around the sample register in the base layout, are used first. Each new
-flip-flop joins the clock leaf and the scan chain of the register next to
-it (``reject_port`` after ``first_port``, ``pulse_reject`` after the
-sequencer's ``depth[0]``), and the chains keep their ends. The RTL change is
-kept as a patch on the base RTL.
+more flip-flops, against 32 bits of sample here. The RTL change is kept as
+a patch on the base RTL, and the revision is made on the routed base
+database by a script. Release 1.0 placed new cells for it beside the cells
+that they change, which needs new base layers. From release 1.1 the
+revision is a metal-only change: it uses only spare cells of the base and
+changes only wires and vias (section 14.4).
+
+14.4 Metal-only change
+----------------------
+
+The base holds spare cells for the revision in three groups: two along the
+accumulator channels, between the lag banks 0 and 1 (x of 120 to 129 um)
+and 2 and 3 (x of 169 to 178 um), at y of 8 to 80 um, and one around the
+sequencer's sample register, at x of 14 to 20 um and y of 106 to 126 um.
+Each group holds 36 gates, four each of NAND2x1, NOR2x1, INVx1, AND2x2 and
+OR2x2 and two each of AO21x1, OA21x2, AOI22x1, OAI22x1, XOR2x1, XNOR2x1,
+MAJx2 and BUFx2, and four SDFHx1 on the core clock's tree. Every input of
+a spare is on its own TIELO cell. The base layers are on masks before the
+revision is made, so the revision may only connect spares, take their
+inputs off their ties and route; it adds, removes, moves, resizes and
+renames no cell.
+
+Every load of the change but one lies within 35 um of the sequencer's
+group: the input stage's port registers, the sample register, and the
+sequencer's depth and line counters, 25 to 30 um east of it. The change
+is therefore mapped onto that group, and the ID bit takes the group's last
+OR2. The mapping of section 14.3 as release 1.0 built it does not fit:
+its 32 AND2 at the sample register's inputs, its AND4, AND3 and AO22
+cells and its seven hold buffers on ``iq_reject`` need masters that the
+group lacks or has four of. It is re-expressed as follows, with the same
+RTL patch, so that the revision's bench, its vectors and the equivalence
+with the patched RTL are unchanged.
+
+- The sample clear. Each sample register bit already loads through an
+  AO21, D = enable AND beat_data OR NOT (QN OR enable), where enable is
+  ``beat_valid`` through two buffers of the base. Only the AO21's enable
+  input is given ``beat_valid`` AND NOT ``reject_now``: a rejected beat then
+  loads zero, and the hold term stays as it is. This is the function of
+  the patch, ``beat_valid ? (reject_now ? 0 : beat_data) : sample_data``,
+  with one AND2 for each of the base's two enable nets in place of 32
+  gates.
+- The pulse begin. ``depth == 0`` is the AND of the counter's eight QN
+  outputs, built as four NAND2 and two NOR2 and an AND2; ``line == 0`` is
+  two OR2 of the line bits (the base inverts each QN already) and a NOR2;
+  an AND2 joins them, an OR2 adds ``beat_first``, and an INV gives the
+  inverse.
+- The flags. ``reject_now`` is one AOI22 of the pulse begin and the QN of
+  the port register and of the pulse flag, and an INV inverts it. The
+  pulse flag's next state, ``beat_valid ? reject_now : pulse_reject``, is
+  a second AOI22, on the base's own inverter of ``beat_valid``.
+- The ``ID`` bit. One OR2 adds the read select of ``ID`` (the base's
+  inverter after ``read_select[0]``) to the read data ahead of the
+  ``hrdata[8]`` port buffer.
+- Hold on ``iq_reject``. The port register needs about 52 ps of delay
+  ahead of it at FF. It gets five stages: the group's two BUFx2, its two
+  MAJx2 and one AO21x1, each gate with two inputs on the signal and its
+  third input left on its tie, which makes it a buffer.
+- The flip-flops. The port register and the pulse flag are two of the
+  group's SDFHx1 on ``first_port``'s clock leaf. Both join scan chain 0
+  right after ``first_port``, by metal, and the chain's ends stay.
+
+The following table gives the use of the sequencer's group by master. The
+groups along the channels are left whole.
+
+.. list-table:: Spares of the sequencer's group
+   :header-rows: 1
+   :widths: 16 10 10 64
+
+   * - Master
+     - Used
+     - Left
+     - Functions
+   * - NAND2x1
+     - 4
+     - 0
+     - depth bit pairs zero
+   * - NOR2x1
+     - 3
+     - 1
+     - depth bits 0 to 3 and 4 to 7 zero, line zero
+   * - INVx1
+     - 2
+     - 2
+     - pulse begin inverted, ``reject_now`` inverted
+   * - AND2x2
+     - 4
+     - 0
+     - depth zero, depth and line zero, two sample loads
+   * - OR2x2
+     - 4
+     - 0
+     - two line bit pairs, pulse begin, ``ID`` bit
+   * - AO21x1
+     - 1
+     - 1
+     - hold stage
+   * - OA21x2
+     - 0
+     - 2
+     -
+   * - AOI22x1
+     - 2
+     - 0
+     - ``reject_now``, pulse flag next state
+   * - OAI22x1
+     - 0
+     - 2
+     -
+   * - XOR2x1, XNOR2x1
+     - 0
+     - 2 each
+     -
+   * - MAJx2
+     - 2
+     - 0
+     - hold stages
+   * - BUFx2
+     - 2
+     - 0
+     - hold stages
+   * - SDFHx1
+     - 2
+     - 2
+     - ``iq_reject`` port register, pulse flag
+
+The spares are taken by master and by distance, so the map depends only
+on the base layout. The farthest connection of any spare but the ``ID``
+bit's is 33 um, and the ``ID`` bit's OR2 stands 103 um from the
+``hrdata[8]`` port buffer that it drives, on a fabric-clock path with
+more than 700 ps of slack. Each gate is the group's only drive of its
+master (x1 or x2); the widest load is a sample load AND2x2 with 18 AO21
+inputs. The ECO stage's report (``eco.rpt``) gives every spare as built,
+its place, and its farthest driver and load.

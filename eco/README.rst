@@ -111,12 +111,25 @@ limits.
 into ``build/curlew_cfe_eco/1_synth.v``, the netlist that the sign-off's
 equivalence check compares the revision's layout with. ``make eco`` runs
 ``flow/scripts/eco.tcl`` on the base's ``6_final.odb`` and then the finish
-stage on its result. The script builds the change cell by cell from the
-base's own nets (the ``iq_reject`` port, ``beat_valid``, ``beat_first``,
-``beat_data``, the sequencer's depth and line registers and the ID read
-select), taking spares of the sequencer's group where one of the master
-stands within 40 um, joins the two new flip-flops to their neighbours'
-clock leaves and scan chains, and routes only the nets that it changed.
+stage on its result.
+
+The script makes the change on metal and vias alone, from the base's
+spare cells: it connects spares, takes their inputs off their tie cells
+where the change uses them, and routes the changed nets, incremental
+global routing first and then detailed routing of the whole database with
+the unchanged nets as ordinary wiring. A net with a pin that the router
+finds no access to loses its wires, and a further pass routes it again. No
+cell is added, removed, moved, resized or renamed, and the fill stays, so
+the base layers are those of the base; the script stops if any cell
+changed. The map of each function onto its spare is in the Curlew-CFE
+specification, section 14.4, and ``build/curlew_cfe_eco/reports/eco.rpt``
+gives it as built, with the nets changed and the scan chain that the two
+new flip-flops join. ``make eco-paths`` reports the setup, hold and slew of
+every changed net in both revisions, each mode at SS, TT and FF.
+
+Release 1.0 made the revision with 47 new cells and 7 spares, which needs
+new base layers. That revision stays buildable from the release 1.0 commit
+(``657f533``).
 
 4. Verification
 ===============

@@ -18,14 +18,21 @@ odb   = "$layout.odb"
 gds   = "$layout.gds"
 
 # ---------------------------------------------------------------------------
-# Frozen base layout and the revision's own target
+# Frozen base layout and the revision's own targets
 # ---------------------------------------------------------------------------
+# The revision is a metal-only change: every cell of the base, fill and
+# spares included, keeps its master, place and orientation, the clock tree
+# and the pins stay, and the supply layers above the signal layers are
+# untouched. Only wires and vias on M1 to M7 change.
 [frozen]
 start  = "build/curlew_cfe/6_final.odb"
-keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+keep   = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["V7", "M8", "V8", "M9"]
-except = ["u_input/reject_port", "u_sequencer/pulse_reject", "spare_sequencer_*"]
-reason = "the revision's two flip-flops join the clock leaves of their neighbours, and the sequencer's spares that the change takes are renamed into it"
+
+[[goal]]
+figure = "metal_only"
+value  = "cells_added + cells_removed + cells_moved + cells_resized"
+max    = 0
 
 [[goal]]
 figure = "eco_cells"

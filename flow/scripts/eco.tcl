@@ -1,6 +1,13 @@
 # ============================================================================
-# eco.tcl   Pulse-reject revision on the routed base
+# eco.tcl   Pulse-reject revision on the routed base, on metal and vias alone
 # ============================================================================
+
+# The revision is built from the base's spare cells only. The script
+# connects spares, takes their inputs off their tie cells where the change
+# uses them, and routes the changed nets. No cell is added, removed, moved,
+# resized or renamed, and the fill stays, so the base layers are those of
+# the base. The map of the change onto the spares is the Curlew-CFE
+# specification, section 14.4, and eco.rpt gives it as built.
 
 source $::env(FLOW_SCRIPTS)/setup.tcl
 
@@ -12,16 +19,22 @@ set block   [ord::get_db_block]
 set dbu     [[ord::get_db_tech] getDbUnitsPerMicron]
 set reports $::env(BUILD)/reports
 file delete $::env(BUILD)/eco_access_nets.txt
-regexp {_([A-Z]+)$} $::env(TAP_CELL_NAME) -> vt
 
 # ----------------------------------------------------------------------------
 # Start state
 # ----------------------------------------------------------------------------
 
-set start_location [dict create]
-foreach inst [$block getInsts] {
-  dict set start_location [$inst getName] [$inst getLocation]
+# Every cell's master, place and orientation, to show at the end that none
+# of them changed
+proc cell_state {} {
+  set state [dict create]
+  foreach inst [$::block getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
+      [$inst getOrient] [$inst getPlacementStatus]]
+  }
+  return $state
 }
+set start_state [cell_state]
 
 foreach {scene corner} {slow SS fast FF} {
   read_spef -corner $scene $::env(BASE)/6_final_$corner.spef
@@ -53,9 +66,23 @@ proc net_of {name pin} {
   $iterm getNet
 }
 
+proc net_named {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 604 "No net $name in the base."
+  }
+  return $net
+}
+
 proc location_of {inst} {
   lassign [$inst getLocation] x y
   list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]
+}
+
+proc distance {a b} {
+  lassign $a ax ay
+  lassign $b bx by
+  expr {abs($ax - $bx) + abs($ay - $by)}
 }
 
 # Every net whose pins change loses its wires and is routed again.
@@ -73,81 +100,6 @@ proc connect {iterm net} {
   touch $net
 }
 
-# ----------------------------------------------------------------------------
-# Cells: spares first
-# ----------------------------------------------------------------------------
-
-# A spare of the wanted master nearest the given place is taken over: its
-# tie cell and tie net go, and it becomes an ordinary cell under a new
-# name. Where no spare is left within reach, a new cell is placed there for
-# the legalizer. Each cell is given as its master and {pin net} pairs, the
-# output last. The new flip-flops are new cells on their neighbour's clock
-# leaf, because a spare flop hangs on whatever leaf the tree gave it, and
-# its scan hop to the neighbour would then cross leaves.
-set spare_reach 40.0
-set added {}
-set spares_used {}
-
-proc spares_of {master} {
-  set found {}
-  foreach inst [$::block getInsts] {
-    if {[string match spare_* [$inst getName]] && ![string match *_tie [$inst getName]]
-        && [[$inst getMaster] getName] eq $master} {
-      lappend found $inst
-    }
-  }
-  return $found
-}
-
-proc eco_cell {name master location pins {use_spare 1}} {
-  set master_name ${master}_ASAP7_75t_$::vt
-  lassign $location x y
-  set best ""
-  set best_distance [expr {$use_spare ? $::spare_reach : -1}]
-  foreach spare [spares_of $master_name] {
-    lassign [location_of $spare] spare_x spare_y
-    set distance [expr {abs($spare_x - $x) + abs($spare_y - $y)}]
-    if {$distance < $best_distance} {
-      set best $spare
-      set best_distance $distance
-    }
-  }
-  if {$best ne ""} {
-    set spare_name [$best getName]
-    $best setDoNotTouch 0
-    set tie [$::block findInst ${spare_name}_tie]
-    if {$tie ne "NULL"} {
-      $tie setDoNotTouch 0
-      set low [[$tie findITerm L] getNet]
-      odb::dbInst_destroy $tie
-    }
-    foreach iterm [$best getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
-        $iterm disconnect
-      }
-    }
-    if {$tie ne "NULL" && [llength [$low getITerms]] == 0} {
-      odb::dbNet_destroy $low
-    }
-    $best rename $name
-    lappend ::spares_used "$spare_name as $name"
-    set inst $best
-  } else {
-    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master_name] $name]
-    $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
-    $inst setPlacementStatus PLACED
-    lappend ::added $name
-  }
-  foreach {pin net} $pins {
-    set iterm [$inst findITerm $pin]
-    if {$iterm eq "NULL"} {
-      utl::error FLW 603 "$master has no pin $pin."
-    }
-    connect $iterm $net
-  }
-  return $inst
-}
-
 # Nets take another stem than the cells, because a SPEF reader takes
 # NAME:NODE for a pin of instance NAME wherever one exists.
 proc new_net {name} {
@@ -156,167 +108,288 @@ proc new_net {name} {
   return $net
 }
 
+# The output net of an inverter that reads the given net, where the base
+# has one: the true value of a register that has only QN
+proc inverse_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match INV* [[[$iterm getInst] getMaster] getName]]} {
+      set output [[$iterm getInst] findITerm Y]
+      if {[$output getNet] ne "NULL"} {
+        return [$output getNet]
+      }
+    }
+  }
+  utl::error FLW 621 "No inverter reads [$net getName]."
+}
+
+# ----------------------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------------------
+
+# The spares of every group, free until the change takes one. A spare is
+# taken by master and by distance from the place where its function is
+# needed, and keeps its name, place and tie cell: the inputs that the
+# function uses leave the tie net, the others stay on it.
+set free_spares [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_[a-z0-9]+_[0-9]+$} [$inst getName]]} {
+    dict lappend free_spares [[$inst getMaster] getName] $inst
+  }
+}
+set spare_map {}
+
+# A spare is looked for within 60 um of its place, about the width of the
+# sequencer's group and its registers. Only the ID bit, whose read data
+# passes no group, reaches further.
+proc take_spare {role master target pins {leaf ""} {reach 60.0}} {
+  set master_name ${master}_ASAP7_75t_L
+  if {![dict exists $::free_spares $master_name]} {
+    utl::error FLW 622 "No spare $master is left for $role."
+  }
+  set best ""
+  foreach spare [dict get $::free_spares $master_name] {
+    if {$leaf ne "" && [[$spare findITerm CLK] getNet] ne $leaf} continue
+    set spare_distance [distance [location_of $spare] $target]
+    if {$best eq "" || $spare_distance < $best_distance} {
+      set best $spare
+      set best_distance $spare_distance
+    }
+  }
+  if {$best eq "" || $best_distance > $reach} {
+    utl::error FLW 623 "No spare $master within $reach um of [format {(%.1f, %.1f)} {*}$target]\
+      for $role[expr {$leaf eq "" ? "" : " on [$leaf getName]"}]."
+  }
+  dict set ::free_spares $master_name [lsearch -all -inline -not -exact \
+    [dict get $::free_spares $master_name] $best]
+
+  set dont_touch [$best isDoNotTouch]
+  $best setDoNotTouch 0
+  foreach {pin net} $pins {
+    set iterm [$best findITerm $pin]
+    if {$iterm eq "NULL"} {
+      utl::error FLW 603 "$master has no pin $pin."
+    }
+    connect $iterm $net
+  }
+  $best setDoNotTouch $dont_touch
+  lappend ::spare_map [list $role $best]
+  return $best
+}
+
+# Farthest load of a spare's output, or farthest driver of its inputs,
+# for the map
+proc reach_of {inst {side output}} {
+  set farthest 0.0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+    if {$side eq "output" ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {$side eq "output" ? [$load isInputSignal] : [$load isOutputSignal]} {
+        set farthest [expr {max($farthest, [distance [location_of $inst] [location_of [$load getInst]]])}]
+      }
+    }
+    foreach bterm [[$iterm getNet] getBTerms] {
+      set box [$bterm getBBox]
+      set port [list [expr {[$box xMin] / $::dbu}] [expr {[$box yMin] / $::dbu}]]
+      set farthest [expr {max($farthest, [distance [location_of $inst] $port])}]
+    }
+  }
+  return $farthest
+}
+
 # ----------------------------------------------------------------------------
 # Reject flag at the input stage
 # ----------------------------------------------------------------------------
 
-# iq_reject gets a port register beside the other iq_* registers, on their
-# clock leaf. The base leaves the port unread, so its net has no load yet.
-set first_port   [inst_of u_input/first_port]
-set input_leaf   [net_of u_input/first_port CLK]
-set reject_port  [eco_cell u_input/reject_port SDFHx1 [location_of $first_port] \
-  [list CLK $input_leaf] 0]
+# iq_reject gets a port register on the leaf of first_port, the register of
+# iq_first beside it, so that both share their port budget. The base leaves
+# the port unread. Its hold needs about 52 ps of delay ahead of the
+# register at FF, which the base's repair gave iq_first as seven BUFx2
+# (about 70 ps). Here the delay comes from the group's two spare BUFx2 and
+# from free spare gates wired as buffers (MAJ and AO21 with two inputs on
+# the signal and the third on its tie), five stages of about 15 ps each at
+# FF with their wires, as the global route estimates them.
+set first_port  [inst_of u_input/first_port]
+set input_leaf  [net_of u_input/first_port CLK]
+set reject_port [take_spare "iq_reject port register" SDFHx1 [location_of $first_port] {} $input_leaf]
+set reject_qn   [new_net eco_reject_port_qn]
+connect [$reject_port findITerm QN] $reject_qn
 
-# The port's path gets the same cells as iq_first's, its input buffer and
-# the hold buffers that the base's repair put ahead of first_port, because
-# both registers share their leaf and their port budget. The base left the
-# unread port without even an input buffer.
-set chain {}
-set net [net_of u_input/first_port D]
-while {[driver_of $net] ne "NULL"} {
-  set driver [[driver_of $net] getInst]
-  if {![string match BUF* [[$driver getMaster] getName]]} {
-    utl::error FLW 613 "[$driver getName] on iq_first's path is not a buffer."
-  }
-  set chain [linsert $chain 0 $driver]
-  set net [[$driver findITerm A] getNet]
-}
-if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] iq_first] < 0} {
-  utl::error FLW 614 "first_port's D path does not start at iq_first."
-}
-set net [$block findNet iq_reject]
+set hold_stages {BUFx2 {A} BUFx2 {A} MAJx2 {A B} MAJx2 {A B} AO21x1 {A1 A2}}
+set net [net_named iq_reject]
 set index 0
-foreach buffer $chain {
+foreach {master inputs} $hold_stages {
   set next [new_net eco_reject_path_$index]
-  regexp {^(.*)_ASAP7_75t_[A-Z]+$} [[$buffer getMaster] getName] -> master
-  eco_cell eco_reject_path_$index $master [location_of $buffer] [list A $net Y $next] 0
+  set pins {}
+  foreach pin $inputs {
+    lappend pins $pin $net
+  }
+  take_spare "iq_reject hold stage $index" $master [location_of $reject_port] [concat $pins [list Y $next]]
   set net $next
   incr index
 }
 connect [$reject_port findITerm D] $net
-set input_path_count [llength $chain]
 
 # ----------------------------------------------------------------------------
 # Pulse flag in the sequencer
 # ----------------------------------------------------------------------------
 
 # A pulse begins at the tile's first beat or where depth and line are both
-# zero. The registers have only QN, which is high for a zero bit.
-set depth0   [inst_of {u_sequencer/depth\[0\]}]
-set here     [location_of $depth0]
-set zero_net {}
-foreach group {{depth 0 3} {depth 4 7} {line 0 3}} {
-  lassign $group name low high
-  set pins {}
-  set pin_names {A B C D}
-  for {set bit $low} {$bit <= $high} {incr bit} {
-    lappend pins [lindex $pin_names [expr {$bit - $low}]] [net_of "u_sequencer/$name\\\[$bit\\\]" QN]
-  }
-  set net [new_net eco_${name}_zero_$low]
-  eco_cell eco_${name}_zero_$low AND4x1 $here [concat $pins [list Y $net]]
-  lappend zero_net $net
+# zero. The registers have only QN, which is high for a zero bit, and the
+# base has an inverter after each, whose output is the bit itself.
+set depth_qn {}
+set line_q {}
+for {set bit 0} {$bit < 8} {incr bit} {
+  lappend depth_qn [net_of "u_sequencer/depth\\\[$bit\\\]" QN]
 }
-set all_zero [new_net eco_pulse_zero]
-eco_cell eco_pulse_zero AND3x1 $here [list A [lindex $zero_net 0] B [lindex $zero_net 1] \
-  C [lindex $zero_net 2] Y $all_zero]
-set pulse_begin [new_net eco_pulse_begin]
-eco_cell eco_pulse_begin OR2x2 $here [list A [$block findNet beat_first] B $all_zero Y $pulse_begin]
-set pulse_begin_n [new_net eco_pulse_begin_n]
-eco_cell eco_pulse_begin_n INVx1 $here [list A $pulse_begin Y $pulse_begin_n]
+for {set bit 0} {$bit < 4} {incr bit} {
+  lappend line_q [inverse_of [net_of "u_sequencer/line\\\[$bit\\\]" QN]]
+}
+set counter [location_of [inst_of {u_sequencer/depth\[0\]}]]
 
-# The flag register, on the sequencer's own leaf
-set pulse_reject [eco_cell u_sequencer/pulse_reject SDFHx1 $here \
-  [list CLK [net_of {u_sequencer/depth\[0\]} CLK]] 0]
-set reject_qn [new_net eco_reject_port_qn]
-connect [$reject_port findITerm QN] $reject_qn
+# depth == 0: NAND2 of each pair of QN, NOR2 of two NAND2, AND2 of both
+set pair_nand {}
+foreach {low high} {0 1 2 3 4 5 6 7} {
+  set net [new_net eco_depth_nand_$low]
+  take_spare "depth bits $low and $high zero, inverted" NAND2x1 $counter \
+    [list A [lindex $depth_qn $low] B [lindex $depth_qn $high] Y $net]
+  lappend pair_nand $net
+}
+set quad_zero {}
+foreach {low high} {0 1 2 3} {
+  set first [expr {2 * $low}]
+  set net [new_net eco_depth_zero_$first]
+  take_spare "depth bits $first to [expr {$first + 3}] zero" NOR2x1 $counter \
+    [list A [lindex $pair_nand $low] B [lindex $pair_nand $high] Y $net]
+  lappend quad_zero $net
+}
+set depth_zero [new_net eco_depth_zero]
+take_spare "depth zero" AND2x2 $counter [list A [lindex $quad_zero 0] B [lindex $quad_zero 1] Y $depth_zero]
+
+# line == 0: OR2 of each pair of bits, NOR2 of both
+set pair_or {}
+foreach {low high} {0 1 2 3} {
+  set net [new_net eco_line_or_$low]
+  take_spare "line bits $low and $high, any set" OR2x2 $counter \
+    [list A [lindex $line_q $low] B [lindex $line_q $high] Y $net]
+  lappend pair_or $net
+}
+set line_zero [new_net eco_line_zero]
+take_spare "line zero" NOR2x1 $counter [list A [lindex $pair_or 0] B [lindex $pair_or 1] Y $line_zero]
+
+set position_zero [new_net eco_position_zero]
+take_spare "depth and line zero" AND2x2 $counter [list A $depth_zero B $line_zero Y $position_zero]
+set pulse_begin [new_net eco_pulse_begin]
+take_spare "pulse begins" OR2x2 $counter [list A [net_named beat_first] B $position_zero Y $pulse_begin]
+set pulse_begin_n [new_net eco_pulse_begin_n]
+take_spare "pulse begins, inverted" INVx1 $counter [list A $pulse_begin Y $pulse_begin_n]
+
+# The flag register, on the same leaf as the port register when a spare
+# there is free
+set pulse_reject [take_spare "pulse flag register" SDFHx1 [location_of $reject_port] {} $input_leaf]
 set pulse_qn [new_net eco_pulse_reject_qn]
 connect [$pulse_reject findITerm QN] $pulse_qn
 
-# reject_now, active low: the port flag at a pulse's first beat, else the
-# held flag
+# reject_now: the port flag at a pulse's first beat, else the held flag.
+# Both registers give QN, so an AOI22 gives the flag itself.
+set here [location_of $pulse_reject]
+set reject_now [new_net eco_reject_now]
+take_spare "reject_now" AOI22x1 $here [list A1 $pulse_begin A2 $reject_qn B1 $pulse_begin_n \
+  B2 $pulse_qn Y $reject_now]
 set reject_now_n [new_net eco_reject_now_n]
-eco_cell eco_reject_now AO22x1 $here [list A1 $pulse_begin A2 $reject_qn B1 $pulse_begin_n \
-  B2 $pulse_qn Y $reject_now_n]
+take_spare "reject_now, inverted" INVx1 $here [list A $reject_now Y $reject_now_n]
 
-# The flag loads at every accepted beat.
-set valid_n [new_net eco_beat_valid_n]
-eco_cell eco_beat_valid_n INVx1 $here [list A [$block findNet beat_valid] Y $valid_n]
-set pulse_d_n [new_net eco_pulse_reject_d_n]
-eco_cell eco_pulse_reject_hold AO22x1 $here [list A1 [$block findNet beat_valid] A2 $reject_now_n \
-  B1 $valid_n B2 $pulse_qn Y $pulse_d_n]
+# The flag loads at every accepted beat: D = beat_valid ? reject_now :
+# pulse_reject, as an AOI22 of the inverted flag and the held QN. The base
+# inverts beat_valid already.
+set beat_valid   [net_named beat_valid]
+set beat_valid_n [inverse_of $beat_valid]
 set pulse_d [new_net eco_pulse_reject_d]
-eco_cell eco_pulse_reject_d INVx1 $here [list A $pulse_d_n Y $pulse_d]
+take_spare "pulse flag next state" AOI22x1 $here [list A1 $beat_valid A2 $reject_now_n \
+  B1 $beat_valid_n B2 $pulse_qn Y $pulse_d]
 connect [$pulse_reject findITerm D] $pulse_d
 
 # ----------------------------------------------------------------------------
 # Zero samples of a rejected pulse
 # ----------------------------------------------------------------------------
 
-# Each beat_data bit reaches the sample register through one gate, which
-# now takes it through an AND with reject_now low. A buffer carries the
-# flag to the 32 gates.
-set sample_count 0
-set sample_x 0.0
-set sample_y 0.0
-foreach inst [$block getInsts] {
-  if {[string match {u_sequencer/sample_data*} [$inst getName]]} {
-    lassign [location_of $inst] x y
-    set sample_x [expr {$sample_x + $x}]
-    set sample_y [expr {$sample_y + $y}]
-    incr sample_count
-  }
-}
-set sample_centre [list [expr {$sample_x / $sample_count}] [expr {$sample_y / $sample_count}]]
-set zero_flag [new_net eco_sample_zero_n]
-eco_cell eco_sample_zero_buffer BUFx6f $sample_centre [list A $reject_now_n Y $zero_flag]
-
+# Each sample register bit loads through an AO21 in the base: D = enable &
+# beat_data | ~(QN | enable), where enable is beat_valid through the
+# buffers that repair put in. The AO21's enable input alone takes
+# beat_valid & ~reject_now, which loads zero on a rejected beat and leaves
+# the hold term as it is. One AND2 for each of the base's enable nets
+# serves that net's bits.
+set keep_pins [dict create]
 for {set bit 0} {$bit < 32} {incr bit} {
-  set data [$block findNet "beat_data\\\[$bit\\\]"]
-  if {$data eq "NULL"} {
-    utl::error FLW 604 "No net beat_data\[$bit\] in the base."
+  set flop [inst_of "u_sequencer/sample_data\\\[$bit\\\]"]
+  set gate [[driver_of [[$flop findITerm D] getNet]] getInst]
+  # Repair may have swapped the AND's two inputs, which are alike.
+  set data [net_named "beat_data\\\[$bit\\\]"]
+  if {![string match AO21* [[$gate getMaster] getName]]} {
+    utl::error FLW 624 "sample_data\[$bit\] does not load beat_data\[$bit\] through an AO21."
   }
-  set loads {}
-  foreach iterm [$data getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
+  if {[[$gate findITerm A2] getNet] eq $data} {
+    set enable_pin [$gate findITerm A1]
+  } elseif {[[$gate findITerm A1] getNet] eq $data} {
+    set enable_pin [$gate findITerm A2]
+  } else {
+    utl::error FLW 624 "sample_data\[$bit\] does not load beat_data\[$bit\] through an AO21."
+  }
+  dict lappend keep_pins [$enable_pin getNet] $enable_pin
+}
+
+set enable_index 0
+dict for {enable pins} $keep_pins {
+  # The enable net must be beat_valid through buffers.
+  set net $enable
+  while {$net ne $beat_valid} {
+    set driver [driver_of $net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      utl::error FLW 626 "The sample registers' enable [$enable getName] is not beat_valid."
     }
+    set net [[[$driver getInst] findITerm A] getNet]
   }
-  if {[llength $loads] == 0} {
-    utl::error FLW 605 "beat_data\[$bit\] has no load."
+  set centre {0.0 0.0}
+  foreach iterm $pins {
+    lassign [location_of [$iterm getInst]] x y
+    lassign $centre cx cy
+    set centre [list [expr {$cx + $x / [llength $pins]}] [expr {$cy + $y / [llength $pins]}]]
   }
-  set zeroed [new_net eco_beat_data_zeroed_$bit]
-  eco_cell eco_sample_zero_$bit AND2x2 [location_of [[lindex $loads 0] getInst]] \
-    [list A $data B $zero_flag Y $zeroed]
-  foreach iterm $loads {
-    connect $iterm $zeroed
+  set keep [new_net eco_sample_keep_$enable_index]
+  take_spare "sample load unless rejected, [llength $pins] bits" AND2x2 $centre \
+    [list A $enable B $reject_now_n Y $keep]
+  foreach iterm $pins {
+    connect $iterm $keep
   }
+  incr enable_index
 }
 
 # ----------------------------------------------------------------------------
 # Revision in the ID register
 # ----------------------------------------------------------------------------
 
-# ID bit 8 reads 1 in the revision. The read select of ID is ORed into the
-# logic ahead of hrdata[8]'s port buffer.
-set port_net [$block findNet {hrdata[8]}]
-set port_buffer [[$port_net getFirstOutput] getInst]
-set read_data [[$port_buffer findITerm A] getNet]
-set id_select [new_net eco_id_select]
-eco_cell eco_id_select INVx1 [location_of $port_buffer] \
-  [list A [net_of {u_registers/read_select\[0\]} QN] Y $id_select]
-set id_data [new_net eco_id_revision]
-eco_cell eco_id_revision OR2x2 [location_of $port_buffer] [list A $read_data B $id_select Y $id_data]
+# ID bit 8 reads 1 in the revision: the read select of ID, the true output
+# of read_select[0], is ORed into the read data ahead of hrdata[8]'s port
+# buffer.
+set port_net    [net_named {hrdata[8]}]
+set port_buffer [[driver_of $port_net] getInst]
+set read_data   [[$port_buffer findITerm A] getNet]
+set id_select   [inverse_of [net_of {u_registers/read_select\[0\]} QN]]
+set id_data     [new_net eco_id_revision]
+take_spare "ID revision bit" OR2x2 [location_of $port_buffer] [list A $read_data B $id_select Y $id_data] \
+  "" 120.0
 connect [$port_buffer findITerm A] $id_data
 
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
-# Each new flop joins the chain of the register that it stands beside,
-# right after it, so that the chain's ends stay where the base has them.
-# It takes the neighbour's QN and scan enable, and its own QN feeds the
-# neighbour's former successor. The chain file gains the flop, and every
-# flop after it in the chain changes polarity.
+# Both new flops join the chain of first_port right after it, the port
+# register first, so that the chain's ends stay where the base has them.
+# Each takes the QN of the flop before it and the scan enable of
+# first_port, and the last one's QN feeds first_port's former successor.
+# The chain file gains both flops, and every flop after them in the chain
+# keeps its polarity, since two inversions are added.
 set chain_lines {}
 set chain_file [open $::env(BUILD)/scan_chains_cts.txt]
 foreach line [split [read $chain_file] \n] {
@@ -356,8 +429,8 @@ proc join_chain {flop neighbour} {
     utl::error FLW 607 "[$neighbour getName] ends chain $chain, which must keep its end."
   }
   # The shift path from the neighbour may pass hold buffers before the
-  # successor. The new flop takes the neighbour's QN, on the same leaf, and
-  # drives that path from its own QN, buffers and all.
+  # successor. The new flop takes the neighbour's QN and drives that path
+  # from its own QN, buffers and all.
   set neighbour_qn [[$neighbour findITerm QN] getNet]
   set pin [[inst_of [database_name $successor]] findITerm SI]
   while {[$pin getNet] ne $neighbour_qn} {
@@ -389,49 +462,44 @@ proc join_chain {flop neighbour} {
     }
   }
   set ::chain_lines $lines
-  lappend ::chain_report "[$flop getName] in chain $chain after [$neighbour getName]"
+  lappend ::chain_report "[$flop getName] in chain $chain at [expr {$position + 1}], after [$neighbour getName]"
 }
 
 set chain_report {}
 join_chain $reject_port $first_port
-join_chain $pulse_reject $depth0
+join_chain $pulse_reject $reject_port
 set chain_file [open $::env(BUILD)/scan_chains_cts.txt w]
 puts -nonewline $chain_file [join $chain_lines \n]
 close $chain_file
 
 # ----------------------------------------------------------------------------
-# Placement of the new cells
+# Nothing placed
 # ----------------------------------------------------------------------------
 
-# Only the new cells move. The fill goes first, and the finish stage places
-# it again, under the same names wherever nothing new stands.
-remove_fillers
-set held_cells {}
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $added [$inst getName]] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus FIRM
-    lappend held_cells $inst
+# Every cell of the base keeps its master, place, orientation and status,
+# and no cell is added or removed.
+set end_state [cell_state]
+set changed {}
+dict for {name state} $start_state {
+  if {![dict exists $end_state $name]} {
+    lappend changed "$name removed"
+  } elseif {[dict get $end_state $name] ne $state} {
+    lappend changed "$name changed"
   }
 }
-detailed_placement
-foreach inst $held_cells {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
-
-set moved {}
-dict for {name location} $start_location {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL" && [$inst getLocation] ne $location} {
-    lappend moved $name
+dict for {name state} $end_state {
+  if {![dict exists $start_state $name]} {
+    lappend changed "$name added"
   }
+}
+if {[llength $changed] > 0} {
+  utl::error FLW 627 "The change touched the base layers: [join [lrange $changed 0 9] {, }]"
 }
 
 # ----------------------------------------------------------------------------
 # Global routing of the changed nets
 # ----------------------------------------------------------------------------
 
-global_connect
 foreach net [dict values $touched] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -449,17 +517,29 @@ puts $net_file [join [lsort [dict keys $touched]] \n]
 close $net_file
 
 set report [open $reports/eco.rpt w]
-puts $report "Cells added: [llength $added], spares used: [llength $spares_used], cells moved: [llength $moved]"
+puts $report "Cells added: 0, removed: 0, moved: 0, resized: 0; spares used: [llength $spare_map]"
 puts $report "Nets changed: [dict size $touched]"
 puts $report $slack_before
 puts $report "Scan: [join $chain_report {; }]"
-puts $report "\nSpares used:\n  [join $spares_used "\n  "]"
-puts $report "\nCells added:\n  [join $added "\n  "]"
-puts $report "\nCells moved:\n  [join $moved "\n  "]\n"
+puts $report "\nSpare map: function, spare, master, place (um), farthest driver and load (um)"
+foreach row $spare_map {
+  lassign $row role inst
+  puts $report [format "  %-40s %-22s %-20s (%6.1f, %6.1f) %6.1f %6.1f" $role [$inst getName] \
+    [[$inst getMaster] getName] {*}[location_of $inst] [reach_of $inst input] [reach_of $inst]]
+}
+puts $report "\nSpares left, by master:"
+dict for {master spares} $free_spares {
+  puts $report [format "  %-22s %2d" $master [llength $spares]]
+}
+puts $report ""
 close $report
 
 # ----------------------------------------------------------------------------
 # Detailed routing
 # ----------------------------------------------------------------------------
 
+# ECO_STAGE=global stops here, for a look at the global route.
+if {[info exists ::env(ECO_STAGE)] && $::env(ECO_STAGE) eq "global"} {
+  exit 0
+}
 route_eco 1
