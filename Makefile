@@ -200,13 +200,22 @@ $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/5_2_route.odb $(SCRIPTS)/finish.tcl
 	$(STAGE_ENV) BUILD=$(abspath $(ECO_BUILD)) PYTHON_EXE=$(PYTHON_EXE) $(call TIMED,eco_finish) \
 	    $(OPENROAD) -log $(ECO_BUILD)/logs/finish.log $(SCRIPTS)/finish.tcl
 
-# Hand-off views of both revisions. GDS, netlist and SPEF come from the
-# finish stage. The abstract, the constraints of each mode and one timing
+# Hand-off views of both revisions, written again when either final
+# layout, the scripts or the constraints change. GDS, netlist and SPEF
+# come from the finish stage. The abstract, the constraints of each mode and one timing
 # model a mode and corner come from views.tcl, each corner in a session of
 # its own, and the placed pin order from write_pin_order.tcl.
-views: $(BUILD)/6_final.odb $(ECO_BUILD)/6_final.odb
+VIEWS_WRITTEN := $(BUILD)/views/written
+$(eval $(call stamp,views,$(BUILD)/6_final.odb $(ECO_BUILD)/6_final.odb $(SCRIPTS)/views.tcl \
+  scripts/write_pin_order.tcl $(SDC)))
+
+views: $(VIEWS_WRITTEN)
+
+$(VIEWS_WRITTEN): $(STAMPS)/views.sha256
 	@mkdir -p $(BUILD)/logs
+	rm -f $@
 	$(call TIMED,views) $(MAKE) --no-print-directory write-views
+	touch $@
 
 # The views of both finished layouts, without looking at the stages
 write-views:

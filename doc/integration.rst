@@ -200,7 +200,19 @@ The static IR drop limit is 3% of the supply for each rail, and the block
 takes all of it. The chip's grid and bumps must therefore add none, which
 means that every M9 strap must be held at the supply voltage. The final
 sign-off measured at most 0.69% on either rail (run 011) at a workload
-power of 86.4 mW.
+power of 86.4 mW at TT.
+
+That power is 67.2 mW for the twelve SRAM macros and 19.2 mW for the
+logic: 9.2 mW combinational, 3.9 mW sequential and 6.1 mW in the clock
+network. The macro figure holds each macro's own Liberty power, 34.4 mW
+in all (about 2.7 mW of internal power a macro, with its leakage and
+switching), and on top of it the specification's figure for each macro,
+3.5 mW for each of the eight ``fakeram_256x128`` and 1.2 mW for each of
+the four ``fakeram7_256x32`` (32.8 mW), which sign-off adds to every
+instance. With the macros at the specification's figures alone the block
+would draw about 52.0 mW, so the drop is taken at 1.66 times that current
+and is conservative. Scaled by current it would be about 0.42%; that
+figure is an estimate, and no run measured it.
 
 5. Routing resources and blockages
 ==================================
@@ -608,8 +620,9 @@ is constrained as a test mode, and capture has no constraints of its own.
 
 The SRAM macros have a typical Liberty view only. They are timed with a 10%
 derate on their delays and on their setup and hold checks at every corner,
-and each is taken to draw 3.5 mW (``fakeram_256x128``) or 1.2 mW
-(``fakeram7_256x32``). Every figure that rests on them is an estimate, in
+and sign-off counts each at its own Liberty power plus the specification's
+3.5 mW (``fakeram_256x128``) or 1.2 mW (``fakeram7_256x32``), which is
+more than the specification names (section 4.2). Every figure that rests on them is an estimate, in
 particular the slack of paths that start or end at an SRAM pin (the SRAM
 input hold at FF above all), the workload power and the static IR drop of
 section 4.2.
