@@ -40,7 +40,8 @@ OPENROAD     = openroad -no_init -threads $(NUM_CORES) -exit
 TIMED        = /usr/bin/time -f "%e s %M KB" -o $(BUILD)/logs/$(1).seconds
 
 .PHONY: all synth floorplan place cts route finish views write-views handoff-views handoff picture signoff ci times \
-        clean-layout check-floorplan signoff-early own-checks port-margins test-net-slew eco-paths $(OWN_CHECKS) FORCE
+        clean-layout check-floorplan signoff-early own-checks port-margins test-net-slew eco-paths eco-picture \
+        $(OWN_CHECKS) FORCE
 
 all: finish
 
@@ -160,7 +161,7 @@ ECO_SIGNOFF  := signoff/$(DESIGN)_eco.toml
 $(eval $(call stamp,eco_src,$(RTL) $(ECO_PATCHES) $(wildcard tb/*.sv tb/models/*.v tests/cases/*)))
 $(eval $(call stamp,eco_synth,$(CONFIG) $(ECO_PATCHES) $(SDC) $(wildcard flow/synth/*.tcl)))
 $(eval $(call stamp,eco,$(BUILD)/6_final.odb $(ECO_BUILD)/1_synth.v $(SDC) $(SCRIPTS)/setup.tcl \
-  $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_route.tcl))
+  $(SCRIPTS)/eco.tcl $(SCRIPTS)/eco_route.tcl eco/access_nets.txt))
 
 .PHONY: eco eco-src eco-synth
 
@@ -234,6 +235,12 @@ write-views:
 picture: $(BUILD)/6_final.odb
 	BUILD=$(abspath $(BUILD)) QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(BUILD))/runtime \
 	    $(OPENROAD) scripts/layout_picture.tcl
+
+# Close picture of the region that the revision changed, with its new nets
+# highlighted, for the run records
+eco-picture: $(ECO_BUILD)/6_final.odb
+	BUILD=$(abspath $(ECO_BUILD)) QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(abspath $(ECO_BUILD))/runtime \
+	    openroad -no_init -gui -threads $(NUM_CORES) scripts/eco_picture.tcl
 
 # ----------------------------------------------------------------------------
 # Hand-off

@@ -368,17 +368,39 @@ dict for {enable pins} $keep_pins {
 # Revision in the ID register
 # ----------------------------------------------------------------------------
 
-# ID bit 8 reads 1 in the revision: the read select of ID, the true output
-# of read_select[0], is ORed into the read data ahead of hrdata[8]'s port
-# buffer.
+# ID bit 8 reads 1 in the revision: the read select of ID is ORed into the
+# read data ahead of hrdata[8]'s port buffer. The nearest spare OR2 stands
+# about 100 um from the register file. The select's own inverter (an INVx1
+# after read_select[0]) already drives the port buffers of the bits that
+# only ID sets, and a 100 um wire more on it read 335 ps of slew at SS in
+# run 012, over Liberty's 320 ps. The OR2 therefore takes the select from
+# the output of one of those port buffers (a BUFx2 whose input is the
+# select itself, so its port carries the select), the one nearest
+# hrdata[8]'s.
 set port_net    [net_named {hrdata[8]}]
 set port_buffer [[driver_of $port_net] getInst]
 set read_data   [[$port_buffer findITerm A] getNet]
 set id_select   [inverse_of [net_of {u_registers/read_select\[0\]} QN]]
-set id_data     [new_net eco_id_revision]
-take_spare "ID revision bit" OR2x2 [location_of $port_buffer] [list A $read_data B $id_select Y $id_data] \
-  "" 120.0
+set select_port ""
+foreach iterm [$id_select getITerms] {
+  set buffer [$iterm getInst]
+  if {![$iterm isInputSignal] || ![string match BUF* [[$buffer getMaster] getName]]} continue
+  set output [[$buffer findITerm Y] getNet]
+  if {$output eq "NULL" || [llength [$output getBTerms]] != 1} continue
+  set buffer_distance [distance [location_of $buffer] [location_of $port_buffer]]
+  if {$select_port eq "" || $buffer_distance < $select_distance} {
+    set select_port $output
+    set select_distance $buffer_distance
+  }
+}
+if {$select_port eq ""} {
+  utl::error FLW 628 "No port buffer carries the read select of ID."
+}
+set id_data [new_net eco_id_revision]
+take_spare "ID revision bit" OR2x2 [location_of $port_buffer] \
+  [list A $read_data B $select_port Y $id_data] "" 120.0
 connect [$port_buffer findITerm A] $id_data
+set id_report "ID bit 8 takes the read select of ID from port [[lindex [$select_port getBTerms] 0] getName]"
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -521,6 +543,7 @@ puts $report "Cells added: 0, removed: 0, moved: 0, resized: 0; spares used: [ll
 puts $report "Nets changed: [dict size $touched]"
 puts $report $slack_before
 puts $report "Scan: [join $chain_report {; }]"
+puts $report $id_report
 puts $report "\nSpare map: function, spare, master, place (um), farthest driver and load (um)"
 foreach row $spare_map {
   lassign $row role inst
@@ -541,5 +564,32 @@ close $report
 # ECO_STAGE=global stops here, for a look at the global route.
 if {[info exists ::env(ECO_STAGE)] && $::env(ECO_STAGE) eq "global"} {
   exit 0
+}
+
+# The nets of eco/access_nets.txt lose their wires as well, and are
+# listed for any further pass.
+set root [file dirname [file dirname $::env(FLOW_SCRIPTS)]]
+set access_file [open $root/eco/access_nets.txt]
+set access_nets {}
+foreach line [split [read $access_file] \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string index $name 0] eq "#"} continue
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 629 "No net $name of eco/access_nets.txt in the base."
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  lappend access_nets $name
+}
+close $access_file
+if {[llength $access_nets] > 0} {
+  set net_file [open $::env(BUILD)/eco_access_nets.txt w]
+  puts $net_file [join $access_nets \n]
+  close $net_file
+  set report [open $reports/eco.rpt a]
+  puts $report "Wires taken off before routing, from eco/access_nets.txt: [join $access_nets {, }]"
+  close $report
 }
 route_eco 1
