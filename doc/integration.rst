@@ -21,7 +21,10 @@ Two revisions are delivered. The base revision ignores ``iq_reject``, and the
 pulse-reject revision reads it (Curlew-CFE specification, section 14). The
 pulse-reject revision is made on the base's routed database and keeps its
 outline, pins, supply grid and clock tree, so either revision fits the same
-place in the chip. Software tells them apart by the ``ID`` register.
+place in the chip. From release 1.1 it is a metal-only change: it keeps
+every cell of the base, spares and fill included, in its place, and
+differs from the base only in wires and vias up to M7. Software tells them
+apart by the ``ID`` register.
 
 2. Views
 ========
@@ -358,21 +361,29 @@ that for hold as well. The following table gives the budgets in ps.
 
 In shift every port has 30% of the 10 ns period outside the block. The
 ``iq_*`` inputs enter flip-flops at the west edge with no logic in front of
-them, and ``hreadyout`` and ``hresp`` come straight from registers.
+them, only hold buffers (in release 1.1's pulse-reject revision,
+``iq_reject`` passes five spare cells wired as buffers: two BUFx2, two
+MAJx2 and an AO21x1), and ``hreadyout`` and ``hresp`` come straight from
+registers.
 
 6.3 Margins at the ports
 ------------------------
 
 The following table gives the worst slack that each port group keeps
-inside its budget in ``func``, in ps, at SS and FF for each revision (run
-011, ``make port-margins``). A chip's flat timing reads a block's boundary
+inside its budget in ``func``, in ps, at SS and FF for the base (runs 011
+and 012, which agree line for line) and for release 1.1's metal-only
+pulse-reject revision (run 012, second routing; ``make port-margins``).
+Release 1.0's revision is in the record of run 011. A chip's flat timing reads a block's boundary
 hold a few ps worse than the block alone, so the smallest hold margins
 (``htrans`` and ``haddr`` at FF, 10.6 to 11.5 ps) bound what the chip's
 own clock skew at the block's ports may take from them. The smallest
-setup margin is ``px_ready``'s at SS (23.2 ps in the base, 24.0 ps in the
+setup margin is ``px_ready``'s at SS (23.2 ps in the base, 24.4 ps in the
 revision), which is also the block's worst setup path: three hold buffers
-and the input buffer stand in front of the queue's ready logic. Inside the
-block, hold keeps +4.6 ps at FF in the base (+5.5 ps in the revision), on
+and the input buffer stand in front of the queue's ready logic. In the
+revision, ``iq_reject`` keeps 261.9 ps of setup at SS behind its five
+hold stages, and ``hrdata`` 783.4 ps, on the ``ID`` bit's path across the
+die. Inside the block, hold keeps +4.6 ps at FF in the base (+5.8 ps in
+the revision), on
 a shift path between two leaves of the tree; a flat analysis of the chip
 may read that a few ps worse too. ``rst_n`` is bounded
 by its maximum delay alone (933 ps of setup slack at SS), and
@@ -408,79 +419,79 @@ by its maximum delay alone (933 ps of setup slack at SS), and
      - 67.3
      - 396.7
      - 20.9
-     - 286.7
-     - 67.9
-     - 395.9
-     - 19.1
+     - 287.1
+     - 68.1
+     - 397.0
+     - 19.8
    * - IQ stream
      - ``iq_valid``, ``iq_first``, ``iq_last``, ``iq_reject`` in
      - 286.2
      - 72.8
      - 397.9
      - 25.5
-     - 288.7
-     - 72.8
-     - 397.8
-     - 23.1
+     - 261.9
+     - 73.7
+     - 381.9
+     - 24.5
    * - IQ stream
      - ``iq_ready`` out
      - 327.3
      - 157.7
      - 422.2
      - 75.8
-     - 325.5
-     - 157.1
-     - 422.9
-     - 77.6
+     - 325.3
+     - 156.6
+     - 422.2
+     - 76.8
    * - pixel stream
      - ``px_ready`` in
      - 23.2
      - 55.9
      - 229.6
      - 20.9
-     - 24.0
-     - 57.5
-     - 228.1
-     - 20.0
+     - 24.4
+     - 57.8
+     - 228.9
+     - 20.8
    * - pixel stream
      - ``px_valid`` out
      - 287.5
      - 144.9
      - 373.9
      - 74.0
-     - 287.6
-     - 142.7
-     - 376.0
-     - 74.6
+     - 287.2
+     - 142.3
+     - 375.2
+     - 73.9
    * - pixel stream
      - ``px_data`` out
      - 316.9
      - 87.1
      - 395.8
      - 37.5
-     - 315.6
-     - 86.0
-     - 397.0
-     - 38.8
+     - 315.3
+     - 85.6
+     - 396.3
+     - 38.0
    * - AHB-Lite
      - ``haddr`` in
      - 1070.2
      - 34.6
      - 1190.6
      - 11.5
-     - 1070.4
-     - 34.9
+     - 1070.3
+     - 34.6
      - 1190.6
-     - 11.6
+     - 11.5
    * - AHB-Lite
      - ``htrans`` in
      - 1092.7
      - 33.0
      - 1200.6
      - 10.6
-     - 1092.8
-     - 32.9
-     - 1200.6
+     - 1092.7
+     - 33.0
+     - 1200.5
      - 10.6
    * - AHB-Lite
      - ``hwdata`` in
@@ -488,9 +499,9 @@ by its maximum delay alone (933 ps of setup slack at SS), and
      - 38.7
      - 1071.2
      - 15.1
-     - 917.4
+     - 916.7
      - 38.4
-     - 1071.6
+     - 1071.1
      - 15.0
    * - AHB-Lite
      - ``hsize`` in
@@ -499,7 +510,7 @@ by its maximum delay alone (933 ps of setup slack at SS), and
      - 1181.4
      - 24.5
      - 1055.4
-     - 58.7
+     - 58.8
      - 1181.4
      - 24.4
    * - AHB-Lite
@@ -509,7 +520,7 @@ by its maximum delay alone (933 ps of setup slack at SS), and
      - 1060.2
      - 15.4
      - 857.3
-     - 42.0
+     - 42.2
      - 1060.1
      - 15.6
    * - AHB-Lite
@@ -518,9 +529,9 @@ by its maximum delay alone (933 ps of setup slack at SS), and
      - 126.7
      - 1131.4
      - 63.2
-     - 933.3
-     - 126.8
-     - 1119.4
+     - 783.4
+     - 126.9
+     - 1027.6
      - 63.2
    * - AHB-Lite
      - ``hreadyout``, ``hresp`` out
@@ -528,19 +539,19 @@ by its maximum delay alone (933 ps of setup slack at SS), and
      - 126.3
      - 1240.5
      - 62.7
-     - 1160.6
-     - 126.2
+     - 1160.7
+     - 126.4
      - 1240.4
-     - 62.7
+     - 62.8
    * - scan
      - ``scan_in`` in
      - 395.8
      - 33.2
      - 517.1
      - 23.8
-     - 397.1
+     - 397.7
      - 33.1
-     - 517.0
+     - 517.2
      - 23.8
    * - scan
      - ``scan_out`` out
@@ -548,10 +559,10 @@ by its maximum delay alone (933 ps of setup slack at SS), and
      - 134.0
      - 446.7
      - 64.8
-     - 283.3
-     - 132.5
-     - 447.5
-     - 65.8
+     - 283.0
+     - 132.2
+     - 446.7
+     - 65.1
 
 In ``shift`` every port's hold margin equals its ``func`` margin, every
 setup margin exceeds 4.4 ns, and ``scan_en`` keeps 96.7 ps of hold at SS
@@ -603,7 +614,8 @@ clocked by ``clk`` and use ``scan_in[14:0]`` and ``scan_out[14:0]``, and
 chain 15 is clocked by ``hclk`` and uses ``scan_in[15]`` and
 ``scan_out[15]``. ``scan_en`` selects shift in every flip-flop and is the
 test enable of every clock gate. The chains hold
-281 to 365 flops in the base, and one more in chains 0 and 1 of the pulse-reject revision.
+281 to 365 flops in the base, and chain 0 holds two more in the pulse-reject
+revision (366).
 
 Patterns shift with both clocks at 10 ns (100 MHz), ``test_mode`` at 1,
 ``rst_n`` and ``hresetn`` held high, and ``scan_en`` at 1. Each flip-flop
@@ -611,8 +623,9 @@ takes the inverted output of the one before it, so a chain inverts at every
 step. ``scan_chains_cts.txt`` in each revision's build folder gives every
 chain in order, with the positions that hold their bit inverted. The last
 flip-flop of every chain is one that reset loads, so ``scan_out`` is known
-after reset. The pulse-reject revision adds two flip-flops, each to the
-chain of the register next to it, and keeps every chain's ends. Only shift
+after reset. The pulse-reject revision adds two flip-flops, spare SDFHx1 of
+the base, both to chain 0 right after ``first_port``, and keeps every
+chain's ends. Only shift
 is constrained as a test mode, and capture has no constraints of its own.
 
 9. Estimates
@@ -643,11 +656,19 @@ each revision.
      - Run
      - Result
      - Open items
-   * - base
+   * - base, release 1.0
      - run 011, commit ``657f533``
      - SIGNOFF PASS with ``--release`` (30 checks passed); every own check passes
      - none
-   * - pulse reject
+   * - pulse reject, release 1.0
      - run 011, commit ``657f533``
      - SIGNOFF PASS with ``--release`` (31 checks passed); every own check passes
      - none
+   * - base, release 1.1 (not yet released)
+     - run 012, commit ``5b30935``
+     - SIGNOFF PASS (29 checks passed, without ``--release``); every own check passes
+     - the release build
+   * - pulse reject, release 1.1, metal-only (not yet released)
+     - run 012, second routing, commit ``002c879``
+     - SIGNOFF PASS (30 checks passed, without ``--release``); every own check passes
+     - the release build

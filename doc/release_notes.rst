@@ -99,7 +99,13 @@ every file of both revisions.
 The GDS and the SPEF files carry the date of their build (the GDS library
 and structure dates and the SPEF ``*DATE`` line), so they do not repeat
 byte for byte. The manifest also gives the sum of their content without
-the date, which repeats between builds of the same layout. The kit has one
+the date, which repeats between builds of the same layout only in a
+checkout of the same path: Yosys names a function's result after its
+source file, so release 1.0's netlists name 176 nets, and its GDS 726 text
+labels, after the checkout's absolute path (for example
+``lane[0].u_lane/gate_add$func$<checkout>/rtl/cfe_lane.v:312$8495.$result[0]``),
+and a 1.0 build in another folder has other sums for the netlist, the
+database and the GDS. From release 1.1 the netlists carry no path. The kit has one
 set of extraction rules, so the three SPEF files of a revision hold the
 same parasitics, and the manifest shows one content sum for them.
 
@@ -204,7 +210,9 @@ figure of each revision in run 011 (commit ``657f533``).
      - 0.34%
    * - Static IR drop
      - at most 3% a rail
-     - 0.69% (workload at TT, 86.4 mW)
+     - 0.69% (workload at TT, 86.4 mW: 67.2 mW for the macros, their own
+       Liberty power of 34.4 mW with the specification's 32.8 mW added by
+       sign-off, and 19.2 mW for the logic; conservative, see below)
      - 0.69% (86.4 mW)
    * - Routing
      - signals M1 to M7, every third M7 track free
@@ -273,4 +281,55 @@ The following are not part of the release:
 - any file of the ASAP7 kit, which the views name but do not contain
 
 Figures that rest on the SRAMs' typical-only timing views and on their
-assumed power are estimates (integration notes, section 9).
+assumed power are estimates (integration notes, section 9). Sign-off
+counts each macro at its Liberty power (about 2.9 mW, 34.4 mW for the
+twelve) and adds the specification's figure for it (3.5 mW or 1.2 mW,
+32.8 mW for the twelve), so the workload power of 86.4 mW holds about
+34 mW more than the specification's figures give (52.0 mW), and the IR
+drop of 0.69% is taken at 1.66 times that current. The drop is therefore
+conservative; scaled by current it would be about 0.42%, an estimate that
+no run measured (integration notes, section 4.2).
+
+7. Release 1.1, in preparation
+==============================
+
+Release 1.1 is not yet released. It changes the following, and run 012
+(record of run 012) built and judged both revisions of it in a
+development build. Its release build, one ``make signoff
+SIGNOFF_ARGS=--record`` from a clean clone of one commit followed by
+``signoff run --release`` on both configurations and ``make handoff``, is
+still to come, and these notes become the release notes of 1.1 with its
+figures.
+
+- The base is release 1.0's layout. Its netlists no longer carry the
+  checkout's path (section 2), and sign-off's ``frozen`` check finds 0
+  changes in cells, places, the clock tree, pins and the supply layers
+  between run 012's base and run 011's. Two clean clones in folders of
+  different paths wrote the same netlist and databases through the tree
+  stage, byte for byte.
+- The pulse-reject revision is a metal-only change on that base. The
+  ECO stage connects 24 spare gates and 2 spare SDFHx1 of the sequencer's
+  spare group, takes their inputs off their tie cells where the change
+  uses them, and routes the changed nets; it adds, removes, moves,
+  resizes and renames no cell, and the fill stays (Curlew-CFE
+  specification, section 14.4, with the map of each function onto its
+  spare). The revision's RTL patch, bench and vectors are those of 1.0.
+  Its sign-off configuration keeps ``base_layers``, ``placement``,
+  ``ports``, ``pins``, ``pin_order``, ``outline`` and ``clock_tree``
+  frozen, with the layers V7 to M9, and a goal of 0 cells added,
+  removed, moved or resized.
+- ``make signoff`` writes the hand-off views before it runs sign-off, so
+  that the ``rebuilt`` check finds them, and returns a failing status only
+  when a check fails.
+- The power figures give their composition (section 6 and the integration
+  notes, section 4.2).
+
+In run 012 the base passed every check of sign-off (SIGNOFF PASS, 29
+checks) with run 011's figures, and its views equal release 1.0's. The
+revision's first routing failed only ``electrical`` (334.8 ps of slew at
+SS on the ``ID`` bit's select, against 320 ps), which commit ``002c879``
+mends; its second routing passed every check (SIGNOFF PASS, 30 checks):
+``frozen`` 11 of 11 with 0 cells added, removed, moved or resized and 489
+nets rerouted, clk setup +24.4 ps at SS and hold +5.8 ps at FF. Both
+sign-offs ran without ``--release``; the release bars are the release
+build's to show.

@@ -1014,9 +1014,10 @@ revision is made, so the revision may only connect spares, take their
 inputs off their ties and route; it adds, removes, moves, resizes and
 renames no cell.
 
-Every load of the change but one lies within 35 um of the sequencer's
-group: the input stage's port registers, the sample register, and the
-sequencer's depth and line counters, 25 to 30 um east of it. The change
+Every register and gate that the change reads or drives but one lies
+within 50 um of the sequencer's group: the input stage's port registers
+and the sample register among its spares, and the sequencer's depth and
+line counters, 21 to 35 um east of it. The change
 is therefore mapped onto that group, and the ID bit takes the group's last
 OR2. The mapping of section 14.3 as release 1.0 built it does not fit:
 its 32 AND2 at the sample register's inputs, its AND4, AND3 and AO22
@@ -1042,9 +1043,15 @@ with the patched RTL are unchanged.
   the port register and of the pulse flag, and an INV inverts it. The
   pulse flag's next state, ``beat_valid ? reject_now : pulse_reject``, is
   a second AOI22, on the base's own inverter of ``beat_valid``.
-- The ``ID`` bit. One OR2 adds the read select of ``ID`` (the base's
-  inverter after ``read_select[0]``) to the read data ahead of the
-  ``hrdata[8]`` port buffer.
+- The ``ID`` bit. One OR2 adds the read select of ``ID`` to the read data
+  ahead of the ``hrdata[8]`` port buffer. The select is the output of the
+  base's inverter after ``read_select[0]``, an INVx1 that already drives
+  the port buffers of the read data's bits 24 to 27, 30 and 31, which
+  only ``ID`` sets. With the 100 um wire to the spare added, that INVx1
+  read 335 ps of slew at SS, over Liberty's 320 ps, in run 012's first
+  routing of the change, so the OR2 takes the select from the output of
+  the nearest of those port buffers (a BUFx2 whose input is the select,
+  so that its port carries it) instead.
 - Hold on ``iq_reject``. The port register needs about 52 ps of delay
   ahead of it at FF. It gets five stages: the group's two BUFx2, its two
   MAJx2 and one AO21x1, each gate with two inputs on the signal and its
@@ -1119,9 +1126,11 @@ groups along the channels are left whole.
 
 The spares are taken by master and by distance, so the map depends only
 on the base layout. The farthest connection of any spare but the ``ID``
-bit's is 33 um, and the ``ID`` bit's OR2 stands 103 um from the
-``hrdata[8]`` port buffer that it drives, on a fabric-clock path with
-more than 700 ps of slack. Each gate is the group's only drive of its
-master (x1 or x2); the widest load is a sample load AND2x2 with 18 AO21
-inputs. The ECO stage's report (``eco.rpt``) gives every spare as built,
-its place, and its farthest driver and load.
+bit's is 48.7 um, from the depth counter to a NAND2, and the ``ID`` bit's
+OR2 stands about 100 um from the read data and the select that it takes
+and from the ``hrdata[8]`` port buffer that it drives, on a fabric-clock
+path. The
+spares have one drive each (x1 or x2); the largest load is that of a
+sample-load AND2x2, 18 AO21 inputs. The ECO stage's report (``eco.rpt``)
+gives every spare as built, its place, and its farthest driver and load,
+and the record of run 012 gives the slack and slew of every changed net.

@@ -9,8 +9,9 @@ Curlew-CFE runs
 Each run that decided something has a record beside this table. Slack is at
 the slow corner (SS, 5% derate) for setup and the fast corner (FF) for hold,
 in ps. Before the clock tree, clocks are ideal. ``signoff.csv`` holds the
-main figures of run 011's sign-off of both revisions, written with ``--record``, and sign-off's record check compares later
-runs with it. The routed pictures are written by ``make picture``
+main figures of run 012's sign-off of the base and of the metal-only
+revision's second routing, written with ``--record``, and sign-off's
+record check compares later runs with it. The routed pictures are written by ``make picture``
 (``scripts/layout_picture.tcl``).
 
 .. list-table:: Runs
@@ -124,4 +125,13 @@ runs with it. The routed pictures are written by ``make picture``
      - 0
      - 0 (router and sign-off deck), both revisions
      - 47,101; 1,584 hold buffers at the tree; revision 47,141 with 54 cells added by the ECO
+     - 55.81% utilization routed
+   * - 012
+     - development build of release 1.1: the base from a clean clone of ``5b30935`` (netlists without the checkout's path; 1.0's layout by ``frozen``), and the metal-only revision, first from ``1e860a4`` (fails ``electrical``, 334.8 ps of slew on one net) and then from ``002c879``; the base and the second routing SIGNOFF PASS without ``--release``
+     - base as run 011; revision +24.9 at the ECO stage, +24.4 extracted
+     - 0
+     - base as run 011; revision extracted +20.2 at SS, +5.8 at FF
+     - 0
+     - 0 (router and sign-off deck), both revisions
+     - 47,101 in both; the revision connects 24 spare gates and 2 spare SDFHx1, 0 cells added, removed, moved or resized
      - 55.81% utilization routed

@@ -22,19 +22,20 @@ curlew_cfe_eco,bench_cycles,131672
 curlew_cfe_eco,bench_lanes,1
 curlew_cfe_eco,bench_pixels_per_cycle,0.25
 curlew_cfe_eco,bench_samples_per_cycle,1
-curlew_cfe_eco,cell_area_um2,6577.8
+curlew_cfe_eco,cell_area_um2,6573.44
 curlew_cfe_eco,core_area_um2,34737.8
 curlew_cfe_eco,die_area_um2,36405.8
-curlew_cfe_eco,eco_cells,54
+curlew_cfe_eco,eco_cells,0
 curlew_cfe_eco,excepted_endpoints,412
 curlew_cfe_eco,exceptions,15
-curlew_cfe_eco,hold_slack_ns,0.005494
+curlew_cfe_eco,hold_slack_ns,0.005753
 curlew_cfe_eco,max_delays_ns,1
+curlew_cfe_eco,metal_only,0
 curlew_cfe_eco,period_ns,1
 curlew_cfe_eco,pixel_rate_per_lane,0.25
-curlew_cfe_eco,power_mw,86.4109
+curlew_cfe_eco,power_mw,86.4026
 curlew_cfe_eco,sample_rate_per_lane,1
-curlew_cfe_eco,setup_slack_ns,0.024045
+curlew_cfe_eco,setup_slack_ns,0.024405
 curlew_cfe_eco,synth_cells,43352
 curlew_cfe_eco,timed_endpoints,31638
-curlew_cfe_eco,wire_length_um,312809
+curlew_cfe_eco,wire_length_um,313543

@@ -23,7 +23,7 @@ gds   = "$layout.gds"
 # The revision is a metal-only change: every cell of the base, fill and
 # spares included, keeps its master, place and orientation, the clock tree
 # and the pins stay, and the supply layers above the signal layers are
-# untouched. Only wires and vias on M1 to M7 change.
+# untouched. Only signal wires and vias, up to M7, change.
 [frozen]
 start  = "build/curlew_cfe/6_final.odb"
 keep   = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
