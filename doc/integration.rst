@@ -92,9 +92,11 @@ rules, so the three SPEF files hold the same parasitics. The 12 SRAM macros
 (``fakeram_256x128``, ``fakeram7_256x32``) have no layout in the kit and are
 empty cells in ``6_final.gds``, so the chip's stream-out must supply them.
 
-Release 1.0 keeps the views of each revision that an integrator reads first
-(abstract, timing models, mode SDCs, pin order and the sign-off report) in
-``handoff/base`` and ``handoff/pulse_reject``. ``handoff/manifest.rst``
+The hand-off folder keeps the views of each revision that an integrator
+reads first (abstract, timing models, mode SDCs, pin order and the
+sign-off report) in ``handoff/base`` and ``handoff/pulse_reject``. Release
+1.0's are those of commit ``314fb1f``; the folder now holds run 012's, the
+candidate of release 1.1, whose base views equal release 1.0's. ``handoff/manifest.rst``
 gives the size and SHA-256 of those and of the built database, GDS,
 netlist and SPEF files, with a sum of the GDS and SPEF content without
 their date stamps.
