@@ -94,9 +94,10 @@ empty cells in ``6_final.gds``, so the chip's stream-out must supply them.
 
 The hand-off folder keeps the views of each revision that an integrator
 reads first (abstract, timing models, mode SDCs, pin order and the
-sign-off report) in ``handoff/base`` and ``handoff/pulse_reject``. Release
-1.0's are those of commit ``314fb1f``; the folder now holds run 012's, the
-candidate of release 1.1, whose base views equal release 1.0's. ``handoff/manifest.rst``
+sign-off report) in ``handoff/base`` and ``handoff/pulse_reject``. The
+folder holds release 1.1's (run 013), whose base views equal release
+1.0's byte for byte; release 1.0's are those of commit ``314fb1f``.
+``handoff/manifest.rst``
 gives the size and SHA-256 of those and of the built database, GDS,
 netlist and SPEF files, with a sum of the GDS and SPEF content without
 their date stamps.
@@ -204,7 +205,7 @@ M8 or M9 wire of its own there.
 The static IR drop limit is 3% of the supply for each rail, and the block
 takes all of it. The chip's grid and bumps must therefore add none, which
 means that every M9 strap must be held at the supply voltage. The final
-sign-off measured at most 0.69% on either rail (run 011) at a workload
+sign-off measured at most 0.69% on either rail (runs 011 and 013) at a workload
 power of 86.4 mW at TT.
 
 That power is 67.2 mW for the twelve SRAM macros and 19.2 mW for the
@@ -372,9 +373,10 @@ registers.
 ------------------------
 
 The following table gives the worst slack that each port group keeps
-inside its budget in ``func``, in ps, at SS and FF for the base (runs 011
-and 012, which agree line for line) and for release 1.1's metal-only
-pulse-reject revision (run 012, second routing; ``make port-margins``).
+inside its budget in ``func``, in ps, at SS and FF for the base (runs 011,
+012 and 013, which agree line for line) and for release 1.1's metal-only
+pulse-reject revision (run 013, which agrees with run 012's second
+routing line for line; ``make port-margins``).
 Release 1.0's revision is in the record of run 011. A chip's flat timing reads a block's boundary
 hold a few ps worse than the block alone, so the smallest hold margins
 (``htrans`` and ``haddr`` at FF, 10.6 to 11.5 ps) bound what the chip's
@@ -666,11 +668,11 @@ each revision.
      - run 011, commit ``657f533``
      - SIGNOFF PASS with ``--release`` (31 checks passed); every own check passes
      - none
-   * - base, release 1.1 (not yet released)
-     - run 012, commit ``5b30935``
-     - SIGNOFF PASS (29 checks passed, without ``--release``); every own check passes
-     - the release build
-   * - pulse reject, release 1.1, metal-only (not yet released)
-     - run 012, second routing, commit ``002c879``
-     - SIGNOFF PASS (30 checks passed, without ``--release``); every own check passes
-     - the release build
+   * - base, release 1.1
+     - run 013, commit ``6d132fa``
+     - SIGNOFF PASS with ``--release`` (30 checks passed); every own check passes
+     - none
+   * - pulse reject, release 1.1, metal-only
+     - run 013, commit ``6d132fa``
+     - SIGNOFF PASS with ``--release`` (31 checks passed); every own check passes
+     - none

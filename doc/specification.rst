@@ -1133,4 +1133,4 @@ path. The
 spares have one drive each (x1 or x2); the largest load is that of a
 sample-load AND2x2, 18 AO21 inputs. The ECO stage's report (``eco.rpt``)
 gives every spare as built, its place, and its farthest driver and load,
-and the record of run 012 gives the slack and slew of every changed net.
+and the records of runs 012 and 013 give the slack and slew of every changed net.

@@ -9,8 +9,9 @@ Curlew-CFE runs
 Each run that decided something has a record beside this table. Slack is at
 the slow corner (SS, 5% derate) for setup and the fast corner (FF) for hold,
 in ps. Before the clock tree, clocks are ideal. ``signoff.csv`` holds the
-main figures of run 012's sign-off of the base and of the metal-only
-revision's second routing, written with ``--record``, and sign-off's
+main figures of the sign-off of the base and of the metal-only revision,
+written with ``--record`` in run 012 and written again, equal, by run 013's
+release build, and sign-off's
 record check compares later runs with it. The routed pictures are written by ``make picture``
 (``scripts/layout_picture.tcl``).
 
@@ -131,6 +132,15 @@ record check compares later runs with it. The routed pictures are written by ``m
      - base as run 011; revision +24.9 at the ECO stage, +24.4 extracted
      - 0
      - base as run 011; revision extracted +20.2 at SS, +5.8 at FF
+     - 0
+     - 0 (router and sign-off deck), both revisions
+     - 47,101 in both; the revision connects 24 spare gates and 2 spare SDFHx1, 0 cells added, removed, moved or resized
+     - 55.81% utilization routed
+   * - 013
+     - release build of 1.1: ``make signoff SIGNOFF_ARGS=--record`` from a clean clone of ``6d132fa`` (SIGNOFF PASS for both, exit status 0), both revisions ``--release``; every final file equals run 012's, built in other folders
+     - +23.2 extracted in the base; revision +24.4
+     - 0
+     - extracted +19.6 at SS, +4.6 at FF in the base; revision +20.2 at SS, +5.8 at FF
      - 0
      - 0 (router and sign-off deck), both revisions
      - 47,101 in both; the revision connects 24 spare gates and 2 spare SDFHx1, 0 cells added, removed, moved or resized

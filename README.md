@@ -12,33 +12,24 @@ status are on an AHB-Lite slave at 400 MHz. The level is one flat block,
 `iq_reject`, and the pulse-reject revision, made as an ECO on the base's
 routed database.
 
-![Routed layout of the pulse-reject revision, run 012](runs/012_routed_eco.png)
+![Routed layout of the metal-only pulse-reject revision, runs 012 and 013](runs/012_routed_eco.png)
 
-Release 1.0 is signed off: both revisions were built by one `make
-signoff` from a clean clone of commit `657f533` (run 011,
-runs/011_release_build.rst) and passed `signoff run --release`. Its
-pulse-reject revision placed 47 new cells, which needs new base layers,
-and stays buildable from `657f533`.
+Release 1.1 is signed off. Both revisions were built by one `make signoff
+SIGNOFF_ARGS=--record` from a clean clone of commit `6d132fa`, which
+ended with SIGNOFF PASS for both and exit status 0, and both passed
+`signoff run --release` on that build (run 013,
+runs/013_release_build.rst). Its base is release 1.0's layout, now with
+netlists that carry no path of the checkout, so its files repeat in a
+build in any folder. Its pulse-reject revision is a metal-only change on
+that base: it connects 24 spare gates and 2 spare flip-flops of the base,
+takes their inputs off their tie cells, and routes the changed nets, with
+no cell added, removed, moved, resized or renamed (sign-off's `frozen`
+check with `base_layers`; specification, section 14.4).
 
-Release 1.1 is in preparation and is not yet released. Its pulse-reject
-revision is a metal-only change on the 1.0 base: it connects 24 spare
-gates and 2 spare flip-flops of the base, takes their inputs off their
-tie cells, and routes the changed nets, with no cell added, removed,
-moved, resized or renamed (specification, section 14.4). The base's
-netlists no longer carry the checkout's path, and the base is 1.0's
-layout: sign-off's `frozen` check finds 0 changes between run 012's base
-and run 011's. In run 012 (runs/012_metal_only_eco.rst), a development
-build, the base was built from a clean clone of commit `5b30935` and
-passed sign-off (SIGNOFF PASS, 29 checks). The revision's first routing,
-from commit `1e860a4`, failed `electrical` (334.8 ps of slew at SS on the
-`ID` bit's select, against 320 ps); commit `002c879` mends it, and its
-second routing, on a copy of the same base, passed every check (SIGNOFF
-PASS, 30 checks, `frozen` 11/11 with 0 cells changed). Both sign-offs ran
-without `--release`. Still open for 1.1 is its release build: one
-`make signoff SIGNOFF_ARGS=--record` from a clean clone of one commit,
-`signoff run --release` on both configurations and `make handoff`. The
-hand-off folder holds run 012's views and reports, the release 1.1
-candidate; release 1.0's hand-off is that of commit `314fb1f`.
+Release 1.0 was built from commit `657f533` (run 011,
+runs/011_release_build.rst); its pulse-reject revision placed 47 new
+cells, which needs new base layers, and stays buildable from that commit.
+Its hand-off folder is that of commit `314fb1f`.
 
 The slice has one lane since the lane count was set to the one nearest the
 planned size (specification, section 10.1), and the RTL is frozen with one
@@ -48,11 +39,12 @@ notes are doc/release_notes.rst.
 
 ## Targets and results
 
-The following table gives each target with the figures of run 012: the
-base, which is release 1.0's layout and repeats run 011's figures, and the
-metal-only pulse-reject revision of release 1.1 (its second routing,
-commit `002c879`). Release 1.0's own revision (run 011) is in the release
-notes, section 4.
+The following table gives each target with the figures of run 013, the
+release build of 1.1 from commit `6d132fa`: the base, which is release
+1.0's layout and repeats run 011's figures, and the metal-only
+pulse-reject revision. Every final file of run 013 equals run 012's
+(runs/013_release_build.rst, section 2). Release 1.0's own revision (run
+011) is in the release notes, section 8.
 
 | Target | Specification | Base | Pulse-reject revision, metal-only |
 |---|---|---|---|
@@ -86,42 +78,41 @@ lane, the frozen one-lane RTL, the testbench (twelve runs, coverage 99.7% of
 lines and 99.3% of branches, mutants 30/30 and 19/20), constraints for
 `func` and `shift`, the revision's RTL patch, model and vectors, the own
 stages from synthesis to GDS for both revisions, `make views` and the
-hand-off folder with its manifest, and release 1.0 itself: both revisions
-signed off with the release bars in run 011. For release 1.1, run 012
-closed the netlist names without the checkout's path (two clean clones in
-different folders repeat through the tree stage byte for byte, and the
-base is 1.0's layout by sign-off's `frozen` check), the map of the
-pulse-reject change onto the base's spares (specification, section
-14.4), the metal-only ECO stage and its sign-off configuration, `make
-signoff` writing the views before its checks, and the composition of the
-power figures.
+hand-off folder with its manifest, release 1.0 (both revisions signed
+off with the release bars in run 011, commit `657f533`) and release 1.1
+(run 013, commit `6d132fa`): netlists without the checkout's path, so
+that the final database, GDS, netlist and SPEF of both revisions repeat
+in a build in another folder (run 013 against run 012); the base as 1.0's
+layout by sign-off's `frozen` check; the map of the pulse-reject change
+onto the base's spares (specification, section 14.4); the metal-only ECO
+stage and its sign-off configuration; `make signoff` writing the views
+before its checks and ending with SIGNOFF PASS and exit status 0 for
+both revisions on a clean clone; both revisions passing `signoff run
+--release`; and the composition of the power figures.
 
-Open: the release build of 1.1 (one `make signoff SIGNOFF_ARGS=--record`
-from a clean clone of one commit, `signoff run --release` on both
-configurations, `make handoff`), which is also to show that `make
-signoff` ends with SIGNOFF PASS and exit status 0 for both revisions on a
-clean clone, and that the final netlist, database and GDS repeat in
-another folder. Nothing is pending in `signoff/pending`.
-Passed with little to spare, and named in the integration notes: hold
-inside the block at FF (+4.6 ps in the base, on a shift path between two
-leaves), one upper net of the line buffer's gated clock (58.5 ps at TT
-on the own check against 60 ps) and `px_ready`'s setup at SS (+23.2 ps,
-also the worst setup path).
+Open: nothing is pending in `signoff/pending`, and release 1.1 carries no
+open item. Passed with little to spare, and named in the integration
+notes: hold inside the block at FF (+4.6 ps in the base, on a shift path
+between two leaves; +5.8 ps in the revision), one upper net of the line
+buffer's gated clock (58.5 ps at TT on the own check against 60 ps) and
+`px_ready`'s setup at SS (+23.2 ps, also the worst setup path). The
+sequencer's spare group is nearly used up by the revision, and no spare
+group stands beside the register file (release notes, section 6).
 
 Four mutants change nothing at the ports (a clock gate held open, bank
 enables with no effect on the data), and the bench may not reach inside
 the design, so they stay survivors (tb/README.rst, section 7.2); the
 mutant bars pass.
 
-In run 012, on the machine of run 011, the base's stages took synthesis
-72 s, floorplan 71 s, placement 309 s, clock trees 1,142 s, routing
-4,854 s (22.3 GB) and finish 137 s, the layout stages on six threads and
-the routing on eight. The metal-only revision took its synthesis 125 s,
-its ECO 3,848 s in one pass (24.4 GB; the first routing took 1,160 s and a second pass of 3,493 s after DRT-1231) and its finish 126 s. `make signoff`
-after the stages took 3,332 s (views 309 s, the base's sign-off 927 s and
-own checks 502 s, the revision's sign-off 1,317 s and own checks 524 s);
-its closing table now gives synthesis its own time (72 s), where run
-011's showed under a second.
+In run 013, on the machine of runs 011 and 012, the base's stages took
+synthesis 81 s, floorplan 91 s, placement 392 s, clock trees 1,132 s,
+routing 4,793 s (22.1 GB) and finish 152 s, the layout stages on six
+threads and the routing on eight. The metal-only revision took its
+synthesis 84 s, its ECO 3,915 s in one pass (24.2 GB) and its finish
+147 s. `make signoff SIGNOFF_ARGS=--record` took 4 h 1 min in all, of
+which 3,624 s after the stages (views 406 s, the base's sign-off 1,060 s
+and own checks 570 s, the revision's sign-off 1,063 s and own checks
+525 s); the release runs of both revisions, side by side, took 1,496 s and 1,497 s.
 
 ## Building and testing
 
