@@ -39,7 +39,7 @@ STAGE_ENV    = DESIGN=$(DESIGN) BUILD=$(abspath $(BUILD)) FLOW_SDC=$(abspath $(F
 OPENROAD     = openroad -no_init -threads $(NUM_CORES) -exit
 TIMED        = /usr/bin/time -f "%e s %M KB" -o $(BUILD)/logs/$(1).seconds
 
-.PHONY: all synth floorplan place cts route finish views write-views handoff-views handoff picture signoff ci times \
+.PHONY: all synth floorplan place cts route vt finish views write-views handoff-views handoff picture signoff ci times \
         clean-layout check-floorplan signoff-early own-checks port-margins test-net-slew eco-paths eco-picture \
         power-table hold-buffers gate-arrivals \
         $(OWN_CHECKS) FORCE
@@ -69,13 +69,15 @@ PLACE_INPUTS     = $(BUILD)/2_floorplan.odb $(SDC) $(SCRIPTS)/setup.tcl $(SCRIPT
 CTS_INPUTS       = $(BUILD)/3_place.odb $(SDC) $(SCRIPTS)/setup.tcl $(SCRIPTS)/cts.tcl \
                    $(SCRIPTS)/scan_reorder.tcl
 ROUTE_INPUTS     = $(BUILD)/4_cts.odb $(SDC) $(SCRIPTS)/setup.tcl $(SCRIPTS)/route.tcl
-FINISH_INPUTS    = $(BUILD)/5_2_route.odb $(SDC) $(SCRIPTS)/setup.tcl $(SCRIPTS)/finish.tcl
+VT_INPUTS        = $(BUILD)/5_2_route.odb $(SDC) $(SCRIPTS)/setup.tcl $(SCRIPTS)/vt_swap.tcl
+FINISH_INPUTS    = $(BUILD)/5_3_vt.odb $(SDC) $(SCRIPTS)/setup.tcl $(SCRIPTS)/finish.tcl
 
 $(eval $(call stamp,synth,$(SYNTH_INPUTS)))
 $(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS)))
 $(eval $(call stamp,place,$(PLACE_INPUTS)))
 $(eval $(call stamp,cts,$(CTS_INPUTS)))
 $(eval $(call stamp,route,$(ROUTE_INPUTS)))
+$(eval $(call stamp,vt,$(VT_INPUTS)))
 $(eval $(call stamp,finish,$(FINISH_INPUTS)))
 
 FORCE:
@@ -97,6 +99,16 @@ if grep -qF '$(1)/' $(3).tmp; then echo "$(3): the path $(1) is still in the net
 mv $(3).tmp $(3)
 endef
 
+# Synthesis maps to LVT and SLVT only. The layout stages also read the RVT
+# Liberty of every LVT file, with RVT held back by dont_use, so that the
+# threshold-voltage stage can put RVT cells on hold paths of the routed
+# layout and every later session times them; the finish stage fills beside
+# them with RVT fillers.
+define add_rvt
+perl -i -pe 'if (/^set env\((?:WC|BC)_NLDM_LIB_FILES\) "(.*)"$$/) { my @r = map { s/_LVT_/_RVT_/r } grep { /_LVT_/ } split / /, $$1; s/"$$/ @r"/ } if (/^set env\(FILL_CELLS\) "(.*)"$$/) { my @r = map { s/_L$$/_R/r } grep { /_ASAP7_75t_L$$/ } split / /, $$1; s/"$$/ @r"/ } s/^(set env\(DONT_USE_CELLS\) ".*)"$$/$$1 *_ASAP7_75t_R"/' $(1)
+grep -q '_RVT_SS_' $(1) && grep -q '_RVT_FF_' $(1) && grep -q 'FILLER_ASAP7_75t_R' $(1) && grep -q '_ASAP7_75t_R"' $(1)
+endef
+
 $(BUILD)/1_synth.v: $(STAMPS)/synth.sha256
 	@mkdir -p $(BUILD)/logs
 	rm -f $(ORFS_RESULTS)/1_*
@@ -108,6 +120,7 @@ $(BUILD)/1_synth.v: $(STAMPS)/synth.sha256
 	    $(ORFS_ARGS) vars
 	grep -E '^set env\(($(subst $(space),|,$(FLOW_VARS)))\) ' \
 	    $(ORFS_WORK)/objects/asap7/$(DESIGN)/base/vars.tcl > $(BUILD)/flow_vars.tcl
+	$(call add_rvt,$(BUILD)/flow_vars.tcl)
 	$(call strip_paths,$(CURDIR),$(ORFS_RESULTS)/1_2_yosys.v,$@)
 
 # ----------------------------------------------------------------------------
@@ -129,6 +142,7 @@ $(BUILD)/3_place.odb: $(STAMPS)/place.sha256
 
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_2_route.odb
+vt: $(BUILD)/5_3_vt.odb
 finish: $(BUILD)/6_final.odb
 
 $(BUILD)/4_cts.odb: $(STAMPS)/cts.sha256
@@ -140,9 +154,19 @@ $(BUILD)/5_2_route.odb: $(STAMPS)/route.sha256
 	$(STAGE_ENV) NUM_CORES=$(ROUTE_CORES) $(call TIMED,route) openroad -no_init -threads $(ROUTE_CORES) \
 	    -exit -log $(BUILD)/logs/route.log $(SCRIPTS)/route.tcl
 
+# Threshold-voltage swaps on the extracted routed layout, judged again under
+# the shift mode's constraints in a second session
+$(BUILD)/5_3_vt.odb: $(STAMPS)/vt.sha256
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports && install -d -m 700 $(BUILD)/runtime
+	rm -f $@
+	$(STAGE_ENV) $(call TIMED,vt) $(OPENROAD) -log $(BUILD)/logs/vt.log $(SCRIPTS)/vt_swap.tcl
+	$(STAGE_ENV) FLOW_SDC=$(abspath constraints/$(DESIGN)_shift.sdc) VT_CHECK=1 $(call TIMED,vt_check) \
+	    $(OPENROAD) -log $(BUILD)/logs/vt_check.log $(SCRIPTS)/vt_swap.tcl || { rm -f $@; exit 1; }
+
 $(BUILD)/6_final.odb: $(STAMPS)/finish.sha256
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports && install -d -m 700 $(BUILD)/runtime
-	$(STAGE_ENV) PYTHON_EXE=$(PYTHON_EXE) $(call TIMED,finish) $(OPENROAD) -log $(BUILD)/logs/finish.log \
+	$(STAGE_ENV) PYTHON_EXE=$(PYTHON_EXE) FINISH_INPUT=$(abspath $(BUILD))/5_3_vt.odb \
+	    $(call TIMED,finish) $(OPENROAD) -log $(BUILD)/logs/finish.log \
 	    $(SCRIPTS)/finish.tcl
 
 # ----------------------------------------------------------------------------
@@ -199,7 +223,8 @@ $(ECO_BUILD)/5_2_route.odb: $(STAMPS)/eco.sha256
 	done; test -f $@
 
 $(ECO_BUILD)/6_final.odb: $(ECO_BUILD)/5_2_route.odb $(SCRIPTS)/finish.tcl
-	$(STAGE_ENV) BUILD=$(abspath $(ECO_BUILD)) PYTHON_EXE=$(PYTHON_EXE) $(call TIMED,eco_finish) \
+	$(STAGE_ENV) BUILD=$(abspath $(ECO_BUILD)) PYTHON_EXE=$(PYTHON_EXE) \
+	    FINISH_INPUT=$(abspath $(ECO_BUILD))/5_2_route.odb $(call TIMED,eco_finish) \
 	    $(OPENROAD) -log $(ECO_BUILD)/logs/finish.log $(SCRIPTS)/finish.tcl
 
 # Hand-off views of both revisions, written again when either final
@@ -427,7 +452,7 @@ ci:
 	@$(MAKE) --no-print-directory times
 
 times:
-	@for step in signoff_front signoff_front_eco synth floorplan place signoff_early check_floorplan cts route finish \
+	@for step in signoff_front signoff_front_eco synth floorplan place signoff_early check_floorplan cts route vt vt_check finish \
 	        eco_synth eco eco_pass2 eco_pass3 eco_finish views signoff $(OWN_CHECKS) signoff_eco \
 	        $(addsuffix _eco,$(OWN_CHECKS)); do \
 	    test -f $(BUILD)/logs/$$step.seconds && \

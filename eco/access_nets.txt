@@ -2,6 +2,9 @@
 # routing, so that the router routes them again with the changed nets.
 # On release 1.1's base every detailed routing of the revision stopped with
 # DRT-1231 on a pin of one net that the change did not touch, and passed
-# once its wires were off. That net belongs to the old base, and none is
-# known on this one yet. The stage takes off the wires of any net that the
-# router names so, in a new pass.
+# once its wires were off. On the new base (run 016) the first pass stopped
+# so after 30 minutes, in the router's third iteration, on the scan enable
+# pin u_estimator/u_queue/entry[4].early[9]/SE, whose net is below; the
+# second pass, with its wires off, routed clean. The stage still takes off
+# the wires of any further net that the router names so, in a new pass.
+net4098

@@ -5,7 +5,9 @@
 source $::env(FLOW_SCRIPTS)/setup.tcl
 
 set ::clock_tree_built 1
-load_design $::env(BUILD)/5_2_route.odb
+# The base's threshold-voltage stage or the revision's routing, as the
+# Makefile names it
+load_design $::env(FINISH_INPUT)
 
 set block   [ord::get_db_block]
 set dbu     [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -97,9 +99,16 @@ set lyt_file [open $build/klayout.lyt w]
 puts -nonewline $lyt_file $lyt
 close $lyt_file
 
+# One layout library for each flavour that the cells use; the
+# threshold-voltage stage adds RVT to synthesis's LVT and SLVT.
+set flavours [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {_ASAP7_75t_(L|SL|R)$} [[$inst getMaster] getName] -> flavour]} {
+    dict set flavours $flavour 1
+  }
+}
 set cell_gds {}
-foreach name $::env(VT_LIST) {
-  set tag [string map {VT ""} $name]
+foreach tag [lsort [dict keys $flavours]] {
   lappend cell_gds $::env(PLATFORM_DIR)/gds/asap7sc7p5t_28_${tag}_220121a.gds
 }
 
