@@ -41,7 +41,7 @@ TIMED        = /usr/bin/time -f "%e s %M KB" -o $(BUILD)/logs/$(1).seconds
 
 .PHONY: all synth floorplan place cts route vt finish views write-views handoff-views handoff picture signoff ci times \
         clean-layout check-floorplan signoff-early own-checks port-margins test-net-slew eco-paths eco-picture \
-        power-table hold-buffers gate-arrivals \
+        power-table hold-buffers gate-arrivals eco-layers \
         $(OWN_CHECKS) FORCE
 
 all: finish
@@ -154,14 +154,18 @@ $(BUILD)/5_2_route.odb: $(STAMPS)/route.sha256
 	$(STAGE_ENV) NUM_CORES=$(ROUTE_CORES) $(call TIMED,route) openroad -no_init -threads $(ROUTE_CORES) \
 	    -exit -log $(BUILD)/logs/route.log $(SCRIPTS)/route.tcl
 
-# Threshold-voltage swaps on the extracted routed layout, judged again under
-# the shift mode's constraints in a second session
+# Threshold-voltage swaps on the extracted routed layout: chosen in one
+# session, made on the routed database in a second, and the result timed
+# again under each mode's constraints
 $(BUILD)/5_3_vt.odb: $(STAMPS)/vt.sha256
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports && install -d -m 700 $(BUILD)/runtime
-	rm -f $@
-	$(STAGE_ENV) $(call TIMED,vt) $(OPENROAD) -log $(BUILD)/logs/vt.log $(SCRIPTS)/vt_swap.tcl
-	$(STAGE_ENV) FLOW_SDC=$(abspath constraints/$(DESIGN)_shift.sdc) VT_CHECK=1 $(call TIMED,vt_check) \
-	    $(OPENROAD) -log $(BUILD)/logs/vt_check.log $(SCRIPTS)/vt_swap.tcl || { rm -f $@; exit 1; }
+	rm -f $@ $(BUILD)/5_3_vt_swaps.txt
+	$(STAGE_ENV) VT_STEP=swap $(call TIMED,vt) $(OPENROAD) -log $(BUILD)/logs/vt.log $(SCRIPTS)/vt_swap.tcl
+	$(STAGE_ENV) VT_STEP=apply $(OPENROAD) -log $(BUILD)/logs/vt_apply.log $(SCRIPTS)/vt_swap.tcl
+	for mode in func shift; do \
+	    $(STAGE_ENV) FLOW_SDC=$(abspath constraints)/$(DESIGN)_$$mode.sdc VT_STEP=check \
+	        $(OPENROAD) -log $(BUILD)/logs/vt_check_$$mode.log $(SCRIPTS)/vt_swap.tcl || { rm -f $@; exit 1; }; \
+	done
 
 $(BUILD)/6_final.odb: $(STAMPS)/finish.sha256
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports && install -d -m 700 $(BUILD)/runtime
@@ -423,6 +427,13 @@ power-table:
 	    OUTPUT=$(CHECK_BUILD)/reports/$(POWER_STEM)_power.rpt PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
 	    FLOW_SDC=$(abspath constraints/$(DESIGN)_func.sdc) $(OPENROAD) scripts/power_table.tcl
 
+# Metal and via layers of the revision's routing against the base's, with
+# the unchanged nets that the router moved
+eco-layers:
+	@mkdir -p $(ECO_BUILD)/reports
+	python3 scripts/eco_layers.py $(BUILD)/6_final.def $(ECO_BUILD)/6_final.def \
+	    --changed $(ECO_BUILD)/eco_nets.txt --output $(ECO_BUILD)/reports/eco_layers.txt
+
 # Clocking of the paths that the finished layout's hold buffers pad, at FF
 hold-buffers:
 	$(CHECK_ENV) OUTPUT=$(abspath $(CHECK_BUILD))/reports/hold_buffers.rpt $(OPENROAD) scripts/hold_buffers.tcl
@@ -452,7 +463,7 @@ ci:
 	@$(MAKE) --no-print-directory times
 
 times:
-	@for step in signoff_front signoff_front_eco synth floorplan place signoff_early check_floorplan cts route vt vt_check finish \
+	@for step in signoff_front signoff_front_eco synth floorplan place signoff_early check_floorplan cts route vt finish \
 	        eco_synth eco eco_pass2 eco_pass3 eco_finish views signoff $(OWN_CHECKS) signoff_eco \
 	        $(addsuffix _eco,$(OWN_CHECKS)); do \
 	    test -f $(BUILD)/logs/$$step.seconds && \

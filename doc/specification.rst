@@ -899,6 +899,20 @@ inside the block is at least +10 ps in every mode and corner, because the
 chip's flat timing reads a block's inner hold a few ps worse than the
 block's own run.
 
+Synthesis maps to LVT and SLVT. The last setup and hold misses of the
+routed layout are mended on its extracted parasitics by swapping cells
+between the kit's threshold-voltage flavours, which share footprint, pins
+and blockages and differ only in their implant layers, so that no wire
+moves: a cell of a setup path under +25 ps at SS goes from LVT to SLVT,
+and a cell of a hold path under +12 ps at FF goes to RVT, the capture
+register excepted. A swap is kept only where no pin of the cell falls
+under +40 ps of setup or +14 ps of hold, or over 288 ps of slew, so
+mending one side makes no new near miss on the other. The kit's RVT
+views of the XOR, XNOR and half-adder cells have different arcs at SS
+and FF, so those cells are not taken to RVT. The targets keep 5 ps of
+setup and 2 ps of hold above the limits for the difference between the
+flow's extraction and sign-off's.
+
 Skew at the port registers is kept within 30 ps of each clock's mean
 register arrival, because the port budgets count from that mean. In
 ``func`` this covers every register on a path from or to a port, the first

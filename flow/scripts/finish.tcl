@@ -87,10 +87,26 @@ write_verilog -remove_cells $physical_masters $build/6_final.v
 # The technology file names its LEFs by absolute path, because KLayout
 # resolves relative ones from the DEF's folder and drops every via it can't
 # find with only a warning. The macros have no layout and stay empty cells.
+# The threshold-voltage stage adds RVT to synthesis's LVT and SLVT, so the
+# stream reads the LEF and the layout library of each flavour that the
+# cells use. Without a cell's LEF the DEF reader can't place a flipped
+# instance of it.
+set flavours [dict create]
+foreach inst [$block getInsts] {
+  if {[regexp {_ASAP7_75t_(L|SL|R)$} [[$inst getMaster] getName] -> flavour]} {
+    dict set flavours $flavour 1
+  }
+}
 set lyt_file [open $::env(PLATFORM_DIR)/KLayout/asap7.lyt]
 set lyt [read $lyt_file]
 close $lyt_file
 set lefs [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
+foreach tag [dict keys $flavours] {
+  set lef [string map [list _28_L_ _28_${tag}_] $::env(SC_LEF)]
+  if {$lef ni $lefs} {
+    lappend lefs $lef
+  }
+}
 set lef_entries [join [lmap lef $lefs {format "<lef-files>%s</lef-files>" [file normalize $lef]}] ""]
 if {![regsub {<lef-files>.*?</lef-files>} $lyt $lef_entries lyt]} {
   utl::error FLW 502 "The platform's KLayout technology file names no LEF."
@@ -99,14 +115,6 @@ set lyt_file [open $build/klayout.lyt w]
 puts -nonewline $lyt_file $lyt
 close $lyt_file
 
-# One layout library for each flavour that the cells use; the
-# threshold-voltage stage adds RVT to synthesis's LVT and SLVT.
-set flavours [dict create]
-foreach inst [$block getInsts] {
-  if {[regexp {_ASAP7_75t_(L|SL|R)$} [[$inst getMaster] getName] -> flavour]} {
-    dict set flavours $flavour 1
-  }
-}
 set cell_gds {}
 foreach tag [lsort [dict keys $flavours]] {
   lappend cell_gds $::env(PLATFORM_DIR)/gds/asap7sc7p5t_28_${tag}_220121a.gds

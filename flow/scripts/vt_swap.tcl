@@ -10,18 +10,28 @@
 # routing. Every stage reads the RVT Liberty, held back by dont_use, and
 # its LEF is added to the database here.
 #
-# VT_CHECK=1 runs the script again on the result under the shift mode's
-# constraints (FLOW_SDC), to report and judge that mode without swapping.
+# The Makefile runs it in three steps (VT_STEP), each a session:
+#   swap   extracts the routed database, chooses the swaps and lists them,
+#          without writing the database, since extraction rewrites the
+#          router's patches in it;
+#   apply  makes the listed swaps on the routed database as it was routed
+#          and writes 5_3_vt.odb;
+#   check  times the result again on the same parasitics under the SDC
+#          that FLOW_SDC names, once for each mode, and reports.
 
 source $::env(FLOW_SCRIPTS)/setup.tcl
 
-set check_only [expr {[info exists ::env(VT_CHECK)] && $::env(VT_CHECK) eq "1"}]
+set step       $::env(VT_STEP)
 set build      $::env(BUILD)
 set reports    $build/reports
-set input      [expr {$check_only ? "$build/5_3_vt.odb" : "$build/5_2_route.odb"}]
+set swap_list  $build/5_3_vt_swaps.txt
+set spef       $build/5_3_vt.spef
+if {$step ni {swap apply check}} {
+  utl::error FLW 700 "VT_STEP is swap, apply or check, not $step."
+}
 
 set ::clock_tree_built 1
-load_design $input
+load_design [expr {$step eq "check" ? "$build/5_3_vt.odb" : "$build/5_2_route.odb"}]
 set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]
@@ -53,6 +63,27 @@ if {$rvt_lef eq $::env(SC_LEF) || ![file exists $rvt_lef]} {
 if {[$db findLib [file rootname [file tail $rvt_lef]]] eq "NULL"} {
   read_lef -library $rvt_lef
 }
+
+# The apply step needs no timing.
+if {$step eq "apply"} {
+  set list_file [open $swap_list]
+  set applied 0
+  foreach line [split [string trim [read $list_file]] \n] {
+    if {$line eq ""} continue
+    lassign $line name master_name
+    set inst [$block findInst $name]
+    set master [$db findMaster $master_name]
+    if {$inst eq "NULL" || $master eq "NULL"} {
+      utl::error FLW 709 "Swap list line not found in the routed database: $line"
+    }
+    $inst swapMaster $master
+    incr applied
+  }
+  close $list_file
+  write_db $build/5_3_vt.odb
+  utl::info FLW 710 "$applied swaps made on the routed database."
+  exit 0
+}
 foreach flavour {L SL R} {
   if {[llength [get_lib_cells -quiet BUFx2_ASAP7_75t_$flavour]] == 0} {
     utl::error FLW 702 "No Liberty for the ${flavour} flavour; flow_vars.tcl lists every flavour."
@@ -60,9 +91,8 @@ foreach flavour {L SL R} {
 }
 
 # The stage's own extraction, the same as the finish stage's, read for both
-# corners. The check session reads it back, since swaps move no wire.
-set spef $build/5_3_vt.spef
-if {!$check_only} {
+# corners. The check step reads it back, since swaps move no wire.
+if {$step eq "swap"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
   write_spef $spef
@@ -164,8 +194,10 @@ proc path_cells {path} {
 # ----------------------------------------------------------------------------
 
 set swaps {}
+set swap_pairs {}
 proc log_swap {inst from to reason} {
   lappend ::swaps [format "  %-60s %-24s -> %-24s %s" [$inst getName] $from $to $reason]
+  lappend ::swap_pairs [$inst getName] $to
 }
 
 # Swaps a cell to the twin and keeps it only if every signal pin of it
@@ -246,10 +278,10 @@ proc mend {side scene target flavour} {
 set before_line [summary before]
 utl::info FLW 704 $before_line
 
-if {$check_only} {
+if {$step eq "check"} {
   set report [open $reports/vt_swap.rpt a]
-  puts $report "\nShift mode ($::env(FLOW_SDC)), no swaps:"
-  puts $report $before_line
+  puts $report "\nThe written database under [file tail $::env(FLOW_SDC)]:"
+  puts $report [string map {before {result }} $before_line]
   close $report
 } else {
   set setup_aside [mend max slow $setup_target SL]
@@ -285,7 +317,11 @@ if {$check_only} {
   if {[llength $swaps] >= $max_swaps} {
     utl::error FLW 706 "The stage reached its bound of $max_swaps swaps."
   }
-  write_db $build/5_3_vt.odb
+  set list_file [open $swap_list w]
+  foreach {name master} $swap_pairs {
+    puts $list_file [list $name $master]
+  }
+  close $list_file
 }
 
 # Limits that the swaps must not break
