@@ -1105,8 +1105,10 @@ unchanged.
   group's SDFHx1 on ``first_port``'s clock leaf. Both join scan chain 0
   right after ``first_port``, by metal, and the chain's ends stay.
 
-The following table gives the use of the sequencer's group by master. The
-groups along the channels are left whole.
+The following table gives the use of the sequencer's group by master on
+the new base (the revision's ECO stage on the layout of runs 016 and
+017). The ``ID`` bit takes one OR2x2 of the register file's group, and
+the groups along the channels are left whole.
 
 .. list-table:: Spares of the sequencer's group
    :header-rows: 1
@@ -1118,64 +1120,56 @@ groups along the channels are left whole.
      - Functions
    * - NAND2x1
      - 4
-     - 0
+     - 4
      - depth bit pairs zero
    * - NOR2x1
      - 3
-     - 1
+     - 3
      - depth bits 0 to 3 and 4 to 7 zero, line zero
    * - INVx1
      - 2
-     - 2
+     - 4
      - pulse begin inverted, ``reject_now`` inverted
    * - AND2x2
      - 4
-     - 0
+     - 4
      - depth zero, depth and line zero, two sample loads
    * - OR2x2
-     - 4
+     - 3
+     - 3
+     - two line bit pairs, pulse begin
+   * - AO21x1, OA21x2, OAI22x1
      - 0
-     - two line bit pairs, pulse begin, ``ID`` bit
-   * - AO21x1
-     - 1
-     - 1
-     - hold stage
-   * - OA21x2
-     - 0
-     - 2
+     - 4 each
      -
    * - AOI22x1
      - 2
-     - 0
-     - ``reject_now``, pulse flag next state
-   * - OAI22x1
-     - 0
      - 2
-     -
+     - ``reject_now``, pulse flag next state
    * - XOR2x1, XNOR2x1
      - 0
-     - 2 each
+     - 4 each
      -
    * - MAJx2
-     - 2
      - 0
-     - hold stages
+     - 2
+     -
    * - BUFx2
-     - 2
-     - 0
-     - hold stages
+     - 5
+     - 7
+     - the five hold stages on ``iq_reject``
    * - SDFHx1
      - 2
      - 2
      - ``iq_reject`` port register, pulse flag
 
 The spares are taken by master and by distance, so the map depends only
-on the base layout. The farthest connection of any spare but the ``ID``
-bit's is 48.7 um, from the depth counter to a NAND2, and the ``ID`` bit's
-OR2 stands about 100 um from the read data and the select that it takes
-and from the ``hrdata[8]`` port buffer that it drives, on a fabric-clock
-path. The
-spares have one drive each (x1 or x2); the largest load is that of a
-sample-load AND2x2, 18 AO21 inputs. The ECO stage's report (``eco.rpt``)
+on the base layout. On the new base the farthest connection of any spare
+but the ``ID`` bit's is 46.4 um, from the depth counter to a NAND2, and
+the ``ID`` bit's OR2 stands 25.7 um from the read data and the select
+that it takes and 6.5 um from the ``hrdata[8]`` port buffer that it
+drives (release 1.1: about 100 um, with no group beside the register
+file). The spares have one drive each (x1 or x2); the largest load is
+that of a sample-load AND2x2, 18 AO21 inputs. The ECO stage's report (``eco.rpt``)
 gives every spare as built, its place, and its farthest driver and load,
 and the records of runs 012 and 013 give the slack and slew of every changed net.

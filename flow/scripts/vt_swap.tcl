@@ -99,6 +99,11 @@ if {$step eq "swap"} {
 }
 read_spef -corner slow $spef
 read_spef -corner fast $spef
+# The port budgets count from each clock's mean register arrival, so the
+# SDC is read again over the extracted tree. Read before the parasitics,
+# px_ready's setup read +25.1 ps here in a trial on run 016 and +20.9 ps
+# at sign-off.
+read_constraints
 
 # ----------------------------------------------------------------------------
 # Timing queries
