@@ -208,7 +208,7 @@ proc log_swap {inst from to reason} {
 # Swaps a cell to the twin and keeps it only if every signal pin of it
 # stays above the floors: setup for a hold swap, hold for a setup swap, and
 # slew for both. A pin already under a floor may not get worse.
-proc try_swap {sta_inst flavour reason} {
+proc try_swap {sta_inst flavour reason {accept ""}} {
   set inst [sta::sta_to_db_inst $sta_inst]
   if {[$inst isDoNotTouch]} { return 0 }
   set master [$inst getMaster]
@@ -235,6 +235,10 @@ proc try_swap {sta_inst flavour reason} {
       $inst swapMaster $master
       return 0
     }
+  }
+  if {$accept ne "" && ![{*}$accept]} {
+    $inst swapMaster $master
+    return 0
   }
   log_swap $inst [$master getName] [$twin getName] $reason
   return 1
@@ -280,6 +284,137 @@ proc mend {side scene target flavour} {
   return $set_aside
 }
 
+# ----------------------------------------------------------------------------
+# Port groups
+# ----------------------------------------------------------------------------
+
+# Release 1.1's worst slack of each port group in func, in ps: setup and
+# hold at SS, setup and hold at FF (Curlew-CFE integration notes, section
+# 6.3, run 013). Release 1.2 may take at most 5 ps from any of them, so
+# every port of a group is held to 4.5 ps under its group's figure, which
+# leaves 0.5 ps for the difference between this stage's timing and the
+# port report's (0.4 ps on iq_data[26] in run 017). A port's setup and
+# hold pull against each other: a swap is kept only if it lessens the
+# port's shortfall and puts no other of its checks under its target.
+set port_groups {
+  {iq_data[*]}                   285.0   67.3  396.7  20.9
+  {iq_valid iq_first iq_last}    286.2   72.8  397.9  25.5
+  {iq_ready}                     327.3  157.7  422.2  75.8
+  {px_ready}                      23.2   55.9  229.6  20.9
+  {px_valid}                     287.5  144.9  373.9  74.0
+  {px_data[*]}                   316.9   87.1  395.8  37.5
+  {haddr[*]}                    1070.2   34.6 1190.6  11.5
+  {htrans[*]}                   1092.7   33.0 1200.6  10.6
+  {hwdata[*]}                    916.5   38.7 1071.2  15.1
+  {hsize[*]}                    1055.2   58.8 1181.4  24.5
+  {hresetn hsel hwrite hready}   857.2   41.7 1060.2  15.4
+  {hrdata[*]}                    957.1  126.7 1131.4  63.2
+  {hreadyout hresp}             1160.7  126.3 1240.5  62.7
+  {scan_in[*]}                   395.8   33.2  517.1  23.8
+  {scan_out[*]}                  285.0  134.0  446.7  64.8
+}
+set port_allowance 4.5
+set port_checks {{max slow} {min slow} {max fast} {min fast}}
+
+# Worst slack of each of the four checks on the paths from or to a port,
+# "" where the port has no such path
+proc port_slacks {port} {
+  set option [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+  lmap check $::port_checks {
+    lassign $check side scene
+    set paths [find_timing_paths -path_delay $side -scenes $scene $option $port -group_path_count 1]
+    expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : ""}
+  }
+}
+
+proc port_deficit {slacks targets} {
+  set deficit 0.0
+  foreach slack $slacks target $targets {
+    if {$slack ne "" && $slack < $target} {
+      set deficit [expr {$deficit + $target - $slack}]
+    }
+  }
+  return $deficit
+}
+
+# A swap on a port's path is kept if it lessens the port's shortfall and
+# takes none of its four checks under its target or further under it.
+proc port_accept {port targets before} {
+  set after [port_slacks $port]
+  foreach old $before new $after target $targets {
+    if {$old eq ""} continue
+    if {$new < $target && $new < $old - 0.05} { return 0 }
+  }
+  expr {[port_deficit $after $targets] < [port_deficit $before $targets] - 0.05}
+}
+
+# Mends each port of a group until its four checks meet their targets or
+# its paths offer no swap that is kept.
+proc mend_ports {} {
+  set set_aside [dict create]
+  foreach {patterns setup_ss hold_ss setup_ff hold_ff} $::port_groups {
+    set targets [lmap figure [list $setup_ss $hold_ss $setup_ff $hold_ff] {
+      expr {$figure - $::port_allowance}
+    }]
+    foreach port [get_ports $patterns] {
+      set name [get_full_name $port]
+      set option [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+      while {[llength $::swaps] < $::max_swaps} {
+        set slacks [port_slacks $port]
+        if {[port_deficit $slacks $targets] <= 0.0} break
+        # The check furthest under its target first
+        set worst -1
+        set worst_gap 0.0
+        foreach slack $slacks target $targets index {0 1 2 3} {
+          if {$slack ne "" && $target - $slack > $worst_gap} {
+            set worst $index
+            set worst_gap [expr {$target - $slack}]
+          }
+        }
+        lassign [lindex $::port_checks $worst] side scene
+        set path [lindex [find_timing_paths -path_delay $side -scenes $scene $option $port \
+          -group_path_count 1] 0]
+        set cells [path_cells $path]
+        set flavour [expr {$side eq "max" ? "SL" : "R"}]
+        set reason [format "%s %s %s %.1f ps (port)" $side $scene $name [lindex $slacks $worst]]
+        set kept 0
+        foreach cell [lsort -real -decreasing -index 1 $cells] {
+          set before [port_slacks $port]
+          if {[try_swap [lindex $cell 0] $flavour $reason [list port_accept $port $targets $before]]} {
+            incr kept
+            break
+          }
+        }
+        if {$kept == 0} {
+          dict set set_aside $name [lmap slack [port_slacks $port] {
+            expr {$slack eq "" ? "-" : [format %.1f $slack]}
+          }]
+          break
+        }
+      }
+    }
+  }
+  return $set_aside
+}
+
+proc port_summary {} {
+  set short 0
+  set worst_gap 0.0
+  foreach {patterns setup_ss hold_ss setup_ff hold_ff} $::port_groups {
+    set targets [lmap figure [list $setup_ss $hold_ss $setup_ff $hold_ff] {
+      expr {$figure - $::port_allowance}
+    }]
+    foreach port [get_ports $patterns] {
+      set deficit [port_deficit [port_slacks $port] $targets]
+      if {$deficit > 0.0} {
+        incr short
+        set worst_gap [expr {max($worst_gap, $deficit)}]
+      }
+    }
+  }
+  format "ports under their group's target: %d, largest shortfall %.1f ps" $short $worst_gap
+}
+
 set before_line [summary before]
 utl::info FLW 704 $before_line
 
@@ -287,10 +422,17 @@ if {$step eq "check"} {
   set report [open $reports/vt_swap.rpt a]
   puts $report "\nThe written database under [file tail $::env(FLOW_SDC)]:"
   puts $report [string map {before {result }} $before_line]
+  # The port groups' figures are functional-mode budgets.
+  if {[string match *_func.sdc $::env(FLOW_SDC)]} {
+    puts $report "Port groups: [port_summary]"
+  }
   close $report
 } else {
+  set port_before [port_summary]
   set setup_aside [mend max slow $setup_target SL]
   set hold_aside  [mend min fast $hold_target R]
+  set port_aside  [mend_ports]
+  set port_after  [port_summary]
   # Hold swaps can take setup paths below their target only down to the
   # setup floor, so a second setup round finds nothing new unless a swap
   # did; it runs to show that.
@@ -307,6 +449,8 @@ if {$step eq "check"} {
     at the slow corner, hold $hold_target ps at the fast corner"
   puts $report $before_line
   puts $report $after_line
+  puts $report "Port groups, before: $port_before"
+  puts $report "Port groups, after:  $port_after"
   puts $report "\nSwaps: [llength $swaps]"
   dict for {kind count} $counts {
     puts $report [format "  %-24s -> %-24s %5d" [lindex $kind 0] [lindex $kind 2] $count]
@@ -314,6 +458,10 @@ if {$step eq "check"} {
   puts $report "\nEndpoints set aside (no swap kept): setup [dict size $setup_aside], hold [dict size $hold_aside]"
   dict for {name slack} [dict merge $setup_aside $hold_aside] {
     puts $report "  $name $slack ps"
+  }
+  puts $report "Ports set aside under their targets (setup and hold at SS, at FF): [dict size $port_aside]"
+  dict for {name slacks} $port_aside {
+    puts $report "  $name $slacks"
   }
   puts $report "\nCell, from, to, and the endpoint that asked for it:"
   puts $report [join $swaps \n]
