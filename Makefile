@@ -69,7 +69,8 @@ PLACE_INPUTS     = $(BUILD)/2_floorplan.odb $(SDC) $(SCRIPTS)/setup.tcl $(SCRIPT
 CTS_INPUTS       = $(BUILD)/3_place.odb $(SDC) $(SCRIPTS)/setup.tcl $(SCRIPTS)/cts.tcl \
                    $(SCRIPTS)/scan_reorder.tcl
 ROUTE_INPUTS     = $(BUILD)/4_cts.odb $(SDC) $(SCRIPTS)/setup.tcl $(SCRIPTS)/route.tcl
-VT_INPUTS        = $(BUILD)/5_2_route.odb $(SDC) $(SCRIPTS)/setup.tcl $(SCRIPTS)/vt_swap.tcl
+VT_INPUTS        = $(BUILD)/5_2_route.odb $(SDC) $(SCRIPTS)/setup.tcl $(SCRIPTS)/vt_swap.tcl \
+                   $(SCRIPTS)/vt_clock_slew.tcl
 FINISH_INPUTS    = $(BUILD)/5_3_vt.odb $(SDC) $(SCRIPTS)/setup.tcl $(SCRIPTS)/finish.tcl
 
 $(eval $(call stamp,synth,$(SYNTH_INPUTS)))
@@ -155,12 +156,14 @@ $(BUILD)/5_2_route.odb: $(STAMPS)/route.sha256
 	    -exit -log $(BUILD)/logs/route.log $(SCRIPTS)/route.tcl
 
 # Threshold-voltage swaps on the extracted routed layout: chosen in one
-# session, made on the routed database in a second, and the result timed
-# again under each mode's constraints
+# session, the clock tree's slew at TT mended in a second, made on the
+# routed database in a third, and the result timed again under each
+# mode's constraints
 $(BUILD)/5_3_vt.odb: $(STAMPS)/vt.sha256
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports && install -d -m 700 $(BUILD)/runtime
 	rm -f $@ $(BUILD)/5_3_vt_swaps.txt
 	$(STAGE_ENV) VT_STEP=swap $(call TIMED,vt) $(OPENROAD) -log $(BUILD)/logs/vt.log $(SCRIPTS)/vt_swap.tcl
+	$(STAGE_ENV) $(call TIMED,vt_clock) $(OPENROAD) -log $(BUILD)/logs/vt_clock.log $(SCRIPTS)/vt_clock_slew.tcl
 	$(STAGE_ENV) VT_STEP=apply $(OPENROAD) -log $(BUILD)/logs/vt_apply.log $(SCRIPTS)/vt_swap.tcl
 	for mode in func shift; do \
 	    $(STAGE_ENV) FLOW_SDC=$(abspath constraints)/$(DESIGN)_$$mode.sdc VT_STEP=check \
@@ -463,7 +466,7 @@ ci:
 	@$(MAKE) --no-print-directory times
 
 times:
-	@for step in signoff_front signoff_front_eco synth floorplan place signoff_early check_floorplan cts route vt finish \
+	@for step in signoff_front signoff_front_eco synth floorplan place signoff_early check_floorplan cts route vt vt_clock finish \
 	        eco_synth eco eco_pass2 eco_pass3 eco_finish views signoff $(OWN_CHECKS) signoff_eco \
 	        $(addsuffix _eco,$(OWN_CHECKS)); do \
 	    test -f $(BUILD)/logs/$$step.seconds && \
