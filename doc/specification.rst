@@ -911,7 +911,10 @@ mending one side makes no new near miss on the other. The kit's RVT
 views of the XOR, XNOR and half-adder cells have different arcs at SS
 and FF, so those cells are not taken to RVT. The targets keep 5 ps of
 setup and 2 ps of hold above the limits for the difference between the
-flow's extraction and sign-off's.
+flow's extraction and sign-off's. A clock-tree pin whose slew at TT
+exceeds 59 ps, 1 ps under its limit, gets its LVT driver in SLVT, kept
+only where the pin's slew falls, no tree pin passes a limit and the worst
+setup and hold stay at these targets.
 
 Skew at the port registers is kept within 30 ps of each clock's mean
 register arrival, because the port budgets count from that mean. In
@@ -1106,8 +1109,8 @@ unchanged.
   right after ``first_port``, by metal, and the chain's ends stay.
 
 The following table gives the use of the sequencer's group by master on
-the new base (the revision's ECO stage on the layout of runs 016 and
-017). The ``ID`` bit takes one OR2x2 of the register file's group, and
+the new base (the revision's ECO stage on the layout of runs 016, 017
+and 018). The ``ID`` bit takes one OR2x2 of the register file's group, and
 the groups along the channels are left whole.
 
 .. list-table:: Spares of the sequencer's group

@@ -10,9 +10,9 @@ Each run that decided something has a record beside this table. Slack is at
 the slow corner (SS, 5% derate) for setup and the fast corner (FF) for hold,
 in ps. Before the clock tree, clocks are ideal. ``signoff.csv`` holds the
 main figures of the sign-off of the base and of the metal-only revision,
-written with ``--record`` in run 012 and written again, equal, by run 013's
-release build, and sign-off's
-record check compares later runs with it. The routed pictures are written by ``make picture``
+written with ``--record`` by run 018's ``make signoff`` on the new base
+(release 1.1's, written in runs 012 and 013, are those of commit
+``6d132fa``), and sign-off's record check compares later runs with it. The routed pictures are written by ``make picture``
 (``scripts/layout_picture.tcl``).
 
 .. list-table:: Runs
@@ -198,4 +198,22 @@ record check compares later runs with it. The routed pictures are written by ``m
      - 0
      - 0 (router and sign-off deck)
      - 47,901
+     - 55.74% utilization routed
+   * - 017
+     - threshold-voltage stage on run 016's routed base, finish and whole sign-off (fails rebuilt and record only); port groups against release 1.1
+     - +25.1 extracted
+     - 0
+     - +24.7 at SS, +18.0 at TT, +12.0 at FF
+     - 0
+     - 0 (router and sign-off deck)
+     - 47,901
+     - 55.74% utilization routed
+   * - 018
+     - both revisions from a clean clone of ``3e753c9`` by ``make signoff``: SIGNOFF FAIL on rebuilt only (release 1.1's views committed); own clock slew check fails at TT (60.8 ps); three port groups of the base and two of the revision fall by more than 5 ps from 1.1; logic 16.89 mW
+     - +25.1 (revision +25.2)
+     - 0
+     - +24.7 at SS, +18.0 at TT, +12.0 at FF (revision +12.2)
+     - 0
+     - 0 (router and sign-off deck; five draws of the base, two of the revision, stock rules only)
+     - 47,901 in both; the revision connects 26 spares, 0 cells added, removed, moved or resized, 474 nets rerouted
      - 55.74% utilization routed

@@ -89,38 +89,75 @@ onto the base's spares (specification, section 14.4); the metal-only ECO
 stage and its sign-off configuration; `make signoff` writing the views
 before its checks and ending with SIGNOFF PASS and exit status 0 for
 both revisions on a clean clone; both revisions passing `signoff run
---release`; and the composition of the power figures.
+--release`; and the composition of the power figures. For release 1.2:
+the power of release 1.1 by what draws it, made by `make power-table`
+(run 014), the clock-tree levers judged at the tree stage (run 015), the
+new base with both new limits met (runs 016 to 018), the
+threshold-voltage stage, the spare plan of the new base and the metal-only
+revision on it.
 
 Open: the specification now limits the logic's power on the workload at
 TT to 17.3 mW and asks for at least +10 ps of hold slack in every mode and
 corner, so that flat timing of the chip, which reads a block's inner hold
 a few ps worse, still passes. Release 1.1 was built before both limits and
-misses them (19.2 mW, and +4.6 ps at FF in the base), so both stand in
-`signoff/pending` until a new base is released. Passed with little to
-spare, and named in the integration notes: one upper net of the line
-buffer's gated clock (58.5 ps at TT on the own check against 60 ps) and
-`px_ready`'s setup at SS (+23.2 ps, also the worst setup path).
+misses them (19.2 mW, and +4.6 ps at FF in the base); it stays the
+released design until release 1.2, a new base of the same RTL, is
+released. Passed with little to spare in 1.1, and named in its
+integration notes: one upper net of the line buffer's gated clock (58.5
+ps at TT on the own check against 60 ps) and `px_ready`'s setup at SS
+(+23.2 ps, also the worst setup path).
 
-The new base is under way. Run 014 broke release 1.1's power down by what
-draws it (`make power-table`): the clock network drew 6.15 mW, 71 of its
-112 SRAM clock buffers were dead chains left by earlier tap tries, and
-the 551 dummy loads and 730 leaves of about eight registers drew most of
-the rest. Run 015 judged the clock tree's levers at the tree stage, and
-run 016 built the new base from commit `eb33101` with them, with a spare
-group beside the register file and a sequencer group sized for two
-changes. Sign-off puts its routed logic at 16.89 mW (clock network 3.79
-mW), which meets the power limit, but reads -0.1 ps of hold at FF on one
-scan path between the ungated tree and the lane's input gate, and setup
-at SS fell to +9.3 ps (release 1.1: +23.2 ps) on a lane path between two
-gate subtrees that the routed tree leaves 63 ps apart. That build is not
-a release; the hold miss stands in `signoff/pending`. Sign-off's DRC checks a fifth of the die's windows a run;
-five draws on release 1.1's GDS covered 188 of the 384 windows and found
-nothing beyond the 15 rules that stock blocks also break (run 014).
+The new base of release 1.2 is built but not released. It rebuilds the clock tree
+for power (no dummy loads, leaves of up to 20 registers, the SRAM clock
+chains rebuilt whole, BUFx2 inside the delay chains; runs 014 and 015),
+repairs hold at routing with a margin for paths between leaves, and mends
+its last setup, hold and port margins, and from commit `850c29c` its
+clock slew at TT, in a threshold-voltage stage on the routed layout,
+which swaps cells between the kit's flavours and moves no wire
+(specification, section 12; runs 017 to 019). It has a spare group beside
+the register file and a sequencer group for two changes (specification,
+section 14.4). Run 018 built both revisions from a clean clone of commit
+`3e753c9` with `make signoff`:
+
+- the base draws 16.89 mW of logic on the workload at TT (release 1.1:
+  19.19 mW; sign-off's `power` 84.10 mW in all, the macros 67.20 mW),
+  and holds +12.0 ps of hold at FF, +25.1 ps of setup at SS; both new
+  goals pass in both revisions;
+- the revision is metal-only on it: 26 spares connected, the `ID` bit's
+  OR2 from the register file's group 25.7 um from what it reads, 0 cells
+  added, removed, moved or resized, `frozen` 11 of 11, 474 nets rerouted;
+- every check of sign-off passes in both revisions but `rebuilt`, since
+  the commit's hand-off folder holds release 1.1's views, and every own
+  check but the clock slew at TT (60.8 ps on two tree pins against 60
+  ps), which commit `850c29c` mends (run 019);
+- DRC: sign-off's draw and four `--seed` draws of the base's GDS found
+  nothing beyond the 14 to 15 rules that stock blocks also break, over
+  188 of the die's 384 windows together; the revision's own draw and one
+  seed likewise (run 018, section 7). "DRC passes" in this README means
+  these draws, not the whole die.
+
+Still open for release 1.2: three port groups of the base (`iq_data` and
+`iq_valid`/`iq_first`/`iq_last` setup at FF, `iq_ready` hold at FF; run
+018) and, in the revision, `iq_reject`'s hold (9.8 ps at FF under 1.1's
+revision) fall by more than the 5 ps that the new base may take from
+release 1.1's port margins, by 0.1 to 1.2 ps in the base; with the clock
+slew mended, `px_data`'s setup at SS falls by 5.5 ps too (run 019). The
+LEF abstract differs from 1.1's only by RVTN and RVTP obstructions over
+the block (RVT cells are now used), and the pin file is equal. A release
+build needs a commit whose hand-off folder holds the views that it
+builds, so the 1.2 release takes a candidate build whose views are
+committed, and then the release build from that commit.
 
 Four mutants change nothing at the ports (a clock gate held open, bank
 enables with no effect on the data), and the bench may not reach inside
 the design, so they stay survivors (tb/README.rst, section 7.2); the
 mutant bars pass.
+
+In run 018, on a new machine of the same kind, the new base's stages
+took synthesis 62 s, floorplan 84 s, placement 247 s, clock trees 879 s,
+routing 4,402 s (22.5 GB), the threshold-voltage stage 181 s and finish
+120 s; the revision's ECO took 3,535 s in one pass (24.8 GB), and `make
+signoff SIGNOFF_ARGS=--record` 3 h 38 min in all.
 
 In run 013, on the machine of runs 011 and 012, the base's stages took
 synthesis 81 s, floorplan 91 s, placement 392 s, clock trees 1,132 s,
