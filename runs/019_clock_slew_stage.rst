@@ -166,3 +166,65 @@ order.
 The three SLVT clock drivers cost 0.006 mW on the workload. The
 revision's ECO on this base was still routing when this record was
 written; its result, sign-off and own checks are not here.
+
+5. Power by lever
+=================
+
+``make power-table`` on run 019's base (``runs/019_power_table.txt``,
+with sign-off's instance figures) puts the logic at 16.897 mW on the
+workload at TT, against release 1.1's 19.192 mW (run 014,
+``runs/014_power_table.txt``). Each lever below was judged at the tree
+stage on release 1.1's placement (run 015) and is measured here on the
+routed and extracted layout as the change of its groups:
+
+.. list-table:: Logic power by lever, workload at TT (mW)
+   :header-rows: 1
+   :widths: 40 18 18 24
+
+   * - Lever
+     - Tree stage (run 015)
+     - Routed (run 014 to run 019)
+     - Groups
+   * - leaves of up to 20 registers within 50 um, the dummy loads' pins
+       off the leaf nets
+     - -1.02 with the BUFx2 chains (trial 4 against trial 2)
+     - -1.064
+     - builder buffers -1.337, slew repair copies +0.273
+   * - SRAM clock chains rebuilt whole (BUFx8 tap, BUFx6f repeaters, a
+       BUFx12f at the pin)
+     - -1.35 with the dummy loads (trial 2 against 1.1's tree stage)
+     - -0.744
+     - SRAM clock chains
+   * - no dummy loads
+     -
+     - -0.432
+     - dummy loads
+   * - BUFx2 inside the builder's delay chains
+     -
+     - -0.189
+     - builder delay buffers
+   * - gate balancing
+     -
+     - +0.064
+     - gate balancing delays
+   * - hold margin at routing and the threshold-voltage stage
+     -
+     - +0.110
+     - hold buffers (2,420 to 3,885)
+   * - the larger spare plan
+     -
+     - +0.005
+     - spares and their ties (246 to 398 cells)
+   * - registers, logic, repair and port buffers, clock gates
+     -
+     - -0.043
+     -
+   * - total
+     - 19.23 to 16.86
+     - -2.295 (19.192 to 16.897)
+     -
+
+The clock network went from 6.149 to 3.791 mW. Leakage is 0.059 mW, of
+which RVT cells draw under 0.0001 mW and SLVT 0.0012 mW. The workload
+keeps the lane's, the line buffer's and the accumulator's gates open
+99.55% of the time (``runs/019_power_table.txt``), as in release 1.1.
