@@ -128,8 +128,8 @@ on ``hrdata``, and one each on ``iq_ready``, ``hresp`` and ``scan_in``.
 
 Both modes read setup +25.1 ps at SS (shift +803.8 ps), hold +12.0 ps at
 FF and +24.7 ps at SS after the swaps. Of the ports, 38 stood under their
-group's target (release 1.1's figure less 4.5 ps) before the port step
-and 15 after it, the largest shortfall 2.4 ps: 14 bits of ``iq_data`` and
+group's target (release 1.1's figure less 4.5 ps) before the stage's
+swaps and 15 after them, the largest shortfall 2.4 ps: 14 bits of ``iq_data`` and
 ``iq_valid``, all at setup at FF, which no single swap on their paths
 mended without taking hold at SS under its target (section 5).
 

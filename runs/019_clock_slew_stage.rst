@@ -163,9 +163,7 @@ order.
      - 0.54%, 47,546
      - 0.54%, 47,546
 
-The three SLVT clock drivers cost 0.006 mW on the workload. The
-revision's ECO on this base was still routing when this record was
-written; its result, sign-off and own checks are not here.
+The three SLVT clock drivers cost 0.006 mW on the workload.
 
 5. Power by lever
 =================
@@ -228,3 +226,68 @@ The clock network went from 6.149 to 3.791 mW. Leakage is 0.059 mW, of
 which RVT cells draw under 0.0001 mW and SLVT 0.0012 mW. The workload
 keeps the lane's, the line buffer's and the accumulator's gates open
 99.55% of the time (``runs/019_power_table.txt``), as in release 1.1.
+
+6. The revision on this base
+============================
+
+The ECO stage ran on this base as in run 018 (4,545 s on eight threads,
+25.4 GB, beside the base's sign-off and power table): the same 26 spares,
+0 cells added, removed, moved or resized, 74 nets changed, ``net4098``'s
+wires taken off first, one routing pass with markers 818, 636, 641, 15,
+5, 5 and 0. Its own timing read setup +25.1 ps at SS and hold +27.5 ps at
+SS and +12.0 ps at FF before the change, and +25.2, +26.9 and +12.2 ps
+after it (extracted). The own clock slew check passes on it: 64.4 ps at
+SS, 59.8 ps at TT and 59.4 ps at FF, in both modes.
+
+``make port-margins`` on the revision, against release 1.1's revision, in
+ps, where a group fell by more than 5 ps:
+
+.. list-table:: Port groups of the revision that fell by more than 5 ps, run 019, func
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Group
+     - Setup SS
+     - Hold SS
+     - Setup FF
+     - Hold FF
+   * - ``iq_data`` in
+     - 287.9 (+0.8)
+     - 63.5 (-4.6)
+     - 391.6 (-5.4)
+     - 25.8 (+6.0)
+   * - ``iq_valid``, ``iq_first``, ``iq_last``, ``iq_reject`` in
+     - 281.6 (+19.7)
+     - 40.5 (-33.2)
+     - 392.0 (+10.1)
+     - 15.6 (-8.9)
+   * - ``iq_ready`` out
+     - 328.7 (+3.4)
+     - 154.5 (-2.1)
+     - 430.2 (+8.0)
+     - 70.9 (-5.9)
+   * - ``scan_out`` out
+     - 281.0 (-2.0)
+     - 159.5 (+27.3)
+     - 441.5 (-5.2)
+     - 79.6 (+14.5)
+
+The revision's sign-off, its other own checks and its views were not run
+on this base in this session.
+
+7. Open
+=======
+
+- Port groups: in run 019 four groups of the base (``iq_data`` and
+  ``iq_valid``, ``iq_first``, ``iq_last`` setup at FF, ``iq_ready`` hold
+  at FF, ``px_data`` setup at SS) and four of the revision (with
+  ``iq_reject``'s hold and ``scan_out``'s setup at FF) fall by more than
+  5 ps from release 1.1. The clock session should run before the timing
+  sessions, so that the port step sees the final tree; the port step
+  should judge with the offset that its two-corner session reads against
+  the port report, and may need the capture register and moves of two
+  cells; the revision's ``iq_reject`` needs about two more BUFx2 of the
+  sequencer's group, or wire.
+- The stages from the threshold-voltage stage on, with a clean build of
+  the commit that mends these, and its views committed, before a release
+  build.

@@ -217,3 +217,12 @@ written with ``--record`` by run 018's ``make signoff`` on the new base
      - 0 (router and sign-off deck; five draws of the base, two of the revision, stock rules only)
      - 47,901 in both; the revision connects 26 spares, 0 cells added, removed, moved or resized, 474 nets rerouted
      - 55.74% utilization routed
+   * - 019
+     - commit ``850c29c``'s threshold-voltage stage (clock slew session) on run 018's routed base, finish, the base's sign-off (fails rebuilt only) and power table, the revision's ECO; clock slew 59.8 ps at TT in both revisions; logic 16.90 mW
+     - +25.1 (revision +25.2 in the ECO stage)
+     - 0
+     - +27.5 at SS, +21.6 at TT, +12.0 at FF
+     - 0
+     - 0 (router and sign-off deck, base)
+     - 47,901
+     - 55.74% utilization routed

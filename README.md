@@ -141,7 +141,9 @@ Still open for release 1.2: three port groups of the base (`iq_data` and
 018) and, in the revision, `iq_reject`'s hold (9.8 ps at FF under 1.1's
 revision) fall by more than the 5 ps that the new base may take from
 release 1.1's port margins, by 0.1 to 1.2 ps in the base; with the clock
-slew mended, `px_data`'s setup at SS falls by 5.5 ps too (run 019). The
+slew mended, `px_data`'s setup at SS falls by 5.5 ps too, and in the
+revision `scan_out`'s setup at FF by 5.2 ps (run 019, which also puts the
+logic at 16.90 mW by lever against release 1.1's 19.19 mW). The
 LEF abstract differs from 1.1's only by RVTN and RVTP obstructions over
 the block (RVT cells are now used), and the pin file is equal. A release
 build needs a commit whose hand-off folder holds the views that it
