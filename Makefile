@@ -70,7 +70,7 @@ CTS_INPUTS       = $(BUILD)/3_place.odb $(SDC) $(SCRIPTS)/setup.tcl $(SCRIPTS)/c
                    $(SCRIPTS)/scan_reorder.tcl
 ROUTE_INPUTS     = $(BUILD)/4_cts.odb $(SDC) $(SCRIPTS)/setup.tcl $(SCRIPTS)/route.tcl
 VT_INPUTS        = $(BUILD)/5_2_route.odb $(SDC) $(SCRIPTS)/setup.tcl $(SCRIPTS)/vt_swap.tcl \
-                   $(SCRIPTS)/vt_clock_slew.tcl
+                   $(SCRIPTS)/vt_clock_slew.tcl $(SCRIPTS)/vt_ports.tcl $(SCRIPTS)/port_groups.tcl
 FINISH_INPUTS    = $(BUILD)/5_3_vt.odb $(SDC) $(SCRIPTS)/setup.tcl $(SCRIPTS)/finish.tcl
 
 $(eval $(call stamp,synth,$(SYNTH_INPUTS)))
@@ -155,15 +155,27 @@ $(BUILD)/5_2_route.odb: $(STAMPS)/route.sha256
 	$(STAGE_ENV) NUM_CORES=$(ROUTE_CORES) $(call TIMED,route) openroad -no_init -threads $(ROUTE_CORES) \
 	    -exit -log $(BUILD)/logs/route.log $(SCRIPTS)/route.tcl
 
-# Threshold-voltage swaps on the extracted routed layout: chosen in one
-# session, the clock tree's slew at TT mended in a second, made on the
-# routed database in a third, and the result timed again under each
-# mode's constraints
+# Threshold-voltage swaps on the extracted routed layout: setup and hold
+# swaps chosen in one session, the clock tree's slew at TT mended in a
+# second, the port groups held to release 1.1's figures in two rounds, each
+# after a measure of every port one corner a session, the swaps made on the
+# routed database, and the result timed again under each mode's constraints
+VT_MEASURE = for corner in SS FF; do \
+	    $(STAGE_ENV) FLOW_SDC=$(abspath constraints)/$(DESIGN)_func.sdc PORT_CORNER=$$corner $(1) \
+	        $(OPENROAD) -log $(BUILD)/logs/vt_ports_$$corner.log $(SCRIPTS)/vt_ports.tcl || exit 1; \
+	done
 $(BUILD)/5_3_vt.odb: $(STAMPS)/vt.sha256
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports && install -d -m 700 $(BUILD)/runtime
-	rm -f $@ $(BUILD)/5_3_vt_swaps.txt
+	rm -f $@ $(BUILD)/5_3_vt_swaps.txt $(BUILD)/5_3_vt_ports_*.txt
 	$(STAGE_ENV) VT_STEP=swap $(call TIMED,vt) $(OPENROAD) -log $(BUILD)/logs/vt.log $(SCRIPTS)/vt_swap.tcl
 	$(STAGE_ENV) $(call TIMED,vt_clock) $(OPENROAD) -log $(BUILD)/logs/vt_clock.log $(SCRIPTS)/vt_clock_slew.tcl
+	for round in 1 2; do \
+	    $(call VT_MEASURE); \
+	    $(STAGE_ENV) FLOW_SDC=$(abspath constraints)/$(DESIGN)_func.sdc VT_STEP=ports PORT_ROUND=$$round \
+	        $(call TIMED,vt_ports$$round) $(OPENROAD) -log $(BUILD)/logs/vt_ports_$$round.log \
+	        $(SCRIPTS)/vt_swap.tcl || exit 1; \
+	done
+	$(call VT_MEASURE,PORT_REPORT=after)
 	$(STAGE_ENV) VT_STEP=apply $(OPENROAD) -log $(BUILD)/logs/vt_apply.log $(SCRIPTS)/vt_swap.tcl
 	for mode in func shift; do \
 	    $(STAGE_ENV) FLOW_SDC=$(abspath constraints)/$(DESIGN)_$$mode.sdc VT_STEP=check \
@@ -466,7 +478,7 @@ ci:
 	@$(MAKE) --no-print-directory times
 
 times:
-	@for step in signoff_front signoff_front_eco synth floorplan place signoff_early check_floorplan cts route vt vt_clock finish \
+	@for step in signoff_front signoff_front_eco synth floorplan place signoff_early check_floorplan cts route vt vt_clock vt_ports1 vt_ports2 finish \
 	        eco_synth eco eco_pass2 eco_pass3 eco_finish views signoff $(OWN_CHECKS) signoff_eco \
 	        $(addsuffix _eco,$(OWN_CHECKS)); do \
 	    test -f $(BUILD)/logs/$$step.seconds && \

@@ -916,6 +916,21 @@ exceeds 59 ps, 1 ps under its limit, gets its LVT driver in SLVT, kept
 only where the pin's slew falls, no tree pin passes a limit and the worst
 setup and hold stay at these targets.
 
+A new base may take at most 5 ps from any port group's setup or hold
+margin in the integration notes of the release before it. After the
+clock-tree swaps, each port of a group is therefore held to 4.5 ps under
+the larger of that release's base and revision figures for its group, in
+``func`` at SS and FF, and measured one corner a session, as the port
+report and sign-off time it; the 0.5 ps left covers the revision's
+rerouting beside the port paths. A port's setup and hold pull against
+each other, and a flavour swap moves them in steps of several ps, so a
+port under its targets gets the swap or pair of swaps, among every cell
+of its four worst paths and the capture register of an input port in
+every other flavour, that leaves the smallest shortfall summed over its
+four checks, kept only where that sum falls and no pin of a swapped cell
+falls under the floors above. The step runs twice, each time after a new
+measure.
+
 Skew at the port registers is kept within 30 ps of each clock's mean
 register arrival, because the port budgets count from that mean. In
 ``func`` this covers every register on a path from or to a port, the first

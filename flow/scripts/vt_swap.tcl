@@ -10,10 +10,14 @@
 # routing. Every stage reads the RVT Liberty, held back by dont_use, and
 # its LEF is added to the database here.
 #
-# The Makefile runs it in three steps (VT_STEP), each a session:
-#   swap   extracts the routed database, chooses the swaps and lists them,
-#          without writing the database, since extraction rewrites the
-#          router's patches in it;
+# The Makefile runs it in steps (VT_STEP), each a session:
+#   swap   extracts the routed database, chooses the setup and hold swaps
+#          and lists them, without writing the database, since extraction
+#          rewrites the router's patches in it;
+#   ports  makes the listed swaps (with the clock-slew session's,
+#          vt_clock_slew.tcl) in the session only and holds each port to
+#          its group's target, measured by vt_ports.tcl one corner a
+#          session; the Makefile runs it twice, each time after a measure;
 #   apply  makes the listed swaps on the routed database as it was routed
 #          and writes 5_3_vt.odb;
 #   check  times the result again on the same parasitics under the SDC
@@ -26,8 +30,8 @@ set build      $::env(BUILD)
 set reports    $build/reports
 set swap_list  $build/5_3_vt_swaps.txt
 set spef       $build/5_3_vt.spef
-if {$step ni {swap apply check}} {
-  utl::error FLW 700 "VT_STEP is swap, apply or check, not $step."
+if {$step ni {swap ports apply check}} {
+  utl::error FLW 700 "VT_STEP is swap, ports, apply or check, not $step."
 }
 
 set ::clock_tree_built 1
@@ -51,6 +55,9 @@ set hold_floor   14.0
 set slew_limit   288.0
 # Bound on the work, far above run 016's few misses
 set max_swaps    3000
+set max_port_moves 400
+# Ranked moves made and timed for a port before it is set aside
+set port_tries   6
 
 # ----------------------------------------------------------------------------
 # RVT and parasitics
@@ -64,22 +71,28 @@ if {[$db findLib [file rootname [file tail $rvt_lef]]] eq "NULL"} {
   read_lef -library $rvt_lef
 }
 
-# The apply step needs no timing.
-if {$step eq "apply"} {
-  set list_file [open $swap_list]
-  set applied 0
+# The listed swaps, made in this session; the pairs of cell and master
+proc apply_list {} {
+  set pairs {}
+  set list_file [open $::swap_list]
   foreach line [split [string trim [read $list_file]] \n] {
     if {$line eq ""} continue
     lassign $line name master_name
-    set inst [$block findInst $name]
-    set master [$db findMaster $master_name]
+    set inst [$::block findInst $name]
+    set master [$::db findMaster $master_name]
     if {$inst eq "NULL" || $master eq "NULL"} {
       utl::error FLW 709 "Swap list line not found in the routed database: $line"
     }
     $inst swapMaster $master
-    incr applied
+    lappend pairs $name $master_name
   }
   close $list_file
+  return $pairs
+}
+
+# The apply step needs no timing.
+if {$step eq "apply"} {
+  set applied [expr {[llength [apply_list]] / 2}]
   write_db $build/5_3_vt.odb
   utl::info FLW 710 "$applied swaps made on the routed database."
   exit 0
@@ -88,6 +101,14 @@ foreach flavour {L SL R} {
   if {[llength [get_lib_cells -quiet BUFx2_ASAP7_75t_$flavour]] == 0} {
     utl::error FLW 702 "No Liberty for the ${flavour} flavour; flow_vars.tcl lists every flavour."
   }
+}
+
+# The ports step starts from the swaps listed so far, made before the SDC
+# is read again below, since the port budgets' reference register is
+# chosen by the clock arrivals that the clock-slew swaps move.
+set swap_pairs {}
+if {$step eq "ports"} {
+  set swap_pairs [apply_list]
 }
 
 # The stage's own extraction, the same as the finish stage's, read for both
@@ -199,7 +220,6 @@ proc path_cells {path} {
 # ----------------------------------------------------------------------------
 
 set swaps {}
-set swap_pairs {}
 proc log_swap {inst from to reason} {
   lappend ::swaps [format "  %-60s %-24s -> %-24s %s" [$inst getName] $from $to $reason]
   lappend ::swap_pairs [$inst getName] $to
@@ -288,111 +308,284 @@ proc mend {side scene target flavour} {
 # Port groups
 # ----------------------------------------------------------------------------
 
-# Release 1.1's worst slack of each port group in func, in ps: setup and
-# hold at SS, setup and hold at FF (Curlew-CFE integration notes, section
-# 6.3, run 013). Release 1.2 may take at most 5 ps from any of them, so
-# every port of a group is held to 4.5 ps under its group's figure, which
-# leaves 0.5 ps for the difference between this stage's timing and the
-# port report's (0.4 ps on iq_data[26] in run 017). A port's setup and
-# hold pull against each other: a swap is kept only if it lessens the
-# port's shortfall and puts no other of its checks under its target.
-set port_groups {
-  {iq_data[*]}                   285.0   67.3  396.7  20.9
-  {iq_valid iq_first iq_last}    286.2   72.8  397.9  25.5
-  {iq_ready}                     327.3  157.7  422.2  75.8
-  {px_ready}                      23.2   55.9  229.6  20.9
-  {px_valid}                     287.5  144.9  373.9  74.0
-  {px_data[*]}                   316.9   87.1  395.8  37.5
-  {haddr[*]}                    1070.2   34.6 1190.6  11.5
-  {htrans[*]}                   1092.7   33.0 1200.6  10.6
-  {hwdata[*]}                    916.5   38.7 1071.2  15.1
-  {hsize[*]}                    1055.2   58.8 1181.4  24.5
-  {hresetn hsel hwrite hready}   857.2   41.7 1060.2  15.4
-  {hrdata[*]}                    957.1  126.7 1131.4  63.2
-  {hreadyout hresp}             1160.7  126.3 1240.5  62.7
-  {scan_in[*]}                   395.8   33.2  517.1  23.8
-  {scan_out[*]}                  285.0  134.0  446.7  64.8
-}
-set port_allowance 4.5
-set port_checks {{max slow} {min slow} {max fast} {min fast}}
+# The ports step holds each port to its group's target (port_groups.tcl).
+# This session times SS and FF together, where the port budgets read up to
+# 1 ps away from a session of one corner, so each port's four slacks here
+# are moved by the difference between vt_ports.tcl's measure of them, one
+# corner a session, and this session's own reading of the same layout,
+# taken at the start of the step (up to 2.3 ps in a trial on run 018's
+# layout). A port's setup and hold pull against each other, and on a
+# buffer chain a flavour moves hold at SS about 3.4 times as far as setup
+# at FF, so the step times every cell of the port's four worst paths, the
+# capture register of an input port included, in every other flavour, and
+# ranks these swaps and every pair of them by the shortfall, summed over
+# the four checks, that their effects added would leave. The best few are
+# made in turn, and the first whose shortfall as timed is smaller is kept
+# if no pin of its cells falls under the floors.
+source $::env(FLOW_SCRIPTS)/port_groups.tcl
+set port_scenes {SS slow FF fast}
 
-# Worst slack of each of the four checks on the paths from or to a port,
-# "" where the port has no such path
-proc port_slacks {port} {
-  set option [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+# The worst path of one check from or to a port. A search with -from alone
+# took about 50 ms on this layout and one with -from and -to the port's
+# fanout endpoints about 7, so an input port's endpoints are found once.
+proc port_paths {port side corner} {
+  set name [get_full_name $port]
+  set options [list -path_delay $side -scenes [dict get $::port_scenes $corner] -group_path_count 1]
+  if {[get_property $port direction] ne "input"} {
+    return [find_timing_paths {*}$options -to $port]
+  }
+  if {![dict exists $::port_ends $name]} {
+    dict set ::port_ends $name [get_fanout -from $port -endpoints_only -flat]
+  }
+  set ends [dict get $::port_ends $name]
+  if {[llength $ends] == 0} {
+    return {}
+  }
+  find_timing_paths {*}$options -from $port -to $ends
+}
+set port_ends [dict create]
+
+proc own_port_slacks {port} {
   lmap check $::port_checks {
-    lassign $check side scene
-    set paths [find_timing_paths -path_delay $side -scenes $scene $option $port -group_path_count 1]
+    lassign $check side corner
+    set paths [port_paths $port $side $corner]
     expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : ""}
   }
 }
 
-proc port_deficit {slacks targets} {
-  set deficit 0.0
-  foreach slack $slacks target $targets {
-    if {$slack ne "" && $slack < $target} {
-      set deficit [expr {$deficit + $target - $slack}]
+# The port's slacks as a session of one corner reads them
+proc port_slacks {port} {
+  lmap slack [own_port_slacks $port] offset [dict get $::port_offsets [get_full_name $port]] {
+    expr {$slack eq "" || $offset eq "" ? $slack : $slack + $offset}
+  }
+}
+
+proc read_port_measure {} {
+  set measured [dict create]
+  foreach corner {SS FF} {
+    set file $::build/5_3_vt_ports_$corner.txt
+    if {![file exists $file]} {
+      utl::error FLW 711 "The port measure at $corner ([file tail $file]) is missing."
     }
+    set in [open $file]
+    foreach line [split [string trim [read $in]] \n] {
+      dict lappend measured [lindex $line 0] {*}[lrange $line 1 2]
+    }
+    close $in
   }
-  return $deficit
+  return $measured
 }
 
-# A swap on a port's path is kept if it lessens the port's shortfall and
-# takes none of its four checks under its target or further under it.
-proc port_accept {port targets before} {
-  set after [port_slacks $port]
-  foreach old $before new $after target $targets {
-    if {$old eq ""} continue
-    if {$new < $target && $new < $old - 0.05} { return 0 }
+# A move of several cells to other flavours is kept if no pin of a moved
+# cell falls under a floor or further under it, and the port's check
+# passes; otherwise every cell goes back. A kept move can be taken back
+# with undo_move.
+proc try_move {moves accept} {
+  set ::move_undo {}
+  set states {}
+  foreach move $moves {
+    lassign $move sta_inst flavour
+    set inst [sta::sta_to_db_inst $sta_inst]
+    set pins [signal_pins $sta_inst]
+    lappend states $pins [pin_state $pins]
+    lappend ::move_undo $inst [$inst getMaster]
+    $inst swapMaster [twin_of $inst $flavour]
   }
-  expr {[port_deficit $after $targets] < [port_deficit $before $targets] - 0.05}
+  set result [expr {[floors_kept $states] ? [{*}$accept] : ""}]
+  if {$result eq ""} {
+    undo_move
+  }
+  return $result
 }
 
-# Mends each port of a group until its four checks meet their targets or
-# its paths offer no swap that is kept.
-proc mend_ports {} {
-  set set_aside [dict create]
-  foreach {patterns setup_ss hold_ss setup_ff hold_ff} $::port_groups {
-    set targets [lmap figure [list $setup_ss $hold_ss $setup_ff $hold_ff] {
-      expr {$figure - $::port_allowance}
-    }]
-    foreach port [get_ports $patterns] {
-      set name [get_full_name $port]
-      set option [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
-      while {[llength $::swaps] < $::max_swaps} {
-        set slacks [port_slacks $port]
-        if {[port_deficit $slacks $targets] <= 0.0} break
-        # The check furthest under its target first
-        set worst -1
-        set worst_gap 0.0
-        foreach slack $slacks target $targets index {0 1 2 3} {
-          if {$slack ne "" && $target - $slack > $worst_gap} {
-            set worst $index
-            set worst_gap [expr {$target - $slack}]
-          }
-        }
-        lassign [lindex $::port_checks $worst] side scene
-        set path [lindex [find_timing_paths -path_delay $side -scenes $scene $option $port \
-          -group_path_count 1] 0]
-        set cells [path_cells $path]
-        set flavour [expr {$side eq "max" ? "SL" : "R"}]
-        set reason [format "%s %s %s %.1f ps (port)" $side $scene $name [lindex $slacks $worst]]
-        set kept 0
-        foreach cell [lsort -real -decreasing -index 1 $cells] {
-          set before [port_slacks $port]
-          if {[try_swap [lindex $cell 0] $flavour $reason [list port_accept $port $targets $before]]} {
-            incr kept
-            break
-          }
-        }
-        if {$kept == 0} {
-          dict set set_aside $name [lmap slack [port_slacks $port] {
-            expr {$slack eq "" ? "-" : [format %.1f $slack]}
-          }]
-          break
-        }
+# Whether every pin of the moved cells, given as pins and their state
+# before the move, stays above the floors or does not fall further under
+proc floors_kept {states} {
+  foreach {pins before} $states {
+    foreach old $before new [pin_state $pins] {
+      lassign $old max0 min0 slew0 direction
+      lassign $new max1 min1 slew1
+      if {($max1 < $::setup_floor && $max1 < $max0 - 0.05)
+          || ($min1 < $::hold_floor && $min1 < $min0 - 0.05)
+          || ($direction eq "output" && $slew1 > $::slew_limit && $slew1 > $slew0)
+          || ($direction eq "input" && $min1 < $::hold_target && $min1 < $min0 - 0.05)} {
+        return 0
       }
     }
+  }
+  return 1
+}
+
+proc undo_move {} {
+  foreach {inst master} $::move_undo {
+    $inst swapMaster $master
+  }
+  set ::move_undo {}
+}
+
+# The port's shortfall after a move, the sum over its four checks, or ""
+# if the move lessens it by less than 0.05 ps. A move may take one check
+# under its target where it lifts another by more, since the flavours come
+# in steps of several ps and a port's setup and hold can then meet their
+# targets only within a fraction of a ps of each other.
+proc port_accept {port targets before} {
+  set after [port_slacks $port]
+  set deficit [port_deficit $after $targets]
+  expr {$deficit < [port_deficit $before $targets] - 0.05 ? $deficit : ""}
+}
+
+# Every cell of the port's four worst paths, with the capture register of
+# an input port, in each flavour other than its own that the kit has
+proc port_options {port} {
+  set option [expr {[get_property $port direction] eq "input" ? "-from" : "-to"}]
+  set cells [dict create]
+  foreach check $::port_checks {
+    lassign $check side corner
+    set paths [port_paths $port $side $corner]
+    if {[llength $paths] == 0} continue
+    set path [lindex $paths 0]
+    foreach cell [path_cells $path] {
+      dict set cells [get_full_name [lindex $cell 0]] [lindex $cell 0]
+    }
+    if {$option eq "-from"} {
+      set end_inst [[get_property $path endpoint] instance]
+      dict set cells [get_full_name $end_inst] $end_inst
+    }
+  }
+  set options {}
+  dict for {name sta_inst} $cells {
+    set inst [sta::sta_to_db_inst $sta_inst]
+    if {[$inst isDoNotTouch] || [string match ICG* [[$inst getMaster] getName]]} continue
+    set own [flavour_of $inst]
+    foreach flavour {SL L R} {
+      if {$own eq "" || $flavour eq $own || [twin_of $inst $flavour] eq "NULL"} continue
+      lappend options [list $sta_inst $flavour]
+    }
+  }
+  return $options
+}
+
+# The effect of each option alone on the port's four slacks, each timed
+# with the option made and taken back; an option that takes a pin of its
+# cell under a floor gets "" and is not used
+proc option_effects {port options before} {
+  set effects {}
+  foreach option $options {
+    lassign $option sta_inst flavour
+    set inst [sta::sta_to_db_inst $sta_inst]
+    set master [$inst getMaster]
+    set pins [signal_pins $sta_inst]
+    set states [list $pins [pin_state $pins]]
+    $inst swapMaster [twin_of $inst $flavour]
+    set after [port_slacks $port]
+    set kept [floors_kept $states]
+    $inst swapMaster $master
+    if {$kept} {
+      lappend effects [lmap old $before new $after {
+        expr {$old eq "" || $new eq "" ? 0.0 : $new - $old}
+      }]
+    } else {
+      lappend effects ""
+    }
+  }
+  return $effects
+}
+
+# The port's slacks and shortfall that a set of options would give, their
+# effects added, or "" where a check would fall under its target or
+# further under it, or the shortfall would not lessen
+proc predicted {before targets effect_list} {
+  set after {}
+  foreach old $before index {0 1 2 3} {
+    if {$old eq ""} {
+      lappend after ""
+      continue
+    }
+    set new $old
+    foreach effect $effect_list {
+      set new [expr {$new + [lindex $effect $index]}]
+    }
+    lappend after $new
+  }
+  set deficit [port_deficit $after $targets]
+  expr {$deficit < [port_deficit $before $targets] - 0.05 ? $deficit : ""}
+}
+
+# The best move for the port, made and listed; the port's shortfall after
+# it, or "" where none is kept. Each option (a cell in another flavour) is
+# timed alone; single options and pairs of them are ranked by the
+# shortfall that their timed effects, added, would leave, and the best few
+# are then made in turn and kept if the port and the floors pass as timed.
+proc best_move {port targets options} {
+  set before [port_slacks $port]
+  set effects [option_effects $port $options $before]
+  set singles {}
+  set pairs {}
+  foreach option $options effect $effects {
+    if {$effect eq ""} continue
+    set deficit [predicted $before $targets [list $effect]]
+    if {$deficit ne ""} {
+      lappend singles [list $deficit [list $option]]
+    }
+  }
+  for {set i 0} {$i < [llength $options]} {incr i} {
+    for {set j [expr {$i + 1}]} {$j < [llength $options]} {incr j} {
+      set a [lindex $options $i]
+      set b [lindex $options $j]
+      if {[lindex $a 0] eq [lindex $b 0] || [lindex $effects $i] eq "" || [lindex $effects $j] eq ""} continue
+      set deficit [predicted $before $targets [list [lindex $effects $i] [lindex $effects $j]]]
+      if {$deficit ne ""} {
+        lappend pairs [list $deficit [list $a $b]]
+      }
+    }
+  }
+  # Singles and pairs are ranked together, a pair taking 0.05 ps more for
+  # its second swap.
+  set ranked [lsort -real -index 0 [concat $singles [lmap pair $pairs {
+    lreplace $pair 0 0 [expr {[lindex $pair 0] + 0.05}]
+  }]]]
+  set tried 0
+  foreach candidate $ranked {
+    if {[incr tried] > $::port_tries} break
+    set moves [lindex $candidate 1]
+    set deficit [try_move $moves [list port_accept $port $targets $before]]
+    if {$deficit eq ""} continue
+    set label "port [get_full_name $port] [lmap slack $before {expr {$slack eq {} ? {-} : [format %.1f $slack]}}] ps"
+    foreach {inst master} $::move_undo {
+      log_swap $inst [$master getName] [[$inst getMaster] getName] $label
+    }
+    return $deficit
+  }
+  return ""
+}
+
+proc mend_ports {} {
+  set set_aside [dict create]
+  set moves_made 0
+  dict for {name targets} $::port_targets {
+    set port [get_ports $name]
+    set start [clock milliseconds]
+    set deficit_before [port_deficit [port_slacks $port] $targets]
+    set moves_before $moves_made
+    while {$moves_made < $::max_port_moves} {
+      if {[port_deficit [port_slacks $port] $targets] <= 0.0} break
+      set deficit [best_move $port $targets [port_options $port]]
+      if {$deficit eq ""} {
+        dict set set_aside $name [lmap slack [port_slacks $port] {
+          expr {$slack eq "" ? "-" : [format %.1f $slack]}
+        }]
+        break
+      }
+      incr moves_made
+    }
+    if {$deficit_before > 0.0} {
+      utl::info FLW 715 [format "Port %s: shortfall %.1f ps before, %.1f ps after %d moves, %.0f s" \
+        $name $deficit_before [port_deficit [port_slacks $port] $targets] \
+        [expr {$moves_made - $moves_before}] [expr {([clock milliseconds] - $start) / 1000.0}]]
+    }
+  }
+  if {$moves_made >= $::max_port_moves} {
+    utl::error FLW 714 "The port step reached its bound of $::max_port_moves moves."
   }
   return $set_aside
 }
@@ -400,16 +593,11 @@ proc mend_ports {} {
 proc port_summary {} {
   set short 0
   set worst_gap 0.0
-  foreach {patterns setup_ss hold_ss setup_ff hold_ff} $::port_groups {
-    set targets [lmap figure [list $setup_ss $hold_ss $setup_ff $hold_ff] {
-      expr {$figure - $::port_allowance}
-    }]
-    foreach port [get_ports $patterns] {
-      set deficit [port_deficit [port_slacks $port] $targets]
-      if {$deficit > 0.0} {
-        incr short
-        set worst_gap [expr {max($worst_gap, $deficit)}]
-      }
+  dict for {name targets} $::port_targets {
+    set deficit [port_deficit [port_slacks [get_ports $name]] $targets]
+    if {$deficit > 0.0} {
+      incr short
+      set worst_gap [expr {max($worst_gap, $deficit)}]
     }
   }
   format "ports under their group's target: %d, largest shortfall %.1f ps" $short $worst_gap
@@ -418,21 +606,32 @@ proc port_summary {} {
 set before_line [summary before]
 utl::info FLW 704 $before_line
 
+proc write_swaps {report} {
+  set counts [dict create]
+  foreach line $::swaps {
+    dict incr counts [lrange $line 1 3]
+  }
+  puts $report "\nSwaps: [llength $::swaps]"
+  dict for {kind count} $counts {
+    puts $report [format "  %-24s -> %-24s %5d" [lindex $kind 0] [lindex $kind 2] $count]
+  }
+}
+
+proc write_aside {report setup_aside hold_aside} {
+  puts $report "\nEndpoints set aside (no swap kept): setup [dict size $setup_aside], hold [dict size $hold_aside]"
+  dict for {name slack} [dict merge $setup_aside $hold_aside] {
+    puts $report "  $name $slack ps"
+  }
+}
+
 if {$step eq "check"} {
   set report [open $reports/vt_swap.rpt a]
   puts $report "\nThe written database under [file tail $::env(FLOW_SDC)]:"
   puts $report [string map {before {result }} $before_line]
-  # The port groups' figures are functional-mode budgets.
-  if {[string match *_func.sdc $::env(FLOW_SDC)]} {
-    puts $report "Port groups: [port_summary]"
-  }
   close $report
-} else {
-  set port_before [port_summary]
+} elseif {$step eq "swap"} {
   set setup_aside [mend max slow $setup_target SL]
   set hold_aside  [mend min fast $hold_target R]
-  set port_aside  [mend_ports]
-  set port_after  [port_summary]
   # Hold swaps can take setup paths below their target only down to the
   # setup floor, so a second setup round finds nothing new unless a swap
   # did; it runs to show that.
@@ -440,33 +639,65 @@ if {$step eq "check"} {
   set after_line [summary after]
   utl::info FLW 705 $after_line
 
-  set counts [dict create]
-  foreach line $swaps {
-    dict incr counts [lrange $line 1 3]
-  }
   set report [open $reports/vt_swap.rpt w]
   puts $report "Threshold-voltage swaps on the routed layout, targets: setup $setup_target ps\
     at the slow corner, hold $hold_target ps at the fast corner"
   puts $report $before_line
   puts $report $after_line
-  puts $report "Port groups, before: $port_before"
-  puts $report "Port groups, after:  $port_after"
-  puts $report "\nSwaps: [llength $swaps]"
-  dict for {kind count} $counts {
-    puts $report [format "  %-24s -> %-24s %5d" [lindex $kind 0] [lindex $kind 2] $count]
-  }
-  puts $report "\nEndpoints set aside (no swap kept): setup [dict size $setup_aside], hold [dict size $hold_aside]"
-  dict for {name slack} [dict merge $setup_aside $hold_aside] {
-    puts $report "  $name $slack ps"
-  }
-  puts $report "Ports set aside under their targets (setup and hold at SS, at FF): [dict size $port_aside]"
-  dict for {name slacks} $port_aside {
-    puts $report "  $name $slacks"
-  }
+  write_swaps $report
+  write_aside $report $setup_aside $hold_aside
   puts $report "\nCell, from, to, and the endpoint that asked for it:"
   puts $report [join $swaps \n]
   close $report
+} else {
+  # Each port's offset between the measure of one corner a session and
+  # this session's reading
+  set port_targets [port_targets]
+  set measured [read_port_measure]
+  set port_offsets [dict create]
+  dict for {name targets} $port_targets {
+    if {![dict exists $measured $name]} {
+      utl::error FLW 713 "The port measure has no line for $name."
+    }
+    dict set port_offsets $name [lmap own [own_port_slacks [get_ports $name]] \
+                                      slack [dict get $measured $name] {
+      expr {$own eq "" || $slack eq "-" ? "" : $slack - $own}
+    }]
+  }
+  set offsets [concat {*}[dict values $port_offsets]]
+  set offsets [lsearch -all -inline -not -exact $offsets ""]
+  set offset_range [format "%.1f to %.1f ps" [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets]]
 
+  set port_before [port_summary]
+  set port_aside  [mend_ports]
+  set port_after  [port_summary]
+  # The port swaps keep every pin of a swapped cell above the floors, so
+  # setup and hold rounds find nothing new unless a swap did; they run to
+  # show that.
+  set setup_aside [mend max slow $setup_target SL]
+  set hold_aside  [mend min fast $hold_target R]
+  set after_line [summary after]
+  utl::info FLW 705 $after_line
+
+  set report [open $reports/vt_swap.rpt a]
+  puts $report "\nPort step, round $::env(PORT_ROUND), targets release 1.1's figures less\
+    $port_allowance ps; this session's readings moved by $offset_range to the measure of\
+    one corner a session"
+  puts $report "Port groups, before: $port_before"
+  puts $report "Port groups, after:  $port_after"
+  puts $report $after_line
+  write_swaps $report
+  write_aside $report $setup_aside $hold_aside
+  puts $report "Ports set aside under their targets (setup and hold at SS, at FF, as measured): [dict size $port_aside]"
+  dict for {name slacks} $port_aside {
+    puts $report "  $name $slacks"
+  }
+  puts $report "\nCell, from, to, and the port or endpoint that asked for it:"
+  puts $report [join $swaps \n]
+  close $report
+}
+
+if {$step ne "check"} {
   if {[llength $swaps] >= $max_swaps} {
     utl::error FLW 706 "The stage reached its bound of $max_swaps swaps."
   }
