@@ -1072,8 +1072,10 @@ The following table gives them.
        XNOR2x1; four SDFHx1
 
 The sequencer's group holds twice what the pulse-reject change takes
-there, with BUFx2 for the hold stages of both, and the register file's
-group serves changes of its read data, such as the ``ID`` bit. Every
+there in logic, its 12 BUFx2 and two MAJx2 (a MAJx2 with two inputs on
+one signal is a buffer) give the seven hold stages of each, and the
+register file's group serves changes of its read data, such as the ``ID``
+bit. Every
 input of a spare is on its own TIELO cell, and the SDFHx1 are on the core
 clock's tree. The base layers are on masks before a revision is made, so
 a revision may only connect spares, take their inputs off their ties and
@@ -1117,15 +1119,19 @@ unchanged.
   read 335 ps of slew at SS, over Liberty's 320 ps, so the OR2 takes the
   select from the output of the nearest of those port buffers (a BUFx2
   whose input is the select, so that its port carries it) instead.
-- Hold on ``iq_reject``. The port register needs about 52 ps of delay
-  ahead of it at FF. It gets five of the group's BUFx2 in a chain.
+- Hold on ``iq_reject``. Release 1.1's revision held the group of
+  ``iq_reject`` to +73.7 ps of hold at SS and +24.5 ps at FF (integration
+  notes, section 6.3), and a release may take at most 5 ps from either.
+  Five of the group's BUFx2 in a chain gave +40.5 ps at SS and +15.6 ps at
+  FF (run 019), each stage about 22 ps at SS and 10 ps at FF, so the
+  chain has seven.
 - The flip-flops. The port register and the pulse flag are two of the
   group's SDFHx1 on ``first_port``'s clock leaf. Both join scan chain 0
   right after ``first_port``, by metal, and the chain's ends stay.
 
 The following table gives the use of the sequencer's group by master on
-the new base (the revision's ECO stage on the layout of runs 016, 017
-and 018). The ``ID`` bit takes one OR2x2 of the register file's group, and
+the new base (the revision's ECO stage on the layout of runs 016 to 020,
+with seven hold stages from run 020). The ``ID`` bit takes one OR2x2 of the register file's group, and
 the groups along the channels are left whole.
 
 .. list-table:: Spares of the sequencer's group
@@ -1173,9 +1179,9 @@ the groups along the channels are left whole.
      - 2
      -
    * - BUFx2
-     - 5
      - 7
-     - the five hold stages on ``iq_reject``
+     - 5
+     - the seven hold stages on ``iq_reject``
    * - SDFHx1
      - 2
      - 2

@@ -202,18 +202,23 @@ proc reach_of {inst {side output}} {
 
 # iq_reject gets a port register on the leaf of first_port, the register of
 # iq_first beside it, so that both share their port budget. The base leaves
-# the port unread. Its hold needs about 52 ps of delay ahead of the
-# register at FF, which the base's repair gave iq_first as seven BUFx2
-# (about 70 ps). Here the delay comes from five of the sequencer group's
-# spare BUFx2, about 15 ps each at FF with their wires, as the global
-# route estimates them.
+# the port unread. The delay ahead of the register comes from the
+# sequencer group's spare BUFx2, about 22 ps each at SS and 10 ps at FF on
+# their short wires. Release 1.1's revision held iq_reject's group to
+# +73.7 ps of hold at SS and +24.5 ps at FF (integration notes, section
+# 6.3), and 1.2 may take at most 5 ps from either: in run 019, five stages
+# gave +40.5 ps at SS and +15.6 ps at FF, with setup at +321 ps at SS and
+# +408 ps at FF against 1.1's +261.9 and +381.9 ps, so seven stages are
+# used. The group keeps five BUFx2 and two MAJx2, each of the latter a
+# buffer with two inputs on its signal, for the hold stages of a second
+# change of this size.
 set first_port  [inst_of u_input/first_port]
 set input_leaf  [net_of u_input/first_port CLK]
 set reject_port [take_spare "iq_reject port register" SDFHx1 [location_of $first_port] {} $input_leaf]
 set reject_qn   [new_net eco_reject_port_qn]
 connect [$reject_port findITerm QN] $reject_qn
 
-set hold_stages {BUFx2 {A} BUFx2 {A} BUFx2 {A} BUFx2 {A} BUFx2 {A}}
+set hold_stages {BUFx2 {A} BUFx2 {A} BUFx2 {A} BUFx2 {A} BUFx2 {A} BUFx2 {A} BUFx2 {A}}
 set net [net_named iq_reject]
 set index 0
 foreach {master inputs} $hold_stages {
