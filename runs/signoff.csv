@@ -9,11 +9,11 @@ curlew_cfe,die_area_um2,36405.8
 curlew_cfe,excepted_endpoints,412
 curlew_cfe,exceptions,15
 curlew_cfe,hold_slack_ns,0.012015
-curlew_cfe,logic_power_mw,16.8908
+curlew_cfe,logic_power_mw,16.897
 curlew_cfe,max_delays_ns,1
 curlew_cfe,period_ns,1
 curlew_cfe,pixel_rate_per_lane,0.25
-curlew_cfe,power_mw,84.0952
+curlew_cfe,power_mw,84.1014
 curlew_cfe,sample_rate_per_lane,1
 curlew_cfe,setup_slack_ns,0.025056
 curlew_cfe,synth_cells,43465
@@ -30,14 +30,14 @@ curlew_cfe_eco,eco_cells,0
 curlew_cfe_eco,excepted_endpoints,412
 curlew_cfe_eco,exceptions,15
 curlew_cfe_eco,hold_slack_ns,0.012165
-curlew_cfe_eco,logic_power_mw,16.8973
+curlew_cfe_eco,logic_power_mw,16.9035
 curlew_cfe_eco,max_delays_ns,1
 curlew_cfe_eco,metal_only,0
 curlew_cfe_eco,period_ns,1
 curlew_cfe_eco,pixel_rate_per_lane,0.25
-curlew_cfe_eco,power_mw,84.1016
+curlew_cfe_eco,power_mw,84.1078
 curlew_cfe_eco,sample_rate_per_lane,1
-curlew_cfe_eco,setup_slack_ns,0.025249
+curlew_cfe_eco,setup_slack_ns,0.025222
 curlew_cfe_eco,synth_cells,43352
 curlew_cfe_eco,timed_endpoints,31638
-curlew_cfe_eco,wire_length_um,312185
+curlew_cfe_eco,wire_length_um,312195
