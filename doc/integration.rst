@@ -95,8 +95,14 @@ empty cells in ``6_final.gds``, so the chip's stream-out must supply them.
 The hand-off folder keeps the views of each revision that an integrator
 reads first (abstract, timing models, mode SDCs, pin order and the
 sign-off report) in ``handoff/base`` and ``handoff/pulse_reject``. The
-folder holds release 1.1's (run 013), whose base views equal release
-1.0's byte for byte; release 1.0's are those of commit ``314fb1f``.
+folder now holds run 020's, the candidate of release 1.2, which is not
+yet released; release 1.1's (run 013), whose base views equal release
+1.0's byte for byte, are those of commit ``c387d39``, and release 1.0's
+those of commit ``314fb1f``. The rest of these notes describes release
+1.1, the released design, until release 1.2 is released. The candidate's
+abstract differs from release 1.1's only by RVTN and RVTP obstructions
+over the whole block, since the new base uses RVT cells, and its pin
+file is equal to 1.1's byte for byte.
 ``handoff/manifest.rst``
 gives the size and SHA-256 of those and of the built database, GDS,
 netlist and SPEF files, with a sum of the GDS and SPEF content without
@@ -676,3 +682,11 @@ each revision.
      - run 013, commit ``6d132fa``
      - SIGNOFF PASS with ``--release`` (31 checks passed); every own check passes
      - none
+   * - base, release 1.2 (not yet released)
+     - run 020, commit ``f09d5dc``
+     - SIGNOFF PASS (29 checks passed, without ``--release``); every own check passes
+     - the release build; ``iq_data`` and ``iq_valid``'s group lose 5.6 and 5.2 ps of setup at FF against release 1.1
+   * - pulse reject, release 1.2, metal-only (not yet released)
+     - run 020, commit ``f09d5dc``
+     - SIGNOFF PASS (30 checks passed, without ``--release``; ``frozen`` 11 of 11, 476 nets rerouted); every own check passes
+     - the release build; ``iq_data`` loses 5.5 ps of hold at SS and 5.4 ps of setup at FF, and ``iq_valid``'s group 5.1 ps of hold at SS, against release 1.1

@@ -10,9 +10,9 @@ Each run that decided something has a record beside this table. Slack is at
 the slow corner (SS, 5% derate) for setup and the fast corner (FF) for hold,
 in ps. Before the clock tree, clocks are ideal. ``signoff.csv`` holds the
 main figures of the sign-off of the base and of the metal-only revision,
-written with ``--record`` by run 018's ``make signoff`` on the new base
-(release 1.1's, written in runs 012 and 013, are those of commit
-``6d132fa``), and sign-off's record check compares later runs with it. The routed pictures are written by ``make picture``
+written with ``--record`` by run 020's sign-off of the release 1.2
+candidate (release 1.1's, written in runs 012 and 013, are those of
+commit ``6d132fa``), and sign-off's record check compares later runs with it. The routed pictures are written by ``make picture``
 (``scripts/layout_picture.tcl``).
 
 .. list-table:: Runs
@@ -225,4 +225,13 @@ written with ``--record`` by run 018's ``make signoff`` on the new base
      - 0
      - 0 (router and sign-off deck, base)
      - 47,901
+     - 55.74% utilization routed
+   * - 020
+     - commits ``f7302e3`` (port step one corner a session) and ``c387d39`` (seven hold stages on ``iq_reject``) from the threshold-voltage stage on, on run 018's routed base; views, SIGNOFF PASS for both revisions with the views in the hand-off folder, every own check passing; the release 1.2 candidate; two port groups of each revision fall 0.1 to 0.6 ps more than 5 ps from 1.1; logic 16.90 mW
+     - +25.1 (revision +25.2)
+     - 0
+     - +27.5 at SS, +20.7 at TT, +12.0 at FF (revision +26.9, +20.8, +12.2)
+     - 0
+     - 0 (router and sign-off deck, both revisions)
+     - 47,901 in both; the revision connects 28 spares, 0 cells added, removed, moved or resized, 476 nets rerouted
      - 55.74% utilization routed

@@ -33,9 +33,11 @@ Its hand-off folder is that of commit `314fb1f`.
 
 The slice has one lane since the lane count was set to the one nearest the
 planned size (specification, section 10.1), and the RTL is frozen with one
-lane (specification, section 10.2). The hand-off views of both revisions
-are in `handoff/`, with a manifest of every delivered file, and the release
-notes are doc/release_notes.rst.
+lane (specification, section 10.2). The hand-off folder `handoff/` now
+holds the views of both revisions of the release 1.2 candidate (run 020),
+with a manifest of every delivered file; release 1.1's folder is that of
+commit `c387d39`. The release notes, doc/release_notes.rst, describe
+release 1.1.
 
 ## Targets and results
 
@@ -107,53 +109,76 @@ integration notes: one upper net of the line buffer's gated clock (58.5
 ps at TT on the own check against 60 ps) and `px_ready`'s setup at SS
 (+23.2 ps, also the worst setup path).
 
-The new base of release 1.2 is built but not released. It rebuilds the clock tree
+The new base of release 1.2 is built, and its candidate views are in the
+hand-off folder (run 020, runs/020_candidate_1_2.rst, commit `f09d5dc`), but it is not released: the
+release build of that commit is still to be made. It rebuilds the clock tree
 for power (no dummy loads, leaves of up to 20 registers, the SRAM clock
 chains rebuilt whole, BUFx2 inside the delay chains; runs 014 and 015),
 repairs hold at routing with a margin for paths between leaves, and mends
-its last setup, hold and port margins, and from commit `850c29c` its
-clock slew at TT, in a threshold-voltage stage on the routed layout,
-which swaps cells between the kit's flavours and moves no wire
-(specification, section 12; runs 017 to 019). It has a spare group beside
-the register file and a sequencer group for two changes (specification,
-section 14.4). Run 018 built both revisions from a clean clone of commit
-`3e753c9` with `make signoff`:
+its last setup and hold misses, its clock slew at TT and its port margins
+in a threshold-voltage stage on the routed layout, which swaps cells
+between the kit's flavours and moves no wire (specification, section 12;
+runs 017 to 020). It has a spare group beside the register file and a
+sequencer group for two changes (specification, section 14.4). Run 018
+built both revisions from a clean clone of commit `3e753c9` with `make
+signoff`; run 020 ran commits `f7302e3` (the port step one corner a
+session, after the clock-slew session) and `c387d39` (seven hold stages
+on `iq_reject`) on run 018's routed base:
 
-- the base draws 16.89 mW of logic on the workload at TT (release 1.1:
+- the base draws 16.90 mW of logic on the workload at TT (release 1.1:
   19.19 mW; sign-off's `power` 84.10 mW in all, the macros 67.20 mW),
   and holds +12.0 ps of hold at FF, +25.1 ps of setup at SS; both new
-  goals pass in both revisions;
-- the revision is metal-only on it: 26 spares connected, the `ID` bit's
+  goals pass in both revisions (run 020);
+- the revision is metal-only on it: 28 spares connected, the `ID` bit's
   OR2 from the register file's group 25.7 um from what it reads, 0 cells
-  added, removed, moved or resized, `frozen` 11 of 11, 474 nets rerouted;
-- every check of sign-off passes in both revisions but `rebuilt`, since
-  the commit's hand-off folder holds release 1.1's views, and every own
-  check but the clock slew at TT (60.8 ps on two tree pins against 60
-  ps), which commit `850c29c` mends (run 019);
-- DRC: sign-off's draw and four `--seed` draws of the base's GDS found
-  nothing beyond the 14 to 15 rules that stock blocks also break, over
-  188 of the die's 384 windows together; the revision's own draw and one
-  seed likewise (run 018, section 7). "DRC passes" in this README means
-  these draws, not the whole die.
+  added, removed, moved or resized, `frozen` 11 of 11, 476 nets
+  rerouted (run 020);
+- every check of sign-off passes in both revisions (run 020, with the
+  candidate's views in the hand-off folder; without `--release`), and
+  every own check passes in both: clock slew 59.8 ps at TT against 60 ps;
+- the LEF abstract differs from release 1.1's only by RVTN and RVTP
+  obstructions over the block, since RVT cells are now used; the pin
+  file is equal byte for byte;
+- DRC: sign-off's draw and four `--seed` draws of run 018's base GDS
+  found nothing beyond the 14 to 15 rules that stock blocks also break,
+  over 188 of the die's 384 windows together; the revision's own draw and
+  one seed likewise (run 018, section 7). "DRC passes" in this README
+  means these draws, not the whole die. The draws of the release GDS
+  are still to be run.
 
-Still open for release 1.2: three port groups of the base (`iq_data` and
-`iq_valid`/`iq_first`/`iq_last` setup at FF, `iq_ready` hold at FF; run
-018) and, in the revision, `iq_reject`'s hold (9.8 ps at FF under 1.1's
-revision) fall by more than the 5 ps that the new base may take from
-release 1.1's port margins, by 0.1 to 1.2 ps in the base; with the clock
-slew mended, `px_data`'s setup at SS falls by 5.5 ps too, and in the
-revision `scan_out`'s setup at FF by 5.2 ps (run 019, which also puts the
-logic at 16.90 mW by lever against release 1.1's 19.19 mW). The
-LEF abstract differs from 1.1's only by RVTN and RVTP obstructions over
-the block (RVT cells are now used), and the pin file is equal. A release
-build needs a commit whose hand-off folder holds the views that it
-builds, so the 1.2 release takes a candidate build whose views are
-committed, and then the release build from that commit.
+Still open for release 1.2:
+
+- Port margins. Release 1.2 may take at most 5 ps from any port group's
+  margin in release 1.1's integration notes (section 6.3). In run 020 two
+  groups of each revision fall by a little more, all at the `iq_*`
+  inputs: in the base, `iq_data` setup at FF by 5.6 ps and `iq_valid`'s
+  group's setup at FF by 5.2 ps; in the revision, `iq_data` hold at SS by
+  5.5 ps and setup at FF by 5.4 ps, and `iq_valid`'s group's hold at SS
+  by 5.1 ps. Every other group is within 5 ps in both (`iq_reject`'s
+  hold, 33.2 ps short in run 019, now passes). These inputs pass chains
+  of hold buffers from the routing stage's repair, on which every
+  flavour swap moves hold at SS about 3.4 times as far as setup at FF,
+  so the threshold-voltage stage cannot lift one without the other. Two
+  forms of the stage's port step were tried (runs 018 and 020); the
+  margins would move with a different hold repair on these inputs at
+  routing, that is, a new routed base.
+- The release itself: a clean-clone `make signoff SIGNOFF_ARGS=--record`
+  of the candidate commit, `signoff run --release` on both revisions,
+  four more DRC draws of each release GDS, `make handoff`, and the 1.2
+  release notes, integration notes and run record. Release 1.1 stays the
+  released design until then, and the release notes and integration
+  notes describe it.
 
 Four mutants change nothing at the ports (a clock gate held open, bank
 enables with no effect on the data), and the bench may not reach inside
 the design, so they stay survivors (tb/README.rst, section 7.2); the
 mutant bars pass.
+
+In run 020, on the machine of run 018, the threshold-voltage stage took
+1,176 s (three measures of every port and two port rounds among its
+sessions), finish 182 s, the revision's ECO 3,966 s in one pass (24.5
+GB), `make views` 333 s, and the sign-off of the base and of the
+revision with `--record` 994 s and 1,040 s.
 
 In run 018, on a new machine of the same kind, the new base's stages
 took synthesis 62 s, floorplan 84 s, placement 247 s, clock trees 879 s,
