@@ -408,7 +408,62 @@ base uses RVT cells; run 019's abstract was the same. The layout
 pictures are ``runs/020_routed_base.png`` and ``runs/020_eco_region.png``
 (the changed region of the revision, its new nets highlighted).
 
-7. Open
+7. DRC as it ran
+================
+
+Sign-off's ``drc`` runs the kit's deck on 77 of the die's 384 windows of
+about 10 um, and ``--seed`` draws others. Besides each revision's run
+with ``--record``, ``signoff run signoff/curlew_cfe.toml --only drc --seed
+N`` and the same with ``signoff/curlew_cfe_eco.toml`` ran on this run's
+two GDS files for N = 11 to 14, each with its own ``--out``, four draws
+side by side (823 to 931 s each, 2.6 GB). All eight draws ended with
+exit status 0 and ``drc_violations`` 0: no marker outside the rules that
+stock blocks also break, which sign-off counts as ``drc_stock_markers``
+and does not judge. ``scripts/drc_windows.py`` gives the windows of each
+draw and its markers by rule (``runs/020_drc_windows.txt``); the seeds
+draw the same windows as in run 018, on both revisions.
+
+.. list-table:: DRC draws on run 020's GDS
+   :header-rows: 1
+   :widths: 24 14 20 20
+
+   * - Draw
+     - Windows
+     - Stock markers, base
+     - Stock markers, revision
+   * - sign-off run with ``--record``
+     - 77
+     - 47,546
+     - 47,569
+   * - ``--seed 11``
+     - 77
+     - 46,654
+     - 46,682
+   * - ``--seed 12``
+     - 77
+     - 48,102
+     - 48,130
+   * - ``--seed 13``
+     - 77
+     - 47,749
+     - 47,736
+   * - ``--seed 14``
+     - 77
+     - 47,492
+     - 47,529
+   * - five draws together
+     - 188 of 384
+     -
+     -
+
+The stock rules are V4.M5.AUX.2, V7.M8.AUX.2, V2.M3.AUX.2, V5.M6.AUX.2,
+M1.S.2, LIG.S.4-5, V1.S.4, M4.S.5, M1.S.6, LIG.LISD.S.7, V0.S.1, M5.S.5,
+M4.S.3 and M4.S.4, with GATE.S.1 (11 markers) in seeds 11 and 14. The
+base's markers equal run 018's in every draw, since the threshold-voltage
+stage changes only implant layers. The other 196 windows were not
+checked.
+
+8. Open
 =======
 
 - Port margins: two groups of each revision fall by 0.1 to 0.6 ps more
@@ -417,11 +472,23 @@ pictures are ``runs/020_routed_base.png`` and ``runs/020_eco_region.png``
   stage's hold buffers on those inputs, on which no flavour swap lifts
   setup at FF without taking about 3.4 times as much hold at SS; this is
   the second form of the port step that misses them (run 018 the first).
-  A different hold repair there would need a new routed base.
+  A probe of the kit's Liberty at 12 ps of input slew and 1.5 fF of load
+  gives each cell's delay at SS over its delay at FF: BUFx2 1.73 in LVT,
+  1.87 in RVT and 1.63 in SLVT, the hold buffers HB1xp67 to HB4xp67 1.83
+  to 1.90 in LVT and 1.97 to 2.10 in RVT. A chain of RVT HB cells gives
+  the same hold at SS as the LVT BUFx2 chains with less delay at FF by
+  about a tenth of the chain's delay at SS, by this estimate about 18 ps
+  on the eight BUFx2 (about 180 ps at SS) ahead of ``iq_data[26]``'s
+  register, so a hold repair of
+  these inputs with them, which the flow's dont_use list bars today,
+  would lift their setup at FF well past the 0.6 ps missing. That changes
+  cells, so it needs a new routed base, or a scripted ECO stage on the
+  routed base before the threshold-voltage stage, and a new candidate.
 - Release: a clean-clone build of the candidate commit by ``make signoff
   SIGNOFF_ARGS=--record``, which must end with SIGNOFF PASS for both and
-  equal this run's views, then ``signoff run --release`` on both, four
-  ``--seed`` DRC draws of each release GDS and ``make handoff``.
+  equal this run's views, then ``signoff run --release`` on both and
+  ``make handoff``; the four ``--seed`` DRC draws of section 7 stand for
+  the release GDS only if it equals this run's.
 - Noticed and left alone: ``vt_ports.tcl`` repeats the few lines that
   read the swap list and make its swaps, as ``vt_clock_slew.tcl`` does
   (``duplicates``); the vt stage's measure sessions write the same log

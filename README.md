@@ -139,12 +139,14 @@ on `iq_reject`) on run 018's routed base:
 - the LEF abstract differs from release 1.1's only by RVTN and RVTP
   obstructions over the block, since RVT cells are now used; the pin
   file is equal byte for byte;
-- DRC: sign-off's draw and four `--seed` draws of run 018's base GDS
-  found nothing beyond the 14 to 15 rules that stock blocks also break,
-  over 188 of the die's 384 windows together; the revision's own draw and
-  one seed likewise (run 018, section 7). "DRC passes" in this README
-  means these draws, not the whole die. The draws of the release GDS
-  are still to be run.
+- DRC: on run 020's GDS of each revision, sign-off's draw and four
+  `--seed` draws (11 to 14) found nothing beyond the 14 to 15 rules that
+  stock blocks also break (46,654 to 48,130 markers a draw, counted by
+  sign-off as `drc_stock_markers` and not judged), over 188 of the die's
+  384 windows together; the other 196 windows were not checked (run 020,
+  section 7; runs/020_drc_windows.txt). "DRC passes" in this README
+  means these draws, not the whole die. They stand for the release GDS
+  only if it equals run 020's.
 
 Still open for release 1.2:
 
@@ -159,9 +161,15 @@ Still open for release 1.2:
   of hold buffers from the routing stage's repair, on which every
   flavour swap moves hold at SS about 3.4 times as far as setup at FF,
   so the threshold-voltage stage cannot lift one without the other. Two
-  forms of the stage's port step were tried (runs 018 and 020); the
-  margins would move with a different hold repair on these inputs at
-  routing, that is, a new routed base.
+  forms of the stage's port step were tried (runs 018 and 020). The
+  kit's RVT hold cells (HB1xp67 to HB4xp67, barred by the flow's
+  dont_use list today) are 2.0 to 2.1 times as slow at SS as at FF,
+  against 1.73 for the LVT BUFx2 of today's chains (Liberty, run 020,
+  section 7), so a hold repair of these inputs with them would keep
+  their hold at SS with less delay at FF by about a tenth of the
+  chain's delay at SS (an estimate from Liberty, not yet timed); that changes
+  cells and needs a new routed base or a scripted ECO stage on it, and a
+  new candidate.
 - The release itself: a clean-clone `make signoff SIGNOFF_ARGS=--record`
   of the candidate commit, `signoff run --release` on both revisions,
   four more DRC draws of each release GDS, `make handoff`, and the 1.2
