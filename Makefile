@@ -41,7 +41,7 @@ TIMED        = /usr/bin/time -f "%e s %M KB" -o $(BUILD)/logs/$(1).seconds
 
 .PHONY: all synth floorplan place cts route vt finish views write-views handoff-views handoff picture signoff ci times \
         clean-layout check-floorplan signoff-early own-checks port-margins test-net-slew eco-paths eco-picture \
-        power-table hold-buffers gate-arrivals eco-layers \
+        power-table hold-buffers gate-arrivals eco-layers iq-chain-probe \
         $(OWN_CHECKS) FORCE
 
 all: finish
@@ -456,6 +456,14 @@ hold-buffers:
 # Core clock arrivals at SS and FF by clock gate on the finished layout
 gate-arrivals:
 	$(CHECK_ENV) OUTPUT=$(abspath $(CHECK_BUILD))/reports/gate_arrivals.rpt $(OPENROAD) scripts/gate_arrivals.tcl
+
+# Probe of the iq inputs' hold chains on the finished layout: one buffer
+# less and RVT swaps until hold at SS is back, in the session only
+IQ_PROBE_PORTS ?= iq_data[26] iq_data[19] iq_valid
+iq-chain-probe:
+	@mkdir -p $(CHECK_BUILD)/reports
+	BUILD=$(abspath $(CHECK_BUILD)) SDC=$(abspath constraints/$(DESIGN)_func.sdc) PORTS="$(IQ_PROBE_PORTS)" \
+	    NUM_CORES=$(NUM_CORES) $(OPENROAD) -log $(CHECK_BUILD)/reports/iq_chain_probe.log scripts/iq_chain_probe.tcl
 
 # Slew at SS of the nets that case analysis or the tree stage keeps from the
 # flow's usual repair (scan_en, test_mode, the resets and the tie nets), for
