@@ -94,15 +94,19 @@ empty cells in ``6_final.gds``, so the chip's stream-out must supply them.
 
 The hand-off folder keeps the views of each revision that an integrator
 reads first (abstract, timing models, mode SDCs, pin order and the
-sign-off report) in ``handoff/base`` and ``handoff/pulse_reject``. The
-folder now holds run 020's, the candidate of release 1.2, which is not
-yet released; release 1.1's (run 013), whose base views equal release
-1.0's byte for byte, are those of commit ``c387d39``, and release 1.0's
-those of commit ``314fb1f``. The rest of these notes describes release
-1.1, the released design, until release 1.2 is released. The candidate's
-abstract differs from release 1.1's only by RVTN and RVTP obstructions
-over the whole block, since the new base uses RVT cells, and its pin
-file is equal to 1.1's byte for byte.
+sign-off report) in ``handoff/base`` and ``handoff/pulse_reject``. It
+holds release 1.2's, from the release build of commit ``f33b0d5`` (run
+021), which these notes describe. Release 1.1's (run 013), whose base
+views equal release 1.0's byte for byte, are those of commit
+``c387d39``, and release 1.0's those of commit ``314fb1f``.
+
+Release 1.2 is a new base behind the same interface. Its pin file is
+equal to release 1.1's byte for byte, and its abstract differs from
+1.1's only by two obstructions over the whole block, on RVTN and RVTP,
+since the base now uses RVT cells (section 5), so a chip floorplan that
+placed 1.1's abstract takes 1.2's unchanged. The timing models are new:
+the block's clock insertion delay, its port margins and its hold margin
+changed (section 6).
 ``handoff/manifest.rst``
 gives the size and SHA-256 of those and of the built database, GDS,
 netlist and SPEF files, with a sum of the GDS and SPEF content without
@@ -211,19 +215,19 @@ M8 or M9 wire of its own there.
 The static IR drop limit is 3% of the supply for each rail, and the block
 takes all of it. The chip's grid and bumps must therefore add none, which
 means that every M9 strap must be held at the supply voltage. The final
-sign-off measured at most 0.69% on either rail (runs 011 and 013) at a workload
-power of 86.4 mW at TT.
+sign-off measured at most 0.54% on either rail (run 021) at a workload
+power of 84.1 mW at TT (release 1.1: 0.69% at 86.4 mW).
 
-That power is 67.2 mW for the twelve SRAM macros and 19.2 mW for the
-logic: 9.2 mW combinational, 3.9 mW sequential and 6.1 mW in the clock
-network. The macro figure holds each macro's own Liberty power, 34.4 mW
+That power is 67.2 mW for the twelve SRAM macros and 16.9 mW for the
+logic: 9.25 mW combinational, 3.86 mW sequential and 3.79 mW in the clock
+network (release 1.1: 19.2 mW of logic, 6.1 mW of it clock). The macro figure holds each macro's own Liberty power, 34.4 mW
 in all (about 2.7 mW of internal power a macro, with its leakage and
 switching), and on top of it the specification's figure for each macro,
 3.5 mW for each of the eight ``fakeram_256x128`` and 1.2 mW for each of
 the four ``fakeram7_256x32`` (32.8 mW), which sign-off adds to every
 instance. With the macros at the specification's figures alone the block
-would draw about 52.0 mW, so the drop is taken at 1.66 times that current
-and is conservative. Scaled by current it would be about 0.42%; that
+would draw about 49.7 mW, so the drop is taken at 1.69 times that current
+and is conservative. Scaled by current it would be about 0.32%; that
 figure is an estimate, and no run measured it.
 
 5. Routing resources and blockages
@@ -258,7 +262,7 @@ sees of it.
        reserved centre line
      - chip wires on the reserved tracks only
    * - implant obstruction
-     - LVTN, LVTP, SLVTN, SLVTP
+     - LVTN, LVTP, SLVTN, SLVTP, and from release 1.2 RVTN, RVTP
      - as the routing obstruction
      - no chip cell over the block
    * - SRAM halo
@@ -294,13 +298,16 @@ registers, counted from the clock pin, in the final layout.
    * - ``clk``
      - 1.0 GHz
      - 100 MHz
-     - 349.4
-     - 214.8
+     - 368.6 (1.1: 349.4)
+     - 221.5 (1.1: 214.8)
    * - ``hclk``
      - 400 MHz
      - 100 MHz
-     - 142.2
-     - 85.3
+     - 145.1 (1.1: 142.2)
+     - 86.3 (1.1: 85.3)
+
+The figures are the base's in run 021 (sign-off's mean register arrival);
+the revision's are within 0.5 ps of them.
 
 The chip's tree must deliver each clock to the block's pin earlier than to
 the chip registers that exchange data with the block, by this insertion
@@ -370,34 +377,42 @@ that for hold as well. The following table gives the budgets in ps.
 
 In shift every port has 30% of the 10 ns period outside the block. The
 ``iq_*`` inputs enter flip-flops at the west edge with no logic in front of
-them, only hold buffers (in release 1.1's pulse-reject revision,
-``iq_reject`` passes five spare cells wired as buffers: two BUFx2, two
-MAJx2 and an AO21x1), and ``hreadyout`` and ``hresp`` come straight from
+them, only hold buffers (in release 1.2's pulse-reject revision,
+``iq_reject`` passes seven spare BUFx2; in 1.1's it passed five spare
+cells wired as buffers), and ``hreadyout`` and ``hresp`` come straight from
 registers.
 
 6.3 Margins at the ports
 ------------------------
 
 The following table gives the worst slack that each port group keeps
-inside its budget in ``func``, in ps, at SS and FF for the base (runs 011,
-012 and 013, which agree line for line) and for release 1.1's metal-only
-pulse-reject revision (run 013, which agrees with run 012's second
-routing line for line; ``make port-margins``).
-Release 1.0's revision is in the record of run 011. A chip's flat timing reads a block's boundary
-hold a few ps worse than the block alone, so the smallest hold margins
-(``htrans`` and ``haddr`` at FF, 10.6 to 11.5 ps) bound what the chip's
-own clock skew at the block's ports may take from them. The smallest
-setup margin is ``px_ready``'s at SS (23.2 ps in the base, 24.4 ps in the
-revision), which is also the block's worst setup path: three hold buffers
-and the input buffer stand in front of the queue's ready logic. In the
-revision, ``iq_reject`` keeps 261.9 ps of setup at SS behind its five
-hold stages, and ``hrdata`` 783.4 ps, on the ``ID`` bit's path across the
-die. Inside the block, hold keeps +4.6 ps at FF in the base (+5.8 ps in
-the revision), on
-a shift path between two leaves of the tree; a flat analysis of the chip
-may read that a few ps worse too. ``rst_n`` is bounded
-by its maximum delay alone (933 ps of setup slack at SS), and
-``scan_en`` and ``test_mode`` are held in ``func``.
+inside its budget in ``func``, in ps, at SS and FF for release 1.2's base
+and its metal-only pulse-reject revision (run 021, ``make
+port-margins``; ``runs/021_port_margins.txt``). Release 1.1's figures are
+in these notes as of commit ``c387d39``, section 6.3. The specification
+lets release 1.2 take at most 5 ps from any of them, and five margins
+take a little more, all at the ``iq_*`` inputs, whose hold buffers the
+routing stage placed anew: in the base ``iq_data``'s setup at FF (391.1
+ps against 396.7) and that of ``iq_valid``'s group (392.7 against
+397.9); in the revision ``iq_data``'s hold at SS (62.6 against 68.1) and
+setup at FF (391.6 against 397.0), and the hold at SS of ``iq_valid``'s
+group (68.6 against 73.7). Each is still far inside its budget.
+
+A chip's flat timing reads a block's boundary hold a few ps worse than the
+block alone, so the smallest hold margins (``hwdata`` and ``htrans`` at
+FF, 13.0 to 13.9 ps) bound what the chip's own clock skew at the block's
+ports may take from them. The smallest setup margin at a port is
+``px_ready``'s at SS (30.0 ps in the base, 30.3 ps in the revision); the
+block's worst setup path, +25.1 ps at SS, lies inside the lane's
+multiplier. In the revision, ``iq_reject`` keeps 272.9 ps of setup at SS
+and 84.0 ps of hold behind its seven hold stages, and ``hrdata`` 950.4
+ps, on the ``ID`` bit's path. Inside the block, hold keeps +12.0 ps at
+FF in the base and +12.2 ps in the revision, against the specification's
++10 ps (release 1.1: +4.6 and +5.8 ps); where the chip's flat timing
+reads it 4 to 6 ps worse, as it did for blocks of this kit, +6 to +8 ps
+remain. ``rst_n`` is bounded by its maximum delay alone (935.2 ps of
+setup slack at SS), and ``scan_en`` and ``test_mode`` are held in
+``func``.
 
 .. list-table:: Port margins in ``func`` (ps)
    :header-rows: 2
@@ -425,158 +440,159 @@ by its maximum delay alone (933 ps of setup slack at SS), and
      - hold FF
    * - IQ stream
      - ``iq_data`` in
-     - 285.0
-     - 67.3
-     - 396.7
-     - 20.9
-     - 287.1
-     - 68.1
-     - 397.0
-     - 19.8
+     - 287.5
+     - 63.4
+     - 391.1
+     - 26.2
+     - 287.8
+     - 62.6
+     - 391.6
+     - 25.8
    * - IQ stream
      - ``iq_valid``, ``iq_first``, ``iq_last``, ``iq_reject`` in
-     - 286.2
-     - 72.8
-     - 397.9
-     - 25.5
-     - 261.9
-     - 73.7
-     - 381.9
-     - 24.5
+     - 283.2
+     - 69.1
+     - 392.7
+     - 28.1
+     - 272.9
+     - 68.6
+     - 384.4
+     - 27.9
    * - IQ stream
      - ``iq_ready`` out
-     - 327.3
-     - 157.7
-     - 422.2
-     - 75.8
-     - 325.3
-     - 156.6
-     - 422.2
-     - 76.8
+     - 322.4
+     - 158.9
+     - 428.5
+     - 72.3
+     - 321.8
+     - 159.4
+     - 428.1
+     - 72.6
    * - pixel stream
      - ``px_ready`` in
-     - 23.2
-     - 55.9
-     - 229.6
-     - 20.9
-     - 24.4
-     - 57.8
+     - 30.0
+     - 54.5
+     - 228.7
+     - 20.2
+     - 30.3
+     - 54.0
      - 228.9
-     - 20.8
+     - 19.8
    * - pixel stream
      - ``px_valid`` out
-     - 287.5
-     - 144.9
-     - 373.9
-     - 74.0
-     - 287.2
-     - 142.3
-     - 375.2
-     - 73.9
+     - 290.8
+     - 140.4
+     - 379.9
+     - 69.7
+     - 290.5
+     - 140.7
+     - 379.7
+     - 69.9
    * - pixel stream
      - ``px_data`` out
-     - 316.9
-     - 87.1
-     - 395.8
-     - 37.5
-     - 315.3
-     - 85.6
-     - 396.3
-     - 38.0
+     - 316.1
+     - 83.7
+     - 397.3
+     - 35.3
+     - 317.4
+     - 83.5
+     - 398.0
+     - 35.2
    * - AHB-Lite
      - ``haddr`` in
-     - 1070.2
-     - 34.6
-     - 1190.6
-     - 11.5
-     - 1070.3
-     - 34.6
-     - 1190.6
-     - 11.5
-   * - AHB-Lite
-     - ``htrans`` in
-     - 1092.7
-     - 33.0
-     - 1200.6
-     - 10.6
-     - 1092.7
-     - 33.0
-     - 1200.5
-     - 10.6
-   * - AHB-Lite
-     - ``hwdata`` in
-     - 916.5
-     - 38.7
-     - 1071.2
-     - 15.1
-     - 916.7
-     - 38.4
-     - 1071.1
-     - 15.0
-   * - AHB-Lite
-     - ``hsize`` in
-     - 1055.2
-     - 58.8
-     - 1181.4
-     - 24.5
-     - 1055.4
-     - 58.8
-     - 1181.4
-     - 24.4
-   * - AHB-Lite
-     - ``hresetn``, ``hsel``, ``hwrite``, ``hready`` in
-     - 857.2
-     - 41.7
-     - 1060.2
-     - 15.4
-     - 857.3
-     - 42.2
-     - 1060.1
+     - 1070.0
+     - 33.2
+     - 1189.5
+     - 15.6
+     - 1069.2
+     - 33.7
+     - 1189.4
      - 15.6
    * - AHB-Lite
+     - ``htrans`` in
+     - 1090.3
+     - 32.0
+     - 1198.5
+     - 13.9
+     - 1089.4
+     - 32.6
+     - 1198.4
+     - 13.9
+   * - AHB-Lite
+     - ``hwdata`` in
+     - 932.2
+     - 35.8
+     - 1076.8
+     - 13.0
+     - 931.6
+     - 36.1
+     - 1076.6
+     - 13.1
+   * - AHB-Lite
+     - ``hsize`` in
+     - 1054.2
+     - 57.0
+     - 1179.8
+     - 27.1
+     - 1053.3
+     - 57.8
+     - 1179.7
+     - 27.1
+   * - AHB-Lite
+     - ``hresetn``, ``hsel``, ``hwrite``, ``hready`` in
+     - 861.3
+     - 40.3
+     - 1073.6
+     - 18.5
+     - 860.1
+     - 40.9
+     - 1073.3
+     - 18.5
+   * - AHB-Lite
      - ``hrdata`` out
-     - 957.1
-     - 126.7
-     - 1131.4
-     - 63.2
-     - 783.4
-     - 126.9
-     - 1027.6
-     - 63.2
+     - 976.6
+     - 122.7
+     - 1136.4
+     - 59.3
+     - 950.4
+     - 122.4
+     - 1122.8
+     - 59.3
    * - AHB-Lite
      - ``hreadyout``, ``hresp`` out
-     - 1160.7
-     - 126.3
-     - 1240.5
-     - 62.7
-     - 1160.7
-     - 126.4
-     - 1240.4
-     - 62.8
+     - 1158.4
+     - 128.9
+     - 1240.8
+     - 62.4
+     - 1159.2
+     - 128.2
+     - 1240.9
+     - 62.4
    * - scan
      - ``scan_in`` in
-     - 395.8
-     - 33.2
-     - 517.1
-     - 23.8
-     - 397.7
-     - 33.1
-     - 517.2
-     - 23.8
+     - 408.3
+     - 29.3
+     - 520.2
+     - 21.4
+     - 408.0
+     - 28.7
+     - 520.1
+     - 21.5
    * - scan
      - ``scan_out`` out
-     - 285.0
-     - 134.0
-     - 446.7
-     - 64.8
-     - 283.0
-     - 132.2
-     - 446.7
-     - 65.1
+     - 281.4
+     - 159.1
+     - 442.8
+     - 79.4
+     - 281.0
+     - 159.5
+     - 442.5
+     - 79.6
 
 In ``shift`` every port's hold margin equals its ``func`` margin, every
-setup margin exceeds 4.4 ns, and ``scan_en`` keeps 96.7 ps of hold at SS
-and 37.0 ps at FF in the base (96.9 and 37.3 ps in the revision).
+setup margin exceeds 4.3 ns (``scan_en``'s, 4,349 ps at SS, is the
+least), and ``scan_en`` keeps 104.0 ps of hold at SS and 49.2 ps at FF
+in the base (103.7 and 49.2 ps in the revision).
 
 7. Resets
 =========
@@ -682,11 +698,11 @@ each revision.
      - run 013, commit ``6d132fa``
      - SIGNOFF PASS with ``--release`` (31 checks passed); every own check passes
      - none
-   * - base, release 1.2 (not yet released)
-     - run 020, commit ``f09d5dc``
-     - SIGNOFF PASS (29 checks passed, without ``--release``); every own check passes
-     - the release build; ``iq_data`` and ``iq_valid``'s group lose 5.6 and 5.2 ps of setup at FF against release 1.1
-   * - pulse reject, release 1.2, metal-only (not yet released)
-     - run 020, commit ``f09d5dc``
-     - SIGNOFF PASS (30 checks passed, without ``--release``; ``frozen`` 11 of 11, 476 nets rerouted); every own check passes
-     - the release build; ``iq_data`` loses 5.5 ps of hold at SS and 5.4 ps of setup at FF, and ``iq_valid``'s group 5.1 ps of hold at SS, against release 1.1
+   * - base, release 1.2
+     - run 021, commit ``f33b0d5``
+     - SIGNOFF PASS with ``--release`` (30 checks passed); every own check passes
+     - ``iq_data`` and ``iq_valid``'s group lose 5.6 and 5.2 ps of setup at FF against release 1.1 (section 6.3)
+   * - pulse reject, release 1.2, metal-only
+     - run 021, commit ``f33b0d5``
+     - SIGNOFF PASS with ``--release`` (31 checks passed; ``frozen`` 11 of 11, 476 nets rerouted); every own check passes
+     - ``iq_data`` loses 5.5 ps of hold at SS and 5.4 ps of setup at FF, and ``iq_valid``'s group 5.1 ps of hold at SS, against release 1.1 (section 6.3)

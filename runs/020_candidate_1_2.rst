@@ -288,8 +288,12 @@ four-state run on the patched RTL and the revision's netlist.
 modes and the three corners (``reports/eco_paths.rpt``). The ``iq_reject``
 chain keeps +272.9 ps of setup and +84.0 ps of hold at SS (run 019, five
 stages: +321.2 and +39.5 ps as a probe read them with both corners
-loaded); the largest slew of a changed net is 136.3 ps at SS, on
-``beat_valid``, which now also drives the two AND2 of the sample load.
+loaded). ``beat_valid``, which now also drives the two AND2 of the
+sample load, reads 136.3 ps of slew at SS; the largest slew of a changed
+net is 182.5 ps at SS, on ``u_sequencer/_0038_`` (the depth counter's
+bit 4 output, which now also drives a spare NAND2), which an earlier
+form of this record gave wrongly as ``beat_valid``'s (run 021, section
+6).
 
 ``make eco-layers`` (``runs/020_eco_layers.txt``) compares the
 revision's routing with the base's from the DEF files: all 78 changed

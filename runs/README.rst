@@ -10,9 +10,9 @@ Each run that decided something has a record beside this table. Slack is at
 the slow corner (SS, 5% derate) for setup and the fast corner (FF) for hold,
 in ps. Before the clock tree, clocks are ideal. ``signoff.csv`` holds the
 main figures of the sign-off of the base and of the metal-only revision,
-written with ``--record`` by run 020's sign-off of the release 1.2
-candidate (release 1.1's, written in runs 012 and 013, are those of
-commit ``6d132fa``), and sign-off's record check compares later runs with it. The routed pictures are written by ``make picture``
+written with ``--record`` by run 021, the release build of 1.2
+(release 1.1's, written in runs 012 and 013, are those of commit
+``6d132fa``), and sign-off's record check compares later runs with it. The routed pictures are written by ``make picture``
 (``scripts/layout_picture.tcl``).
 
 .. list-table:: Runs
@@ -233,5 +233,14 @@ commit ``6d132fa``), and sign-off's record check compares later runs with it. Th
      - +27.5 at SS, +20.7 at TT, +12.0 at FF (revision +26.9, +20.8, +12.2)
      - 0
      - 0 (router and sign-off deck, both revisions)
+     - 47,901 in both; the revision connects 28 spares, 0 cells added, removed, moved or resized, 476 nets rerouted
+     - 55.74% utilization routed
+   * - 021
+     - release build of 1.2: both revisions from a clean clone of ``f33b0d5`` by ``make signoff SIGNOFF_ARGS=--record``, SIGNOFF PASS for both, then ``signoff run --release`` on both, DRC seeds 11 to 14 on both GDS, ``make handoff``; every final file equal to run 020's; five port-group margins 0.1 to 0.6 ps over the 5 ps allowance (open)
+     - +25.1 (revision +25.2)
+     - 0
+     - +27.5 at SS, +20.7 at TT, +12.0 at FF (revision +26.9, +20.8, +12.2)
+     - 0
+     - 0 (router and sign-off deck, five draws of each revision, stock rules only)
      - 47,901 in both; the revision connects 28 spares, 0 cells added, removed, moved or resized, 476 nets rerouted
      - 55.74% utilization routed

@@ -12,64 +12,69 @@ status are on an AHB-Lite slave at 400 MHz. The level is one flat block,
 `iq_reject`, and the pulse-reject revision, made as an ECO on the base's
 routed database.
 
-![Routed layout of the metal-only pulse-reject revision, runs 012 and 013](runs/012_routed_eco.png)
+![Routed layout of the metal-only pulse-reject revision of release 1.2, run 021](runs/021_routed_eco.png)
 
-Release 1.1 is signed off. Both revisions were built by one `make signoff
-SIGNOFF_ARGS=--record` from a clean clone of commit `6d132fa`, which
+Release 1.2 is signed off. Both revisions were built by one `make signoff
+SIGNOFF_ARGS=--record` from a clean clone of commit `f33b0d5`, which
 ended with SIGNOFF PASS for both and exit status 0, and both passed
-`signoff run --release` on that build (run 013,
-runs/013_release_build.rst). Its base is release 1.0's layout, now with
-netlists that carry no path of the checkout, so its files repeat in a
-build in any folder. Its pulse-reject revision is a metal-only change on
-that base: it connects 24 spare gates and 2 spare flip-flops of the base,
-takes their inputs off their tie cells, and routes the changed nets, with
-no cell added, removed, moved, resized or renamed (sign-off's `frozen`
-check with `base_layers`; specification, section 14.4).
+`signoff run --release` on that build (run 021,
+runs/021_release_build.rst). It is a new base tape-out of release 1.1's
+RTL behind the same interface: the logic draws 16.90 mW on the workload
+at TT against 1.1's 19.19 mW, hold inside the block keeps +12.0 ps at FF
+against 1.1's +4.6 ps, and the pin file equals 1.1's byte for byte (the
+abstract gains RVTN and RVTP obstructions, since RVT cells are now used).
+Its pulse-reject revision is a metal-only change on that base: it
+connects 28 spares of the base, takes their inputs off their tie cells,
+and routes the changed nets, with no cell added, removed, moved, resized
+or renamed (sign-off's `frozen` check with `base_layers`; specification,
+section 14.4). One target is open: five port-group margins at the `iq_*`
+inputs fall 0.1 to 0.6 ps more than the 5 ps that the specification
+lets release 1.2 take from 1.1's (below).
 
-Release 1.0 was built from commit `657f533` (run 011,
-runs/011_release_build.rst); its pulse-reject revision placed 47 new
-cells, which needs new base layers, and stays buildable from that commit.
-Its hand-off folder is that of commit `314fb1f`.
+Release 1.1 was built from commit `6d132fa` (run 013,
+runs/013_release_build.rst) and release 1.0 from commit `657f533` (run
+011, runs/011_release_build.rst); both stay buildable from those
+commits. Release 1.1's base is 1.0's layout, and its revision the first
+metal-only one; release 1.0's revision placed 47 new cells. Their
+hand-off folders are those of commits `c387d39` and `314fb1f`.
 
 The slice has one lane since the lane count was set to the one nearest the
 planned size (specification, section 10.1), and the RTL is frozen with one
-lane (specification, section 10.2). The hand-off folder `handoff/` now
-holds the views of both revisions of the release 1.2 candidate (run 020),
-with a manifest of every delivered file; release 1.1's folder is that of
-commit `c387d39`. The release notes, doc/release_notes.rst, describe
-release 1.1.
+lane (specification, section 10.2). The hand-off folder `handoff/` holds
+the views of both revisions of release 1.2 with a manifest of every
+delivered file, and the release notes, doc/release_notes.rst, describe
+release 1.2, with 1.1 and 1.0 in their last sections.
 
 ## Targets and results
 
-The following table gives each target with the figures of run 013, the
-release build of 1.1 from commit `6d132fa`: the base, which is release
-1.0's layout and repeats run 011's figures, and the metal-only
-pulse-reject revision. Every final file of run 013 equals run 012's
-(runs/013_release_build.rst, section 2). Release 1.0's own revision (run
-011) is in the release notes, section 8.
+The following table gives each target with the figures of run 021, the
+release build of 1.2 from commit `f33b0d5`, for the base and the
+metal-only pulse-reject revision. Release 1.1's figures are in the
+release notes, section 9.
 
 | Target | Specification | Base | Pulse-reject revision, metal-only |
 |---|---|---|---|
-| Core clock `clk` | 1.0 GHz, setup uncertainty 30 ps, 5% OCV | setup +23.2 ps at SS, +156.9 ps at TT, +229.6 ps at FF (extracted) | +24.4 ps at SS, +156.5 ps at TT, +228.9 ps at FF |
-| Fabric clock `hclk` | 400 MHz, setup uncertainty 75 ps | +856.6 ps at SS (finish stage, extracted) | +784.3 ps at SS (the `ID` bit's path across the die) |
-| Hold, every corner and mode | at least +10 ps, 8 ps uncertainty (release 1.1 was held to no violation) | +19.6 ps at SS, +13.5 ps at TT, +4.6 ps at FF | +20.2 ps at SS, +13.5 ps at TT, +5.8 ps at FF |
-| Shift mode | 100 MHz | setup +808.9 ps; `scan_en` within its 30% budget (hold +37.0 ps at FF) | setup +808.9 ps |
+| Core clock `clk` | 1.0 GHz, setup uncertainty 30 ps, 5% OCV; at least +20 ps at SS | setup +25.1 ps at SS, +159.1 ps at TT, +228.7 ps at FF (extracted) | +25.2 ps at SS, +160.1 ps at TT, +228.9 ps at FF |
+| Fabric clock `hclk` | 400 MHz, setup uncertainty 75 ps | +860.3 ps at SS (finish stage, extracted) | +859.9 ps at SS; `hrdata`, with the `ID` bit, +950.4 ps |
+| Hold, every corner and mode | at least +10 ps, 8 ps uncertainty | +27.5 ps at SS, +20.7 ps at TT, +12.0 ps at FF | +26.9 ps at SS, +20.8 ps at TT, +12.2 ps at FF |
+| Shift mode | 100 MHz | setup +803.8 ps; `scan_en` within its 30% budget (hold +49.2 ps at FF) | setup +803.8 ps |
 | Input rate | 1 sample a lane a cycle | 1.0 (one lane), bench `test=workload` | 1.0 |
 | Pixel rate | 0.25 pixels a lane a cycle | 0.25, bench `test=workload` | 0.25 |
-| Size | about 50,000 cells, 12 macros | 43,465 cells synthesized, 47,101 placed, 12 macros | 47,101 placed (the base's cells; 26 spares now in use) |
-| Starting utilization | 53% | 52.95% at the floorplan, 55.81% routed | 55.81% routed |
-| Outline | 1.5:1, from the frozen netlist | die 233.685 x 155.790 um (36,406 um2), core 229.365 x 151.470 um | the same (frozen) |
-| SLVT share | at most 35% of cells | 0.34% (162 cells) | 0.34% |
-| Logic power | at most 17.3 mW on the workload at TT, the macros left out (release 1.1 had no such limit) | 19.2 mW, not met | 19.2 mW, not met |
-| Static IR drop | at most 3% a rail | 0.69% at 86.4 mW (workload at TT): macros 67.2 mW (their Liberty power, 34.4 mW, with the specification's 32.8 mW added by sign-off), logic 19.2 mW (combinational 9.2, sequential 3.9, clock 6.1); conservative, about 0.42% by current at the specification's macro figures | 0.69% at 86.4 mW (the same composition) |
-| Routing | signals M1 to M7, every third M7 track free | 0 router markers; LVS passes; DRC passes on the 77 of 384 windows that sign-off drew (47,339 markers in the 15 rules that stock blocks also break, not judged; by rule in run 014's record), and on four more draws; no shape on a reserved M7 track | 0 router markers; LVS passes; DRC passes on the same windows (47,373 stock markers); layers V7 to M9 unchanged |
-| Electrical | Liberty's slew, capacitance and fanout | passes; worst `scan_en` load 185.2 ps at SS | passes; the largest slew of a changed net 228.4 ps at SS (`hrdata[24]`, which now also feeds the `ID` bit) |
-| Clock slew | SDC clock-path limit (75 ps) at SS, 60 ps at TT | tree pins 63.6 ps at SS, 58.5 ps at TT, 57.5 ps at FF (own check); register clock pins 37.2 ps at TT (sign-off) | the same (frozen tree) |
-| Clock tree | balanced by the tree builder | 1,578 builder cells, 50 leaf buffers moved to their registers, 18 slew copies, 21 gate delays, 3 buffers lifted one level; skew 64.6 ps at SS; clock power 6.1 mW at TT | frozen: 0 changes |
-| Port-register skew | 30 ps | -12.4 to +16.1 ps at SS, -12.9 to +12.6 ps at TT, -13.5 to +10.6 ps at FF | -12.4 to +15.7 ps at SS, -12.8 to +12.2 ps at TT, -13.4 to +10.3 ps at FF, 124 port registers with the `iq_reject` port register (-5.5 ps at SS) |
-| Scan | 16 chains, 15 on `clk`, 1 on `hclk` | 281 to 365 flops, shift simulation passes | the two new flops, spares, in chain 0 after `first_port` (366 flops); shift simulation passes through all 5,735 flops |
+| Size | about 50,000 cells, 12 macros | 43,465 cells synthesized, 47,901 placed, 12 macros | 47,901 placed (the base's cells; 28 spares now in use) |
+| Starting utilization | 53% | 55.74% routed | 55.74% routed |
+| Outline | 1.5:1, from the frozen netlist | die 233.685 x 155.790 um (36,406 um2), core 229.338 x 151.470 um, as 1.1 | the same (frozen) |
+| SLVT share | at most 35% of cells | 0.24% (114 cells) | 0.24% |
+| Logic power | at most 17.3 mW on the workload at TT, the macros left out | 16.897 mW (1.1: 19.192 mW); by lever and group in the release notes, section 2 | 16.903 mW |
+| Static IR drop | at most 3% a rail | 0.54% at 84.1 mW (workload at TT): macros 67.2 mW (their Liberty power, 34.4 mW, with the specification's 32.8 mW added by sign-off), logic 16.9 mW (combinational 9.25, sequential 3.86, clock 3.79); conservative, about 0.32% by current at the specification's macro figures | 0.54% at 84.1 mW |
+| Routing | signals M1 to M7, every third M7 track free | 0 router markers; LVS passes; DRC passes on the 188 of 384 windows that sign-off's draw and four seeds covered (46,654 to 48,130 markers a draw in the 14 to 15 rules that stock blocks also break, not judged; release notes, section 6); no shape on a reserved M7 track | the same; masks M1 to M7 and V1 to V6 changed, V7 to M9 unchanged |
+| Electrical | Liberty's slew, capacitance and fanout | passes | passes; the largest slew of a changed net 182.5 ps at SS (a depth counter output that now also drives a spare NAND2; Liberty's limit 320 ps) |
+| Clock slew | SDC clock-path limit (75 ps) at SS, 60 ps at TT | tree pins 64.4 ps at SS, 59.8 ps at TT, 59.5 ps at FF (own check) | the same (frozen tree) |
+| Clock tree | balanced by the tree builder | 697 builder buffers, 42 delay buffers, 61 gate delays, 51 slew copies, 28 SRAM chain cells, no dummy load; clock power 3.79 mW at TT | frozen: 0 changes |
+| Port-register skew | 30 ps | clk +25.6 ps at SS, +17.3 ps at TT, -15.6 ps at FF at the worst of 121 port registers; hclk -8.5 ps at SS | clk +26.0 ps at SS over 122 port registers, with the `iq_reject` port register |
+| Port margins | no group more than 5 ps under release 1.1's | not met: `iq_data` setup at FF -5.6 ps, `iq_valid`'s group setup at FF -5.2 ps | not met: `iq_data` hold at SS -5.5 ps and setup at FF -5.4 ps, `iq_valid`'s group hold at SS -5.1 ps |
+| Scan | 16 chains, 15 on `clk`, 1 on `hclk` | 281 to 365 flops, shift simulation passes | the two new flops, spares, in chain 0 after `first_port`; shift simulation passes through all 5,735 flops |
 | Reset | no unknown control output after reset | four-state run passes on the RTL and the final netlist | passes on the patched RTL and the revision's netlist |
-| ECO size | at most 150 cells added or moved; metal-only for 1.1 | | metal-only: 0 cells added, removed, moved or resized (`frozen` 11/11 with `base_layers`), 24 spare gates and 2 spare SDFHx1 connected, 489 nets rerouted; equivalent to the patched RTL |
+| ECO size | metal-only | | 0 cells added, removed, moved or resized (`frozen` 11/11 with `base_layers`), 28 spares connected, 476 nets rerouted; equivalent to the patched RTL |
 
 The design is one flat level, so sign-off's timing is already flat timing.
 
@@ -81,128 +86,64 @@ lane, the frozen one-lane RTL, the testbench (twelve runs, coverage 99.7% of
 lines and 99.3% of branches, mutants 30/30 and 19/20), constraints for
 `func` and `shift`, the revision's RTL patch, model and vectors, the own
 stages from synthesis to GDS for both revisions, `make views` and the
-hand-off folder with its manifest, release 1.0 (both revisions signed
-off with the release bars in run 011, commit `657f533`) and release 1.1
-(run 013, commit `6d132fa`): netlists without the checkout's path, so
-that the final database, GDS, netlist and SPEF of both revisions repeat
-in a build in another folder (run 013 against run 012); the base as 1.0's
-layout by sign-off's `frozen` check; the map of the pulse-reject change
-onto the base's spares (specification, section 14.4); the metal-only ECO
-stage and its sign-off configuration; `make signoff` writing the views
-before its checks and ending with SIGNOFF PASS and exit status 0 for
-both revisions on a clean clone; both revisions passing `signoff run
---release`; and the composition of the power figures. For release 1.2:
-the power of release 1.1 by what draws it, made by `make power-table`
-(run 014), the clock-tree levers judged at the tree stage (run 015), the
-new base with both new limits met (runs 016 to 018), the
-threshold-voltage stage, the spare plan of the new base and the metal-only
-revision on it.
+hand-off folder with its manifest, and releases 1.0 (run 011, commit
+`657f533`), 1.1 (run 013, commit `6d132fa`) and 1.2 (run 021, commit
+`f33b0d5`), each with both revisions passing `signoff run --release` on
+a `make signoff` build of a clean clone. For release 1.2: the power of
+release 1.1 by what draws it (`make power-table`, run 014), the
+clock-tree levers judged at the tree stage (run 015), the new base with
+both new limits met (runs 016 to 018), the threshold-voltage stage with
+its clock-slew and port steps (runs 017 to 020), the spare plan of the new
+base with a group beside the register file and a sequencer group for two
+changes, the metal-only revision on it, and the DRC draws as they ran.
 
-Open: the specification now limits the logic's power on the workload at
-TT to 17.3 mW and asks for at least +10 ps of hold slack in every mode and
-corner, so that flat timing of the chip, which reads a block's inner hold
-a few ps worse, still passes. Release 1.1 was built before both limits and
-misses them (19.2 mW, and +4.6 ps at FF in the base); it stays the
-released design until release 1.2, a new base of the same RTL, is
-released. Passed with little to spare in 1.1, and named in its
-integration notes: one upper net of the line buffer's gated clock (58.5
-ps at TT on the own check against 60 ps) and `px_ready`'s setup at SS
-(+23.2 ps, also the worst setup path).
+Open:
 
-The new base of release 1.2 is built, and its candidate views are in the
-hand-off folder (run 020, runs/020_candidate_1_2.rst, commit `f09d5dc`), but it is not released: the
-release build of that commit is still to be made. It rebuilds the clock tree
-for power (no dummy loads, leaves of up to 20 registers, the SRAM clock
-chains rebuilt whole, BUFx2 inside the delay chains; runs 014 and 015),
-repairs hold at routing with a margin for paths between leaves, and mends
-its last setup and hold misses, its clock slew at TT and its port margins
-in a threshold-voltage stage on the routed layout, which swaps cells
-between the kit's flavours and moves no wire (specification, section 12;
-runs 017 to 020). It has a spare group beside the register file and a
-sequencer group for two changes (specification, section 14.4). Run 018
-built both revisions from a clean clone of commit `3e753c9` with `make
-signoff`; run 020 ran commits `f7302e3` (the port step one corner a
-session, after the clock-slew session) and `c387d39` (seven hold stages
-on `iq_reject`) on run 018's routed base:
+- Port margins. The specification lets release 1.2 take at most 5 ps
+  from any port group's margin in release 1.1's integration notes. Five
+  margins at the `iq_*` inputs take 5.1 to 5.6 ps (run 021; integration
+  notes, section 6.3): in the base `iq_data` setup at FF (391.1 ps
+  against 396.7) and `iq_valid`'s group's setup at FF (392.7 against
+  397.9); in the revision `iq_data` hold at SS (62.6 against 68.1) and
+  setup at FF (391.6 against 397.0) and `iq_valid`'s group's hold at SS
+  (68.6 against 73.7). These inputs pass chains of seven or eight hold
+  buffers from the routing stage's repair, on which every flavour swap
+  moves hold at SS about three times as far as setup at FF, so the
+  threshold-voltage stage cannot lift one without the other; two forms
+  of its port step missed them (runs 018 and 020). A probe on run 020's
+  base with `scripts/iq_chain_probe.tcl` (run 021's record, section 7)
+  took one buffer out of a chain and swapped two to four of the others to
+  RVT until hold at SS was back: setup at FF rose by 5.9 ps on
+  `iq_data[26]`, 4.2 ps on `iq_data[19]` and 0.9 ps on `iq_valid`
+  (whose swaps overshot hold at SS by 7.2 ps), with hold at FF 1.0 to
+  4.7 ps lower and still above its group's worst (`make
+  iq-chain-probe`; both corners in one session and the joined net
+  without the removed wire, so an estimate). That
+  mend changes cells and wires on the routed base, so it needs a scripted
+  ECO stage before the threshold-voltage stage and a new base; it is the
+  third attempt, not yet made.
+- DRC covers 188 of the die's 384 windows, in sign-off's draw and four
+  seeds on each revision's GDS (release notes, section 6); the other 196
+  were not checked.
 
-- the base draws 16.90 mW of logic on the workload at TT (release 1.1:
-  19.19 mW; sign-off's `power` 84.10 mW in all, the macros 67.20 mW),
-  and holds +12.0 ps of hold at FF, +25.1 ps of setup at SS; both new
-  goals pass in both revisions (run 020);
-- the revision is metal-only on it: 28 spares connected, the `ID` bit's
-  OR2 from the register file's group 25.7 um from what it reads, 0 cells
-  added, removed, moved or resized, `frozen` 11 of 11, 476 nets
-  rerouted (run 020);
-- every check of sign-off passes in both revisions (run 020, with the
-  candidate's views in the hand-off folder; without `--release`), and
-  every own check passes in both: clock slew 59.8 ps at TT against 60 ps;
-- the LEF abstract differs from release 1.1's only by RVTN and RVTP
-  obstructions over the block, since RVT cells are now used; the pin
-  file is equal byte for byte;
-- DRC: on run 020's GDS of each revision, sign-off's draw and four
-  `--seed` draws (11 to 14) found nothing beyond the 14 to 15 rules that
-  stock blocks also break (46,654 to 48,130 markers a draw, counted by
-  sign-off as `drc_stock_markers` and not judged), over 188 of the die's
-  384 windows together; the other 196 windows were not checked (run 020,
-  section 7; runs/020_drc_windows.txt). "DRC passes" in this README
-  means these draws, not the whole die. They stand for the release GDS
-  only if it equals run 020's.
-
-Still open for release 1.2:
-
-- Port margins. Release 1.2 may take at most 5 ps from any port group's
-  margin in release 1.1's integration notes (section 6.3). In run 020 two
-  groups of each revision fall by a little more, all at the `iq_*`
-  inputs: in the base, `iq_data` setup at FF by 5.6 ps and `iq_valid`'s
-  group's setup at FF by 5.2 ps; in the revision, `iq_data` hold at SS by
-  5.5 ps and setup at FF by 5.4 ps, and `iq_valid`'s group's hold at SS
-  by 5.1 ps. Every other group is within 5 ps in both (`iq_reject`'s
-  hold, 33.2 ps short in run 019, now passes). These inputs pass chains
-  of hold buffers from the routing stage's repair, on which every
-  flavour swap moves hold at SS about 3.4 times as far as setup at FF,
-  so the threshold-voltage stage cannot lift one without the other. Two
-  forms of the stage's port step were tried (runs 018 and 020). The
-  kit's RVT hold cells (HB1xp67 to HB4xp67, barred by the flow's
-  dont_use list today) are 2.0 to 2.1 times as slow at SS as at FF,
-  against 1.73 for the LVT BUFx2 of today's chains (Liberty, run 020,
-  section 7), so a hold repair of these inputs with them would keep
-  their hold at SS with less delay at FF by about a tenth of the
-  chain's delay at SS (an estimate from Liberty, not yet timed); that changes
-  cells and needs a new routed base or a scripted ECO stage on it, and a
-  new candidate.
-- The release itself: a clean-clone `make signoff SIGNOFF_ARGS=--record`
-  of the candidate commit, `signoff run --release` on both revisions,
-  four more DRC draws of each release GDS, `make handoff`, and the 1.2
-  release notes, integration notes and run record. Release 1.1 stays the
-  released design until then, and the release notes and integration
-  notes describe it.
+Passed with little to spare, and named in the integration notes: the
+clock slew of one net of the tree, 59.8 ps at TT on the own check
+against 60 ps, and setup at SS, +25.1 ps inside the lane's multiplier
+against the +20 ps that release 1.2 keeps.
 
 Four mutants change nothing at the ports (a clock gate held open, bank
 enables with no effect on the data), and the bench may not reach inside
 the design, so they stay survivors (tb/README.rst, section 7.2); the
 mutant bars pass.
 
-In run 020, on the machine of run 018, the threshold-voltage stage took
-1,176 s (three measures of every port and two port rounds among its
-sessions), finish 182 s, the revision's ECO 3,966 s in one pass (24.5
-GB), `make views` 333 s, and the sign-off of the base and of the
-revision with `--record` 994 s and 1,040 s.
-
-In run 018, on a new machine of the same kind, the new base's stages
-took synthesis 62 s, floorplan 84 s, placement 247 s, clock trees 879 s,
-routing 4,402 s (22.5 GB), the threshold-voltage stage 181 s and finish
-120 s; the revision's ECO took 3,535 s in one pass (24.8 GB), and `make
-signoff SIGNOFF_ARGS=--record` 3 h 38 min in all.
-
-In run 013, on the machine of runs 011 and 012, the base's stages took
-synthesis 81 s, floorplan 91 s, placement 392 s, clock trees 1,132 s,
-routing 4,793 s (22.1 GB) and finish 152 s, the layout stages on six
-threads and the routing on eight. The metal-only revision took its
-synthesis 84 s, its ECO 3,915 s in one pass (24.2 GB) and its finish
-147 s. `make signoff SIGNOFF_ARGS=--record` took 4 h 1 min in all, of
-which 3,624 s after the stages (views 406 s, the base's sign-off 1,060 s
-and own checks 570 s, the revision's sign-off 1,063 s and own checks
-525 s); the release runs of both revisions, side by side, took 1,496 s and 1,497 s.
+In run 021, on the machine of runs 018 and 020, `make signoff
+SIGNOFF_ARGS=--record` took 3 h 29 min in all: synthesis 57 s, floorplan
+86 s, placement 262 s, clock trees 1,064 s, routing 3,852 s (22.5 GB),
+the threshold-voltage stage's timed sessions 371 s, finish 103 s, the
+revision's ECO 3,181 s in one pass (24.1 GB), `make views` 309 s, and
+the sign-off of the base and of the revision 899 s and 891 s; the
+release runs of both revisions, side by side, took 1,616 s and 1,648 s,
+and each DRC seed 663 to 732 s on four threads (runs/021_release_build.rst).
 
 ## Building and testing
 
@@ -245,9 +186,11 @@ region. `make power-table` runs the workload on a layout's netlist
 (`scripts/workload_activity.py`) and gives its logic power at TT by what
 draws it (`scripts/power_table.tcl`; `POWER_LAYOUT` and
 `POWER_PARASITICS` point it at an earlier stage), `make hold-buffers`
-the clocking of the paths that the hold buffers pad, and `make
+the clocking of the paths that the hold buffers pad, `make
 gate-arrivals` the core clock's arrival at the registers of each clock
-gate at SS and FF. A stage, the views
+gate at SS and FF, and `make iq-chain-probe` what one hold buffer less
+and RVT swaps on an `iq_*` input's chain would give, in its session
+only. A stage, the views
 included, runs again only when the content of its inputs changes.
 
 ## Layout
