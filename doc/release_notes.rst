@@ -17,7 +17,7 @@ correlator lane and twelve SRAM macros. The core clock ``clk`` runs at
 
 Release 1.2 is a new base tape-out of release 1.1's RTL behind the same
 interface: every layer is new, the function is unchanged, and the logic
-draws 12% less power on the workload with twice the hold margin at FF.
+draws 12% less power on the workload with 2.6 times the hold margin at FF.
 Two revisions are released. The base revision ignores ``iq_reject``. The
 pulse-reject revision reads it (Curlew-CFE specification, section 14) and
 is a metal-only change on the base's routed database: it connects spare
@@ -80,8 +80,10 @@ these notes comes from that run unless it names another. Release 1.1
 - The abstract gains RVTN and RVTP obstructions over the whole block,
   since the base now uses RVT cells; it is otherwise equal to release
   1.1's, and the pin file is equal to 1.1's byte for byte (section 3).
-- The timing models are written from inputs without a driving cell, each
-  corner in a session of its own (integration notes, section 2).
+- The timing models keep 1.1's form (each corner written in a session of
+  its own, inputs without a driving cell), with the new base's figures:
+  clock insertion, port margins and hold (integration notes, sections 2
+  and 6).
 
 2.1 Power by lever
 ------------------
@@ -325,9 +327,11 @@ there (integration notes, section 6.3).
 2.4 Spare plan of the base
 --------------------------
 
-Every spare is created after global placement, legalized with the rest,
-and marked ``dont_touch``. Each spare has its own TIELO cell, which holds
-all its inputs low (196 ties); the SDFHx1 are on the core clock's tree.
+Every spare is created after global placement and legalized with the
+rest. The gates are ``dont_touch``, so that repair leaves them alone; the
+flip-flops stay free, since the tree builder stops on a ``dont_touch``
+sink, and hang on the core clock's tree. Each spare has its own TIELO
+cell, which holds all its inputs low (196 ties).
 The following table gives the groups (specification, section 14.4).
 
 .. list-table:: Spare groups of the base
