@@ -39,7 +39,7 @@ STAGE_ENV    = DESIGN=$(DESIGN) BUILD=$(abspath $(BUILD)) FLOW_SDC=$(abspath $(F
 OPENROAD     = openroad -no_init -threads $(NUM_CORES) -exit
 TIMED        = /usr/bin/time -f "%e s %M KB" -o $(BUILD)/logs/$(1).seconds
 
-.PHONY: all synth floorplan place cts route vt finish views write-views handoff-views handoff picture signoff ci times \
+.PHONY: all synth floorplan place cts route chains vt finish views write-views handoff-views handoff picture signoff ci times \
         clean-layout check-floorplan signoff-early own-checks port-margins test-net-slew eco-paths eco-picture \
         power-table hold-buffers gate-arrivals eco-layers iq-chain-probe \
         $(OWN_CHECKS) FORCE
@@ -69,7 +69,9 @@ PLACE_INPUTS     = $(BUILD)/2_floorplan.odb $(SDC) $(SCRIPTS)/setup.tcl $(SCRIPT
 CTS_INPUTS       = $(BUILD)/3_place.odb $(SDC) $(SCRIPTS)/setup.tcl $(SCRIPTS)/cts.tcl \
                    $(SCRIPTS)/scan_reorder.tcl
 ROUTE_INPUTS     = $(BUILD)/4_cts.odb $(SDC) $(SCRIPTS)/setup.tcl $(SCRIPTS)/route.tcl
-VT_INPUTS        = $(BUILD)/5_2_route.odb $(SDC) $(SCRIPTS)/setup.tcl $(SCRIPTS)/vt_swap.tcl \
+CHAINS_INPUTS    = $(BUILD)/5_2_route.odb $(SDC) $(SCRIPTS)/setup.tcl $(SCRIPTS)/port_chains.tcl \
+                   $(SCRIPTS)/port_groups.tcl eco/access_nets.txt
+VT_INPUTS        = $(BUILD)/5_2_chains.odb $(SDC) $(SCRIPTS)/setup.tcl $(SCRIPTS)/vt_swap.tcl \
                    $(SCRIPTS)/vt_clock_slew.tcl $(SCRIPTS)/vt_ports.tcl $(SCRIPTS)/port_groups.tcl
 FINISH_INPUTS    = $(BUILD)/5_3_vt.odb $(SDC) $(SCRIPTS)/setup.tcl $(SCRIPTS)/finish.tcl
 
@@ -78,6 +80,7 @@ $(eval $(call stamp,floorplan,$(FLOORPLAN_INPUTS)))
 $(eval $(call stamp,place,$(PLACE_INPUTS)))
 $(eval $(call stamp,cts,$(CTS_INPUTS)))
 $(eval $(call stamp,route,$(ROUTE_INPUTS)))
+$(eval $(call stamp,chains,$(CHAINS_INPUTS)))
 $(eval $(call stamp,vt,$(VT_INPUTS)))
 $(eval $(call stamp,finish,$(FINISH_INPUTS)))
 
@@ -143,6 +146,7 @@ $(BUILD)/3_place.odb: $(STAMPS)/place.sha256
 
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_2_route.odb
+chains: $(BUILD)/5_2_chains.odb
 vt: $(BUILD)/5_3_vt.odb
 finish: $(BUILD)/6_final.odb
 
@@ -154,6 +158,17 @@ $(BUILD)/5_2_route.odb: $(STAMPS)/route.sha256
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports && install -d -m 700 $(BUILD)/runtime
 	$(STAGE_ENV) NUM_CORES=$(ROUTE_CORES) $(call TIMED,route) openroad -no_init -threads $(ROUTE_CORES) \
 	    -exit -log $(BUILD)/logs/route.log $(SCRIPTS)/route.tcl
+
+# One hold buffer less on the input chains that hold too long, and the
+# joined nets routed again (port_chains.tcl)
+$(BUILD)/5_2_chains.odb: $(STAMPS)/chains.sha256
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports && install -d -m 700 $(BUILD)/runtime
+	rm -f $@
+	$(STAGE_ENV) CHAINS_STEP=extract $(OPENROAD) -log $(BUILD)/logs/port_chains_extract.log \
+	    $(SCRIPTS)/port_chains.tcl
+	$(STAGE_ENV) NUM_CORES=$(ROUTE_CORES) CHAINS_STEP=route $(call TIMED,chains) \
+	    openroad -no_init -threads $(ROUTE_CORES) -exit -log $(BUILD)/logs/port_chains.log \
+	    $(SCRIPTS)/port_chains.tcl
 
 # Threshold-voltage swaps on the extracted routed layout: setup and hold
 # swaps chosen in one session, the clock tree's slew at TT mended in a
@@ -486,7 +501,7 @@ ci:
 	@$(MAKE) --no-print-directory times
 
 times:
-	@for step in signoff_front signoff_front_eco synth floorplan place signoff_early check_floorplan cts route vt vt_clock vt_ports1 vt_ports2 finish \
+	@for step in signoff_front signoff_front_eco synth floorplan place signoff_early check_floorplan cts route chains vt vt_clock vt_ports1 vt_ports2 finish \
 	        eco_synth eco eco_pass2 eco_pass3 eco_finish views signoff $(OWN_CHECKS) signoff_eco \
 	        $(addsuffix _eco,$(OWN_CHECKS)); do \
 	    test -f $(BUILD)/logs/$$step.seconds && \

@@ -1,5 +1,6 @@
-# Nets of the base whose wires the ECO stage takes off before detailed
-# routing, so that the router routes them again with the changed nets.
+# Nets of the base whose wires the port-chain stage (port_chains.tcl) and
+# the ECO stage take off before detailed routing, so that the router routes
+# them again with the changed nets.
 # On release 1.1's base every detailed routing of the revision stopped with
 # DRT-1231 on a pin of one net that the change did not touch, and passed
 # once its wires were off. On the new base (run 016) the first pass stopped
@@ -7,4 +8,6 @@
 # pin u_estimator/u_queue/entry[4].early[9]/SE, whose net is below; the
 # second pass, with its wires off, routed clean. The stage still takes off
 # the wires of any further net that the router names so, in a new pass.
+# The port-chain stage's first routing on run 021's base stopped so on the
+# same pin (run 022).
 net4098

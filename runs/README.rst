@@ -244,3 +244,12 @@ written with ``--record`` by run 021, the release build of 1.2
      - 0 (router and sign-off deck, five draws of each revision, stock rules only)
      - 47,901 in both; the revision connects 28 spares, 0 cells added, removed, moved or resized, 476 nets rerouted
      - 55.74% utilization routed
+   * - 022
+     - candidate, not a release: the port-chain stage (``flow/scripts/port_chains.tcl``) on run 021's routed base took one hold buffer off 13 ``iq_data`` bits and ``iq_valid``, then the threshold-voltage stage, the revision, views, sign-off, own checks and port margins; every ``iq_*`` input group within 5 ps of release 1.1's in both revisions, ``iq_ready``'s hold at FF in the revision 0.5 ps over; sign-off 28 and 29 checks passed, ``rebuilt`` failed against release 1.2's hand-off views (022_port_chains.rst)
+     - +25.4
+     - 0
+     - +26.9 at SS, +21.0 at TT, +12.2 at FF
+     - 0
+     - 0 (router); sign-off's drawn windows passed
+     - 14 fewer in the base than run 021 (count not read)
+     - not read

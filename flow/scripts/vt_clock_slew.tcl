@@ -46,7 +46,7 @@ set libraries [dict create \
   TT [concat $typical_libs $::env(ADDITIONAL_LIBS)] \
   FF [concat $::env(BC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)]]
 
-read_db $build/5_2_route.odb
+read_db $build/5_2_chains.odb
 set db    [ord::get_db]
 set block [ord::get_db_block]
 set rvt_lef [string map {_28_L_ _28_R_} $::env(SC_LEF)]

@@ -34,7 +34,7 @@ if {![dict exists $libraries $corner]} {
   utl::error FLW 731 "PORT_CORNER is SS or FF, not $corner."
 }
 
-read_db $build/5_2_route.odb
+read_db $build/5_2_chains.odb
 set db    [ord::get_db]
 set block [ord::get_db_block]
 set rvt_lef [string map {_28_L_ _28_R_} $::env(SC_LEF)]

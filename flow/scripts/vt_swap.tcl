@@ -35,7 +35,7 @@ if {$step ni {swap ports apply check}} {
 }
 
 set ::clock_tree_built 1
-load_design [expr {$step eq "check" ? "$build/5_3_vt.odb" : "$build/5_2_route.odb"}]
+load_design [expr {$step eq "check" ? "$build/5_3_vt.odb" : "$build/5_2_chains.odb"}]
 set_dont_use $::env(DONT_USE_CELLS)
 
 set block [ord::get_db_block]

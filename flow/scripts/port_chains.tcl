@@ -1,0 +1,299 @@
+# ============================================================================
+# port_chains.tcl   One hold buffer less on input chains that hold too long
+# ============================================================================
+
+# The routing stage's hold repair gives each iq input a chain of seven
+# BUFx2 behind its port buffer. Where the chain runs along the edge, the
+# chain's wire adds to its cells, and in run 021 thirteen iq_data inputs
+# and iq_valid read 387 to 389 ps of setup at FF with 76 to 81 ps of hold
+# at SS before the threshold-voltage stage, against port targets (release
+# 1.1's figures less 4.5 ps, port_groups.tcl) of 392.5 and 63.6 ps. Flavour
+# swaps alone trade about 3 ps of hold at SS for each ps of setup at FF
+# there (SLVT), too little to meet both; the stage then left those ports
+# 0.1 to 0.6 ps beyond release 1.1's figures less 5 ps. A BUFx2 less takes
+# about 11 ps at FF and 19 at SS, and RVT on a remaining buffer gives about
+# 3 ps at FF for 9 to 10 at SS back, so the two together meet both.
+#
+# This stage takes one hold buffer out of each input whose setup at FF is
+# under its target by more than session_spread (below) while its hold at SS
+# is over its own: the buffer nearest
+# the capture register among those that both the worst hold path at SS and
+# the worst setup path at FF pass. It joins the buffer's loads to its input
+# net and routes the joined nets again. The flavours stay with the
+# threshold-voltage stage, whose port step holds every port to its targets
+# one corner a session. Here both corners are timed in one session, which
+# read port slacks up to 2.3 ps away from sessions of one corner on this
+# layout (vt_swap.rpt, run 021), so a shortfall must be larger than that to
+# count. In run 021 the chosen inputs were 3.9 to 7.3 ps under their setup
+# target at FF one corner a session; px_ready, the nearest of the others,
+# read 0.2 ps over it there and under it here, with hold at SS 1.0 ps over
+# its target, which a buffer less would take about 19 ps under.
+set session_spread 2.3
+#
+# Extraction rewrites the router's patches in the database it reads (run
+# 022's first try of this stage: 1,291,853 markers after the router's
+# first pass), so the Makefile runs the stage in two sessions (CHAINS_STEP):
+#   extract  extracts the routed database and writes 5_2_chains_before.spef;
+#   route    reads that SPEF, chooses the inputs, takes the buffers off,
+#            routes, writes 5_2_chains.odb, and only then extracts again
+#            for the report.
+#
+# In:  5_2_route.odb, eco/access_nets.txt
+# Out: 5_2_chains.odb, reports/port_chains.rpt
+
+source $::env(FLOW_SCRIPTS)/setup.tcl
+source $::env(FLOW_SCRIPTS)/port_groups.tcl
+
+set ::clock_tree_built 1
+load_design $::env(BUILD)/5_2_route.odb
+set_dont_use $::env(DONT_USE_CELLS)
+
+set build   $::env(BUILD)
+set step    $::env(CHAINS_STEP)
+set block   [ord::get_db_block]
+set reports $build/reports
+set before_spef $build/5_2_chains_before.spef
+set after_spef  $build/5_2_chains.spef
+if {$step ni {extract route}} {
+  utl::error FLW 778 "CHAINS_STEP is extract or route, not $step."
+}
+
+# The stage's own extraction, the same as the threshold-voltage stage's.
+# The SDC is read again over it, since the port budgets count from each
+# clock's mean register arrival.
+define_process_corner -ext_model_index 0 X
+proc extract_to {spef} {
+  extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+  write_spef $spef
+}
+proc read_parasitics {spef} {
+  read_spef -corner slow $spef
+  read_spef -corner fast $spef
+  read_constraints
+}
+
+if {$step eq "extract"} {
+  file delete $before_spef
+  extract_to $before_spef
+  exit 0
+}
+file delete $build/5_2_chains.odb $after_spef $reports/port_chains.rpt
+if {![file exists $before_spef]} {
+  utl::error FLW 779 "[file tail $before_spef] is missing; the extract step writes it."
+}
+
+# Worst slack in ps of one check from an input port, "" where it has no path
+proc port_slack {port side scene} {
+  set paths [find_timing_paths -from [get_ports $port] -path_delay $side -scenes $scene \
+               -group_path_count 1]
+  if {[llength $paths] == 0} {
+    return ""
+  }
+  expr {[get_property [lindex $paths 0] slack]}
+}
+
+# The four checks in port_groups.tcl's order: setup and hold at SS, at FF
+proc port_figures {port} {
+  list [port_slack $port max slow] [port_slack $port min slow] \
+       [port_slack $port max fast] [port_slack $port min fast]
+}
+
+proc figures_text {figures} {
+  join [lmap figure $figures {expr {$figure eq "" ? "     -" : [format %6.1f $figure]}}] " "
+}
+
+# The hold buffers that lie on both the port's worst hold path at SS and
+# its worst setup path at FF, nearest the capture register first (a path
+# lists its pins from the end). Hold repair names its buffers hold<N>. A
+# buffer on the hold path alone would take hold away and give no setup.
+proc path_insts {port side scene} {
+  set path [[lindex [find_timing_paths -from [get_ports $port] -path_delay $side -scenes $scene \
+                       -group_path_count 1] 0] path]
+  set insts {}
+  foreach pin [$path pins] {
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {$db_pin eq "NULL"} continue
+    set inst [$db_pin getInst]
+    if {[lsearch -exact $insts $inst] < 0} {
+      lappend insts $inst
+    }
+  }
+  return $insts
+}
+proc hold_chain {port} {
+  set setup_insts [path_insts $port max fast]
+  set chain {}
+  foreach inst [path_insts $port min slow] {
+    if {[regexp {^hold\d+$} [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]
+        && [lsearch -exact $setup_insts $inst] >= 0} {
+      lappend chain $inst
+    }
+  }
+  return $chain
+}
+
+read_parasitics $before_spef
+set before_setup [get_property [lindex [find_timing_paths -path_delay max -scenes slow \
+  -group_path_count 1] 0] slack]
+
+# ----------------------------------------------------------------------------
+# Choice of inputs
+# ----------------------------------------------------------------------------
+
+set chosen {}
+set rows {}
+dict for {name targets} [port_targets] {
+  set port [get_ports $name]
+  if {[get_property $port direction] ne "input"} continue
+  set figures [port_figures $name]
+  lassign $figures setup_ss hold_ss setup_ff hold_ff
+  lassign $targets target_setup_ss target_hold_ss target_setup_ff target_hold_ff
+  if {$setup_ff eq "" || $hold_ss eq ""} continue
+  if {$setup_ff >= $target_setup_ff - $session_spread} continue
+  if {$hold_ss <= $target_hold_ss} {
+    lappend rows [format "  %-14s %s  left: hold at SS is not over its target" $name [figures_text $figures]]
+    continue
+  }
+  set chain [hold_chain $name]
+  if {[llength $chain] < 2} {
+    lappend rows [format "  %-14s %s  left: %d hold buffers on its worst hold and setup paths" $name \
+      [figures_text $figures] [llength $chain]]
+    continue
+  }
+  lappend chosen [list $name [lindex $chain 0] $figures [llength $chain]]
+}
+if {[llength $chosen] == 0} {
+  utl::error FLW 770 "No input has setup at FF under its target with hold at SS over its own."
+}
+utl::info FLW 780 "Hold buffers to take off: [join [lmap entry $chosen {
+  format "%s on %s" [[lindex $entry 1] getName] [lindex $entry 0]}] {, }]"
+
+# ----------------------------------------------------------------------------
+# The buffers leave the netlist
+# ----------------------------------------------------------------------------
+
+# The global router follows the edits and routes the joined nets again at
+# the end, around every other net's wires.
+global_route -start_incremental
+set joined {}
+set removed {}
+foreach entry $chosen {
+  lassign $entry name inst
+  set input  [$inst findITerm A]
+  set output [$inst findITerm Y]
+  set in_net  [$input getNet]
+  set out_net [$output getNet]
+  if {$in_net eq "NULL" || $out_net eq "NULL"} {
+    utl::error FLW 771 "[$inst getName] on $name is not connected on both sides."
+  }
+  if {[llength [$out_net getBTerms]] > 0} {
+    utl::error FLW 772 "[$inst getName] on $name drives a port."
+  }
+  set loads {}
+  foreach iterm [$out_net getITerms] {
+    if {$iterm ne $output} {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $in_net
+  }
+  $input disconnect
+  $output disconnect
+  lappend removed "[$inst getName] ([[$inst getMaster] getName])"
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+  dict set joined [$in_net getName] $in_net
+}
+foreach net [dict values $joined] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -verbose
+foreach net [dict values $joined] {
+  if {[llength [$net getGuides]] == 0} {
+    utl::error FLW 773 "Joined net [$net getName] has no route guides."
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Detailed routing
+# ----------------------------------------------------------------------------
+
+# The router stops with DRT-1231 on the scan-enable pin of one register
+# whose net no change here touches, as it did in every ECO stage on this
+# base; the nets of eco/access_nets.txt lose their wires first, as there,
+# and are routed again with the joined nets (run 022's first routing here
+# stopped so after 39 minutes). The thread count is fixed by the session,
+# so the result repeats, and the router keeps the routing stage's bound
+# of 24 passes.
+set root [file dirname [file dirname $::env(FLOW_SCRIPTS)]]
+set access_file [open $root/eco/access_nets.txt]
+set access_nets {}
+foreach line [split [read $access_file] \n] {
+  set name [string trim $line]
+  if {$name eq "" || [string index $name 0] eq "#"} continue
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 781 "No net $name of eco/access_nets.txt in the routed base."
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  lappend access_nets $name
+}
+close $access_file
+tee -variable log [list detailed_route -output_drc $reports/port_chains_drc.rpt \
+  -droute_end_iter 24 -verbose 1]
+set counts [regexp -all -inline -line {Number of violations = (\d+)} $log]
+if {[llength $counts] == 0} {
+  utl::error FLW 774 "The detailed router's violation count was not found in its log."
+}
+set violations [lindex $counts end]
+if {![design_is_routed -verbose]} {
+  utl::error FLW 775 "Some nets are not routed."
+}
+write_db $build/5_2_chains.odb
+
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
+
+extract_to $after_spef
+read_parasitics $after_spef
+set after_setup [get_property [lindex [find_timing_paths -path_delay max -scenes slow \
+  -group_path_count 1] 0] slack]
+set hold_after {}
+foreach scene {slow fast} {
+  lappend hold_after [get_property [lindex [find_timing_paths -path_delay min -scenes $scene \
+    -group_path_count 1] 0] slack]
+}
+
+set report [open $reports/port_chains.rpt w]
+puts $report "Hold buffers taken off input chains: [llength $chosen] (both corners timed in one session, ps)"
+puts $report "Columns: setup at SS, hold at SS, setup at FF, hold at FF; targets are release 1.1's figures less $port_allowance ps"
+puts $report [format "\n  %-14s %-27s %-27s %-27s %s" port targets before after "buffer taken off, of the hold buffers on both paths"]
+foreach entry $chosen removed_text $removed {
+  lassign $entry name inst figures count
+  puts $report [format "  %-14s %s  %s  %s  %s of %d" $name \
+    [figures_text [dict get [port_targets] $name]] [figures_text $figures] \
+    [figures_text [port_figures $name]] $removed_text $count]
+}
+if {[llength $rows]} {
+  puts $report "\nInputs under their setup target at FF and left as they are:"
+  puts $report [join $rows \n]
+}
+puts $report [format "\nWorst setup at SS %.1f ps before, %.1f after; hold at SS %.1f, at FF %.1f after" \
+  $before_setup $after_setup {*}$hold_after]
+puts $report "Joined nets routed again: [dict size $joined]; wires taken off before routing, from\
+  eco/access_nets.txt: [join $access_nets {, }]"
+puts $report "Detailed routing: markers after each pass [join [lmap {line count} $counts {set count}] {, }]"
+puts $report "Detailed routing violations: $violations"
+close $report
+
+if {$violations > 0} {
+  utl::warn FLW 776 "Detailed routing ends with $violations violations."
+}
+utl::info FLW 777 "[llength $chosen] hold buffers taken off input chains; 5_2_chains.odb written."

@@ -120,8 +120,17 @@ Open:
   iq-chain-probe`; both corners in one session and the joined net
   without the removed wire, so an estimate). That
   mend changes cells and wires on the routed base, so it needs a scripted
-  ECO stage before the threshold-voltage stage and a new base; it is the
-  third attempt, not yet made.
+  ECO stage before the threshold-voltage stage and a new base. Run 022
+  (`runs/022_port_chains.rst`, a candidate on run 021's routed base, not
+  a release) made that third attempt as a stage of its own, `make chains`
+  (`flow/scripts/port_chains.tcl`), which takes one hold buffer off each
+  input whose setup at FF is clearly under its target: 14 buffers off. In
+  both of its revisions every `iq_*` input group is within 5 ps of release
+  1.1's (`iq_data` setup at FF 393.3 ps in the base, -3.4; hold at SS
+  64.0 ps in the revision, -4.1), but the port step left `iq_ready`'s
+  hold at FF in the revision at 71.3 ps against 1.1's 76.8 (-5.5), where
+  every flavour swap on its path moves it 3 ps or more. Release 1.2 stays
+  the build of run 021; no clean-clone build of the stage was made.
 - DRC covers 188 of the die's 384 windows, in sign-off's draw and four
   seeds on each revision's GDS (release notes, section 6); the other 196
   were not checked.
