@@ -128,6 +128,7 @@ module cfe_crossing (
 
   wire config_capture = ~reset & config_request_core & ~config_acknowledge;
   reg  config_captured;
+  reg  abort_synced;
 
   always @(posedge clk) begin
     if (reset) begin
@@ -139,8 +140,12 @@ module cfe_crossing (
       config_captured <= config_capture;
       if (config_capture) begin
         config_acknowledge <= 1'b1;
-        core_configured <= 1'b1;
-        core_enable <= hold_enable;
+        // The first bundle after a core reset may have been loaded before the
+        // release; it only sets the abort reference (abort_synced low).
+        if (abort_synced) begin
+          core_configured <= 1'b1;
+          core_enable <= hold_enable;
+        end
       end else if (!config_request_core) begin
         config_acknowledge <= 1'b0;
       end
@@ -169,8 +174,9 @@ module cfe_crossing (
   end
 
   // Abort detection, one cycle after the capture. A core that has been
-  // reset takes the first count it receives without an abort.
-  reg        abort_synced;
+  // reset takes the first bundle it receives as the reference for the abort
+  // count and uses its other fields from the second bundle on, which the
+  // fabric side always loads after the core's release.
   reg  [1:0] abort_held;
   wire [1:0] abort_reference = captured_config_fresh ? 2'd0 : abort_held;
 
@@ -279,8 +285,23 @@ module cfe_crossing (
     .q     (status_request_fabric)
   );
 
+  // Core reset level. READY and TILE_ACTIVE fall with it, because a core in
+  // reset sends no bundle that could clear them, and the captured copies are
+  // cleared while it is low.
+  wire configured_fabric;
+
+  cfe_sync #(
+    .RESET_VALUE (1'b0)
+  ) u_configured_sync (
+    .clk   (hclk),
+    .reset (fabric_reset),
+    .d     (core_configured),
+    .q     (configured_fabric)
+  );
+
   wire       status_capture = hresetn & status_request_fabric & ~status_acknowledge;
   reg        status_captured;
+  reg        error_synced;
   reg        captured_ready;
   reg        captured_tile_active;
   reg  [1:0] captured_error_count;
@@ -297,11 +318,21 @@ module cfe_crossing (
       status_captured <= status_capture;
       if (status_capture) begin
         status_acknowledge <= 1'b1;
-        captured_ready <= hold_ready;
-        captured_tile_active <= hold_tile_active;
-        fabric_tile_count <= hold_tile_count;
+        // The first bundle after a fabric reset may have been loaded before
+        // the release; it only sets the framing-error reference
+        // (error_synced low).
+        if (error_synced) begin
+          captured_ready <= hold_ready;
+          captured_tile_active <= hold_tile_active;
+          fabric_tile_count <= hold_tile_count;
+        end
       end else if (!status_request_fabric) begin
         status_acknowledge <= 1'b0;
+      end
+      // A copy taken before a core reset never shows after its release.
+      if (!configured_fabric) begin
+        captured_ready <= 1'b0;
+        captured_tile_active <= 1'b0;
       end
     end
   end
@@ -313,8 +344,9 @@ module cfe_crossing (
     end
   end
 
-  // Framing error detection, one cycle after the capture
-  reg        error_synced;
+  // Framing error detection, one cycle after the capture. A fabric side
+  // that has been reset takes the first bundle it receives as the reference
+  // for the error count and uses its other fields from the second bundle on.
   reg  [1:0] error_held;
   wire [1:0] error_reference = captured_status_fresh ? 2'd0 : error_held;
 
@@ -335,19 +367,6 @@ module cfe_crossing (
       error_held <= captured_error_count;
     end
   end
-
-  // Core reset level. READY and TILE_ACTIVE fall with it, because a core in
-  // reset sends no bundle that could clear them.
-  wire configured_fabric;
-
-  cfe_sync #(
-    .RESET_VALUE (1'b0)
-  ) u_configured_sync (
-    .clk   (hclk),
-    .reset (fabric_reset),
-    .d     (core_configured),
-    .q     (configured_fabric)
-  );
 
   assign fabric_ready = captured_ready & configured_fabric;
   assign fabric_tile_active = captured_tile_active & configured_fabric;

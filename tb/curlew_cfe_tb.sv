@@ -1136,7 +1136,10 @@ module curlew_cfe_tb;
   // In test mode rst_n drives the core reset directly: the core runs on with
   // rst_n high, the reset acts at the first clk edge after rst_n falls (the
   // monitor then takes the first stage), and iq_ready is back after the
-  // fourth edge after it rises, two edges ahead of the synchronized path.
+  // 20th to 24th edge after it rises, two edges ahead of the synchronized
+  // path: the core takes the first bundle after its release only as the
+  // abort reference and its configuration from the second, one handshake
+  // later, which the hclk phase spreads over four edges.
   task automatic test_mode_reset();
     longint start;
     step("test_mode raised with rst_n high");
@@ -1153,10 +1156,10 @@ module curlew_cfe_tb;
     step("core reset in test mode");
     core_reset(16);
     watch_ready_rise = 1'b1;
-    clk_cycles(40);
-    if (watch_ready_rise) fail("iq_ready still low 40 cycles after a core reset in test mode");
-    if (ready_rise_cycle - release_cycle > 4)
-      fail($sformatf("iq_ready rose at clk edge %0d after rst_n in test mode, expected edge 4",
+    clk_cycles(60);
+    if (watch_ready_rise) fail("iq_ready still low 60 cycles after a core reset in test mode");
+    if (ready_rise_cycle - release_cycle < 20 || ready_rise_cycle - release_cycle > 24)
+      fail($sformatf("iq_ready rose at clk edge %0d after rst_n in test mode, expected edge 20 to 24",
                      ready_rise_cycle - release_cycle));
     await_register(TILE_COUNT_ADDRESS, 0, "TILE_COUNT after a core reset in test mode");
     expect_status(STATUS_READY, "STATUS after a core reset in test mode");

@@ -235,14 +235,15 @@ set access_nets {}
 foreach line [split [read $access_file] \n] {
   set name [string trim $line]
   if {$name eq "" || [string index $name 0] eq "#"} continue
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    utl::error FLW 781 "No net $name of eco/access_nets.txt in the routed base."
+  set iterm [$block findITerm $name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    utl::error FLW 781 "No connected pin $name of eco/access_nets.txt in the routed base."
   }
+  set net [$iterm getNet]
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-  lappend access_nets $name
+  lappend access_nets [$net getName]
 }
 close $access_file
 tee -variable log [list detailed_route -output_drc $reports/port_chains_drc.rpt \
