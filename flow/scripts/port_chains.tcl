@@ -82,14 +82,32 @@ if {![file exists $before_spef]} {
   utl::error FLW 779 "[file tail $before_spef] is missing; the extract step writes it."
 }
 
+# The worst of the paths that find_timing_paths returns, one for each path
+# group (the first is not the worst: the scenes hold both modes' groups)
+proc worst_path {paths} {
+  set worst ""
+  foreach path $paths {
+    if {$worst eq "" || [get_property $path slack] < [get_property $worst slack]} {
+      set worst $path
+    }
+  }
+  return $worst
+}
+
 # Worst slack in ps of one check from an input port, "" where it has no path
 proc port_slack {port side scene} {
-  set paths [find_timing_paths -from [get_ports $port] -path_delay $side -scenes $scene \
-               -group_path_count 1]
-  if {[llength $paths] == 0} {
+  set path [worst_path [find_timing_paths -from [get_ports $port] -path_delay $side \
+              -scenes $scene -group_path_count 1]]
+  if {$path eq ""} {
     return ""
   }
-  expr {[get_property [lindex $paths 0] slack]}
+  expr {[get_property $path slack]}
+}
+
+# Worst slack in ps of one check over the whole block
+proc block_slack {side scene} {
+  get_property [worst_path [find_timing_paths -path_delay $side -scenes $scene \
+    -group_path_count 1]] slack
 }
 
 # The four checks in port_groups.tcl's order: setup and hold at SS, at FF
@@ -107,8 +125,8 @@ proc figures_text {figures} {
 # lists its pins from the end). Hold repair names its buffers hold<N>. A
 # buffer on the hold path alone would take hold away and give no setup.
 proc path_insts {port side scene} {
-  set path [[lindex [find_timing_paths -from [get_ports $port] -path_delay $side -scenes $scene \
-                       -group_path_count 1] 0] path]
+  set path [[worst_path [find_timing_paths -from [get_ports $port] -path_delay $side \
+                          -scenes $scene -group_path_count 1]] path]
   set insts {}
   foreach pin [$path pins] {
     set db_pin [sta::sta_to_db_pin $pin]
@@ -133,8 +151,7 @@ proc hold_chain {port} {
 }
 
 read_parasitics $before_spef
-set before_setup [get_property [lindex [find_timing_paths -path_delay max -scenes slow \
-  -group_path_count 1] 0] slack]
+set before_setup [block_slack max slow]
 
 # ----------------------------------------------------------------------------
 # Choice of inputs
@@ -264,13 +281,8 @@ write_db $build/5_2_chains.odb
 
 extract_to $after_spef
 read_parasitics $after_spef
-set after_setup [get_property [lindex [find_timing_paths -path_delay max -scenes slow \
-  -group_path_count 1] 0] slack]
-set hold_after {}
-foreach scene {slow fast} {
-  lappend hold_after [get_property [lindex [find_timing_paths -path_delay min -scenes $scene \
-    -group_path_count 1] 0] slack]
-}
+set after_setup [block_slack max slow]
+set hold_after [list [block_slack min slow] [block_slack min fast]]
 
 set report [open $reports/port_chains.rpt w]
 puts $report "Hold buffers taken off input chains: [llength $chosen] (both corners timed in one session, ps)"
