@@ -593,7 +593,8 @@ set access_nets {}
 foreach line [split [read $access_file] \n] {
   set name [string trim $line]
   if {$name eq "" || [string index $name 0] eq "#"} continue
-  set iterm [$block findITerm $name]
+  # The database keeps the brackets of flattened names escaped
+  set iterm [$block findITerm [string map {\[ \\\[ \] \\\]} $name]]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
     utl::error FLW 629 "No connected pin $name of eco/access_nets.txt in the base."
   }
