@@ -9,7 +9,7 @@ FLOW_SDC    := $(firstword $(wildcard constraints/$(DESIGN)_flow.sdc) constraint
 FLOW_HOME   ?= /opt/orfs/flow
 PYTHON_EXE  ?= /opt/eda/bin/python3
 NUM_CORES   := 6
-ROUTE_CORES := 8
+ROUTE_CORES := 11
 SIGNOFF_CFG := signoff/$(DESIGN).toml
 OWN_CHECKS  := check-utilization check-m7-tracks check-clock-slew check-clock-tree \
                check-scan-shift check-four-state

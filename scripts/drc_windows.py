@@ -16,8 +16,9 @@ except ImportError:
 
 # Sign-off cuts the die into a grid of windows about 10 um on a side and
 # runs the deck on a sample of them, one GDS clip each. A clip holds every
-# shape that touches its window, so the window is the grid square under
-# the clip's centre.
+# shape that touches its window, so the window is the one grid square that
+# all of its shapes touch. Shapes of neighbouring cells that only reach the
+# window make the median of their centres fall outside it at times.
 COLUMNS = 24
 ROWS = 16
 
@@ -27,25 +28,29 @@ def window_of(clip):
     layout.read(str(clip))
     top = layout.top_cell()
     die = top.dbbox()
+    width = die.width() / COLUMNS
+    height = die.height() / ROWS
 
-    # Straps and the die's outline run far beyond the window and are left
-    # out; the median of the other shapes' centres lies inside it.
-    reach = 12.0 / layout.dbu
-    xs = []
-    ys = []
+    columns = [0, COLUMNS - 1]
+    rows = [0, ROWS - 1]
+    shapes = 0
     for index in layout.layer_indexes():
         for shape in top.begin_shapes_rec(index).each():
             bounds = shape.shape().bbox().transformed(shape.trans())
-            if bounds.width() < reach and bounds.height() < reach:
-                xs.append(bounds.center().x * layout.dbu)
-                ys.append(bounds.center().y * layout.dbu)
-    if not xs:
-        raise ValueError(f"{clip} holds no shape of the window's size")
-    x = sorted(xs)[len(xs) // 2]
-    y = sorted(ys)[len(ys) // 2]
-    column = min(COLUMNS - 1, int(x / (die.width() / COLUMNS)))
-    row = min(ROWS - 1, int(y / (die.height() / ROWS)))
-    return column, row
+            if bounds.empty():
+                continue
+            shapes += 1
+            columns = [max(columns[0], int(bounds.left * layout.dbu / width)),
+                       min(columns[1], int(bounds.right * layout.dbu / width))]
+            rows = [max(rows[0], int(bounds.bottom * layout.dbu / height)),
+                    min(rows[1], int(bounds.top * layout.dbu / height))]
+    if shapes == 0:
+        raise ValueError(f"{clip} holds no shape")
+    if columns[0] > columns[1] or rows[0] > rows[1]:
+        raise ValueError(f"{clip}: no grid square touches all of its shapes")
+    if columns[0] != columns[1] or rows[0] != rows[1]:
+        raise ValueError(f"{clip}: its shapes all touch columns {columns} and rows {rows}")
+    return columns[0], rows[0]
 
 
 def markers(violations):

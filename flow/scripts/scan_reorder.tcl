@@ -134,8 +134,15 @@ proc scan_offset {flop} {
     expr {abs($time - [dict get $::scan_aim $clock])}
 }
 
-# First flop: of the 32 nearest the scan input, the one closest in arrival
+# First flop: of the 32 nearest the scan input, the one closest in arrival.
+# A chain's only flop that can end it is never taken, because a flop given
+# by another chain for its end can also be the one closest in arrival
+# (run 023 stopped so).
 proc scan_head {flops start} {
+    set tails [scan_reset_flops $flops]
+    if {[llength $tails] == 1} {
+        set flops [lsearch -all -inline -exact -not $flops [lindex $tails 0]]
+    }
     set near [lrange [lsort -real -index 1 [lmap flop $flops {
         lassign [scan_center $flop] x y
         list $flop [expr {abs($x - [lindex $start 0]) + abs($y - [lindex $start 1])}]
@@ -237,7 +244,9 @@ proc scan_leaf_order {flops start} {
 
     set last [scan_tail $order]
     if {$last eq ""} {
-        error "scan_reorder: a chain holds no flop that reset loads, other than first stages"
+        error "scan_reorder: a chain of [llength $order] flops from [[lindex $order 0] getName]\
+            holds no flop that reset loads, other than first stages and its first flop\
+            ([llength [scan_reset_flops $order]] in all)"
     }
     set index [lsearch -exact $order $last]
     set order [lreplace $order $index $index]
