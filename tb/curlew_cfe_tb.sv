@@ -61,6 +61,7 @@ module curlew_cfe_tb;
   localparam int SWEEP_TRIALS       = 24;
   localparam int SWEEP_SPACING      = 120;
   localparam int TILE_TRIALS        = 15;
+  localparam int STALE_F_DEMOD      = 41237;
   localparam longint NEVER          = 64'h7FFF_FFFF_FFFF_FFFF;
 
   // ==========================================================================
@@ -941,6 +942,46 @@ module curlew_cfe_tb;
     while (!core_reset_acting()) @(posedge clk);
   endtask
 
+  // Holds rst_n low for LENGTH clk cycles and applies a set while the core is
+  // in reset: a write of FIELD_ADDRESS (none if it is CTRL), then CTRL, timed
+  // so that the CTRL write ends about AFTER_NS after rst_n fell. The fabric
+  // side has loaded its next bundle within 5 hclk cycles of the reset acting,
+  // so the write must end later than that. Returns once rst_n has risen.
+  task automatic apply_in_core_reset(input int length, input real after_ns, input logic [7:0] field_address,
+                                     input logic [31:0] field_value, input logic [31:0] control,
+                                     output realtime apply_time);
+    realtime fall_time;
+    longint  acting_hcycle;
+    int      first;
+    int      last;
+    int      transfers;
+
+    transfers = field_address == CTRL_ADDRESS ? 1 : 2;
+    fork
+      core_reset(length);
+    join_none
+    @(negedge rst_n);
+    fall_time = $realtime;
+    await_core_reset_acting();
+    acting_hcycle = hcycle;
+    while ($realtime < fall_time + after_ns - (transfers + 3) * hclk_period) @(posedge hclk);
+
+    bus_lock();
+    first = pushed;
+    if (transfers == 2) void'(push(1'b1, field_address, field_value));
+    last = push(1'b1, CTRL_ADDRESS, control);
+    wait_done(last);
+    bus_unlock();
+    apply_time = $realtime;
+    for (int i = first; i <= last; i++) check_response(i, 1'b0, "write during a core reset");
+    if (!core_reset_acting() || rst_n !== 1'b0 || queue_hcycle[last % QUEUE_LIMIT] < acting_hcycle + 8)
+      fail("bench: the write did not end inside the core reset, 8 hclk cycles or more after it acted");
+    step($sformatf("CTRL %08h ended %0.1f ns after rst_n fell (%0d hclk cycles after the reset acted), %0.1f ns before it rises",
+                   control, apply_time - fall_time, queue_hcycle[last % QUEUE_LIMIT] - acting_hcycle,
+                   fall_time + length * clk_period - apply_time));
+    while (rst_n !== 1'b1) @(posedge clk);
+  endtask
+
   // Waits for the stream to run out, then for every expected pixel and a
   // quiet spell, and checks that nothing is missing.
   task automatic finish_traffic(input int drain_limit = 40000);
@@ -1340,6 +1381,7 @@ module curlew_cfe_tb;
     bit          old_outcome;
     string       difference;
     logic [31:0] status;
+    realtime     apply_time;
 
     load_case("workload", first);
     tile = first + 3;
@@ -1478,6 +1520,22 @@ module curlew_cfe_tb;
       if (status[8]) clear_framing_error();
     end
     capture_on = 1'b0;
+
+    // F_DEMOD applied during a long core reset
+    tile = first + 2;
+    apply_configuration(seg_ensemble[tile], STALE_F_DEMOD, seg_power_floor[tile], seg_power_ceiling[tile]);
+    hclk_cycles(CONFIGURATION_HCLK + 8);
+    item = queue_item(tile, MODE_NONE, 0, 1000);
+    item_gate[item] = 0;
+    await_item_done(item);
+    item = queue_item(tile);
+    apply_in_core_reset(159, 63.5, F_DEMOD_ADDRESS, seg_f_demod[tile], CTRL_ENABLE | CTRL_APPLY, apply_time);
+    item_gate[item] = 0;
+    await_first_beat(item);
+    if ($realtime - apply_time < CONFIGURATION_HCLK * hclk_period)
+      fail("bench: the tile's first beat was taken less than 32 hclk cycles after the APPLY");
+    finish_traffic();
+    await_register(TILE_COUNT_ADDRESS, 1, "TILE_COUNT after the tile that followed the reset");
   endtask
 
   // ==========================================================================
@@ -1719,6 +1777,59 @@ module curlew_cfe_tb;
   // Run: ensemble
   // ==========================================================================
 
+  // ENSEMBLE 9 is applied well inside a core reset of 380 cycles, and from
+  // the release the source offers nine pulses made of workload tile 0 (pulses
+  // 0, 1, 1, 2 to 7), with iq_last on beat 9 x 4096 - 1. The model gives no
+  // pixels for this tile, so only its framing is checked: no pixel before the
+  // ninth pulse, every pixel of the tile with FIRST and LAST in place, no
+  // framing error and one more complete tile.
+  task automatic ensemble_in_core_reset();
+    int          workload;
+    int          tile;
+    int          item;
+    int          pulses [3];
+    int          pixels;
+    longint      final_pulse_cycle;
+    realtime     apply_time;
+    logic [47:0] word;
+
+    load_case("workload", workload);
+    tile = workload;
+    apply_segment(tile);
+    hclk_cycles(CONFIGURATION_HCLK + 8);
+    item = queue_item(tile, MODE_NONE, 0, 1000);
+    item_gate[item] = 0;
+    await_item_done(item);
+
+    pulses[0] = queue_item(tile, MODE_CAPTURE, 0, BEATS_PER_PULSE);
+    pulses[1] = queue_item(tile, MODE_CAPTURE, BEATS_PER_PULSE, 2 * BEATS_PER_PULSE);
+    pulses[2] = queue_item(tile, MODE_CAPTURE, BEATS_PER_PULSE);
+    sb_item = item_count;
+    capture_count = 0;
+    capture_on = 1'b1;
+    apply_in_core_reset(380, 100.0, ENSEMBLE_ADDRESS, 9, CTRL_ENABLE | CTRL_APPLY, apply_time);
+    for (int i = 0; i < 3; i++) item_gate[pulses[i]] = 0;
+    await_beat(pulses[2], item_end[pulses[2]] - BEATS_PER_PULSE);
+    final_pulse_cycle = cycle;
+    await_item_done(pulses[2]);
+    clk_cycles(600);
+    capture_on = 1'b0;
+
+    pixels = seg_pixel_count[tile];
+    if (capture_count > 0 && capture_cycle[0] < final_pulse_cycle)
+      fail($sformatf("ENSEMBLE 9 applied during a core reset: pixel 0 left at cycle %0d, before the ninth pulse began at %0d",
+                     capture_cycle[0], final_pulse_cycle));
+    if (capture_count != pixels)
+      fail($sformatf("ENSEMBLE 9 applied during a core reset: %0d pixels, expected %0d", capture_count, pixels));
+    for (int i = 0; i < pixels; i++) begin
+      word = capture_word[i];
+      if (word[40] !== (i == 0) || word[41] !== (i == pixels - 1))
+        fail($sformatf("ENSEMBLE 9 tile pixel %0d: %s has FIRST or LAST out of place", i, hex48(word)));
+    end
+    expect_register(STATUS_ADDRESS, 32'd0, "FRAMING_ERROR after the ENSEMBLE 9 tile", STATUS_FRAMING_ERROR);
+    await_register(TILE_COUNT_ADDRESS, 1, "TILE_COUNT after the ENSEMBLE 9 tile");
+  endtask
+
   task automatic run_ensemble();
     int first;
 
@@ -1753,6 +1864,8 @@ module curlew_cfe_tb;
     join_none
     finish_traffic();
     expect_register(TILE_COUNT_ADDRESS, 1, "TILE_COUNT after the E = 64 tile");
+
+    ensemble_in_core_reset();
   endtask
 
   // ==========================================================================
@@ -1789,6 +1902,7 @@ module curlew_cfe_tb;
     int          c;
     logic [31:0] value;
     longint      start;
+    realtime     apply_time;
 
     load_case("workload", first);
 
@@ -1882,6 +1996,26 @@ module curlew_cfe_tb;
     await_item_done(c);
     hclk_cycles(60);
     expect_status(STATUS_READY, "STATUS after beats dropped while waiting for iq_first");
+    finish_traffic();
+
+    // ENABLE applied as 0 during a long core reset
+    a = queue_item(first, MODE_NONE, 0, 1000);
+    item_gate[a] = 0;
+    await_item_done(a);
+    b = queue_item(first, MODE_NONE, 0, 600);
+    apply_in_core_reset(381, 94.0, CTRL_ADDRESS, CTRL_APPLY, CTRL_APPLY, apply_time);
+    item_gate[b] = 0;
+    start = cycle;
+    while (cycle < start + 400) begin
+      @(posedge clk);
+      if (iq_ready !== 1'b0)
+        fail($sformatf("iq_ready high %0d cycles after rst_n rose, with ENABLE applied as 0 during the reset",
+                       cycle - start));
+    end
+    if (item_first_cycle[b] >= 0) fail("a beat was taken after a core reset with ENABLE applied as 0 during it");
+    expect_status(STATUS_READY, "STATUS after a core reset with ENABLE applied as 0");
+    write_register(CTRL_ADDRESS, CTRL_ENABLE | CTRL_APPLY);
+    await_item_done(b);
     finish_traffic();
   endtask
 
