@@ -61,6 +61,8 @@ module curlew_cfe_tb;
   localparam int SWEEP_TRIALS       = 24;
   localparam int SWEEP_SPACING      = 120;
   localparam int TILE_TRIALS        = 15;
+  localparam int STATUS_POLLS       = 128;
+  localparam int FABRIC_POLLS       = 80;
   localparam int STALE_F_DEMOD      = 41237;
   localparam longint NEVER          = 64'h7FFF_FFFF_FFFF_FFFF;
 
@@ -1207,9 +1209,66 @@ module curlew_cfe_tb;
     test_mode = 1'b0;
   endtask
 
+  // Cuts ITEM in a middle pulse with a core reset of minimum length and reads
+  // STATUS in every hclk cycle meanwhile. The next 600 beats of the cut tile
+  // carry no iq_first and are dropped, so TILE_ACTIVE stays 0, and READY
+  // rises once from the third hclk edge after the reset acts.
+  task automatic status_across_core_reset(input int item);
+    int          first;
+    int          slot;
+    longint      acting_hcycle;
+    longint      rise_hcycle;
+    logic [31:0] status;
+    bit          window;
+    bit          ready;
+
+    await_beat(item, 2 * BEATS_PER_PULSE + int'($urandom_range(2000)));
+    step($sformatf("core reset in item %0d at beat %0d with STATUS read in every hclk cycle", item, play_offset));
+    bus_lock();
+    first = pushed;
+    for (int i = 0; i < STATUS_POLLS; i++) void'(push(1'b0, STATUS_ADDRESS, 32'd0));
+    fork
+      core_reset(16);
+    join_none
+    await_core_reset_acting();
+    acting_hcycle = hcycle;
+    while (rst_n !== 1'b1 || core_reset_acting()) @(posedge clk);
+    await_beat(item, play_offset + 600);
+    skip_after = 1'b1;
+    wait_done(first + STATUS_POLLS - 1);
+    bus_unlock();
+
+    window = 1'b0;
+    ready = 1'b0;
+    rise_hcycle = -1;
+    for (int i = 0; i < STATUS_POLLS; i++) begin
+      slot = (first + i) % QUEUE_LIMIT;
+      check_response(first + i, 1'b0, "STATUS read across a core reset");
+      status = queue_rdata[slot];
+      if (queue_hcycle[slot] >= acting_hcycle + 4) begin
+        if (status[1])
+          fail($sformatf("STATUS reads %08h %0d hclk cycles after a core reset acted in a tile, TILE_ACTIVE must stay 0",
+                         status, queue_hcycle[slot] - acting_hcycle));
+        if (!window && status[0])
+          fail($sformatf("STATUS reads %08h %0d hclk cycles after a core reset acted, READY must read 0",
+                         status, queue_hcycle[slot] - acting_hcycle));
+        if (ready && !status[0])
+          fail($sformatf("STATUS reads %08h %0d hclk cycles after a core reset acted, READY fell again after rising at %0d",
+                         status, queue_hcycle[slot] - acting_hcycle, rise_hcycle - acting_hcycle));
+        if (!ready && status[0]) rise_hcycle = queue_hcycle[slot];
+        window = 1'b1;
+        ready = status[0];
+      end
+    end
+    if (!ready)
+      fail($sformatf("READY still 0 %0d hclk cycles after a core reset acted", queue_hcycle[slot] - acting_hcycle));
+    if (!failed) step($sformatf("READY rose once, %0d hclk cycles after the reset acted", rise_hcycle - acting_hcycle));
+  endtask
+
   task automatic run_core_reset();
     int first;
     int items [6];
+    int cut;
 
     load_case("workload", first);
     items[0] = queue_item(first + 0, MODE_NONE);
@@ -1247,6 +1306,14 @@ module curlew_cfe_tb;
     expect_status(STATUS_READY, "STATUS at the end");
     if (item_pixels[items[4]] == 0) $display("note: the final-pulse cut left no pixel");
 
+    // STATUS in every hclk cycle across a reset in a middle pulse
+    cut = queue_item(first + 2, MODE_NONE);
+    apply_segment(first + 2, cut);
+    status_across_core_reset(cut);
+    await_item_done(cut);
+    await_register(TILE_COUNT_ADDRESS, 0, "TILE_COUNT after a core reset");
+    expect_status(STATUS_READY, "STATUS after the dropped beats of a cut tile");
+
     test_mode_reset();
   endtask
 
@@ -1261,6 +1328,58 @@ module curlew_cfe_tb;
     expect_register(F_DEMOD_ADDRESS, DEFAULT_F_DEMOD, what);
     expect_register(POWER_FLOOR_ADDRESS, DEFAULT_POWER_FLOOR, what);
     expect_register(POWER_CEILING_ADDRESS, DEFAULT_POWER_CEILING, what);
+  endtask
+
+  // Holds hresetn low for 706 hclk cycles from the current beat of ITEM,
+  // which ends during the reset, and reads STATUS and TILE_COUNT in turn in
+  // every hclk cycle from the release on. COUNT tiles had completed before
+  // ITEM, and the core's status bundle held through the reset still carries
+  // that count and TILE_ACTIVE, which no read may show.
+  task automatic long_fabric_reset(input int item, input int count);
+    int          first;
+    int          slot;
+    longint      start_cycle;
+    logic [31:0] value;
+    bit          current;
+
+    bus_lock();
+    first = pushed;
+    for (int i = 0; i < FABRIC_POLLS; i++) void'(push(1'b0, i % 2 == 0 ? STATUS_ADDRESS : TILE_COUNT_ADDRESS, 32'd0));
+    fork
+      fabric_reset(706);
+    join_none
+    while (hresetn !== 1'b0) @(posedge hclk);
+    start_cycle = cycle;
+    while (hresetn !== 1'b1) @(posedge hclk);
+    wait_done(first + FABRIC_POLLS - 1);
+    bus_unlock();
+    if (item_last_cycle[item] < start_cycle)
+      fail("bench: the tile did not end while hresetn was low");
+
+    current = 1'b0;
+    for (int i = 0; i < FABRIC_POLLS; i++) begin
+      slot = (first + i) % QUEUE_LIMIT;
+      check_response(first + i, 1'b0, "read after a long fabric reset");
+      value = queue_rdata[slot];
+      if (i % 2 == 0) begin
+        if ((value & (STATUS_TILE_ACTIVE | STATUS_FRAMING_ERROR)) !== 32'd0)
+          fail($sformatf("STATUS reads %08h in hclk cycle %0d after a fabric reset that spanned the end of a tile",
+                         value, queue_hcycle[slot] - fabric_release_hcycle));
+      end
+      else begin
+        if (value !== 32'd0 && value !== count + 1)
+          fail($sformatf("TILE_COUNT reads %0d in hclk cycle %0d after a fabric reset, expected 0 or %0d",
+                         value, queue_hcycle[slot] - fabric_release_hcycle, count + 1));
+        if (current && value === 32'd0)
+          fail($sformatf("TILE_COUNT fell back to 0 in hclk cycle %0d after a fabric reset",
+                         queue_hcycle[slot] - fabric_release_hcycle));
+        if (!failed && !current && value !== 32'd0)
+          step($sformatf("TILE_COUNT reads %0d from hclk cycle %0d after the release", value,
+                         queue_hcycle[slot] - fabric_release_hcycle));
+        current = current || value !== 32'd0;
+      end
+    end
+    if (!current) fail($sformatf("TILE_COUNT still 0 %0d hclk cycles after a fabric reset", FABRIC_POLLS));
   endtask
 
   task automatic run_fabric_reset();
@@ -1341,6 +1460,10 @@ module curlew_cfe_tb;
     expect_status(STATUS_READY, "STATUS after an abort in the first cycle after a fabric reset");
     apply_segment(item_segment[items[4]], items[4]);
     skip_after = 1'b1;
+
+    // long fabric reset across the end of the last tile
+    await_beat(items[4], item_end[items[4]] - 290);
+    long_fabric_reset(items[4], 2);
 
     finish_traffic();
     await_register(TILE_COUNT_ADDRESS, 3, "TILE_COUNT at the end");
