@@ -61,6 +61,9 @@ module curlew_cfe_tb;
   localparam int SWEEP_TRIALS       = 24;
   localparam int SWEEP_SPACING      = 120;
   localparam int TILE_TRIALS        = 15;
+  localparam int STATUS_POLLS       = 128;
+  localparam int FABRIC_POLLS       = 80;
+  localparam int STALE_F_DEMOD      = 41237;
   localparam longint NEVER          = 64'h7FFF_FFFF_FFFF_FFFF;
 
   // ==========================================================================
@@ -941,6 +944,46 @@ module curlew_cfe_tb;
     while (!core_reset_acting()) @(posedge clk);
   endtask
 
+  // Holds rst_n low for LENGTH clk cycles and applies a set while the core is
+  // in reset: a write of FIELD_ADDRESS (none if it is CTRL), then CTRL, timed
+  // so that the CTRL write ends about AFTER_NS after rst_n fell. The fabric
+  // side has loaded its next bundle within 5 hclk cycles of the reset acting,
+  // so the write must end later than that. Returns once rst_n has risen.
+  task automatic apply_in_core_reset(input int length, input real after_ns, input logic [7:0] field_address,
+                                     input logic [31:0] field_value, input logic [31:0] control,
+                                     output realtime apply_time);
+    realtime fall_time;
+    longint  acting_hcycle;
+    int      first;
+    int      last;
+    int      transfers;
+
+    transfers = field_address == CTRL_ADDRESS ? 1 : 2;
+    fork
+      core_reset(length);
+    join_none
+    @(negedge rst_n);
+    fall_time = $realtime;
+    await_core_reset_acting();
+    acting_hcycle = hcycle;
+    while ($realtime < fall_time + after_ns - (transfers + 3) * hclk_period) @(posedge hclk);
+
+    bus_lock();
+    first = pushed;
+    if (transfers == 2) void'(push(1'b1, field_address, field_value));
+    last = push(1'b1, CTRL_ADDRESS, control);
+    wait_done(last);
+    bus_unlock();
+    apply_time = $realtime;
+    for (int i = first; i <= last; i++) check_response(i, 1'b0, "write during a core reset");
+    if (!core_reset_acting() || rst_n !== 1'b0 || queue_hcycle[last % QUEUE_LIMIT] < acting_hcycle + 8)
+      fail("bench: the write did not end inside the core reset, 8 hclk cycles or more after it acted");
+    step($sformatf("CTRL %08h ended %0.1f ns after rst_n fell (%0d hclk cycles after the reset acted), %0.1f ns before it rises",
+                   control, apply_time - fall_time, queue_hcycle[last % QUEUE_LIMIT] - acting_hcycle,
+                   fall_time + length * clk_period - apply_time));
+    while (rst_n !== 1'b1) @(posedge clk);
+  endtask
+
   // Waits for the stream to run out, then for every expected pixel and a
   // quiet spell, and checks that nothing is missing.
   task automatic finish_traffic(input int drain_limit = 40000);
@@ -1166,9 +1209,66 @@ module curlew_cfe_tb;
     test_mode = 1'b0;
   endtask
 
+  // Cuts ITEM in a middle pulse with a core reset of minimum length and reads
+  // STATUS in every hclk cycle meanwhile. The next 600 beats of the cut tile
+  // carry no iq_first and are dropped, so TILE_ACTIVE stays 0, and READY
+  // rises once from the third hclk edge after the reset acts.
+  task automatic status_across_core_reset(input int item);
+    int          first;
+    int          slot;
+    longint      acting_hcycle;
+    longint      rise_hcycle;
+    logic [31:0] status;
+    bit          window;
+    bit          ready;
+
+    await_beat(item, 2 * BEATS_PER_PULSE + int'($urandom_range(2000)));
+    step($sformatf("core reset in item %0d at beat %0d with STATUS read in every hclk cycle", item, play_offset));
+    bus_lock();
+    first = pushed;
+    for (int i = 0; i < STATUS_POLLS; i++) void'(push(1'b0, STATUS_ADDRESS, 32'd0));
+    fork
+      core_reset(16);
+    join_none
+    await_core_reset_acting();
+    acting_hcycle = hcycle;
+    while (rst_n !== 1'b1 || core_reset_acting()) @(posedge clk);
+    await_beat(item, play_offset + 600);
+    skip_after = 1'b1;
+    wait_done(first + STATUS_POLLS - 1);
+    bus_unlock();
+
+    window = 1'b0;
+    ready = 1'b0;
+    rise_hcycle = -1;
+    for (int i = 0; i < STATUS_POLLS; i++) begin
+      slot = (first + i) % QUEUE_LIMIT;
+      check_response(first + i, 1'b0, "STATUS read across a core reset");
+      status = queue_rdata[slot];
+      if (queue_hcycle[slot] >= acting_hcycle + 4) begin
+        if (status[1])
+          fail($sformatf("STATUS reads %08h %0d hclk cycles after a core reset acted in a tile, TILE_ACTIVE must stay 0",
+                         status, queue_hcycle[slot] - acting_hcycle));
+        if (!window && status[0])
+          fail($sformatf("STATUS reads %08h %0d hclk cycles after a core reset acted, READY must read 0",
+                         status, queue_hcycle[slot] - acting_hcycle));
+        if (ready && !status[0])
+          fail($sformatf("STATUS reads %08h %0d hclk cycles after a core reset acted, READY fell again after rising at %0d",
+                         status, queue_hcycle[slot] - acting_hcycle, rise_hcycle - acting_hcycle));
+        if (!ready && status[0]) rise_hcycle = queue_hcycle[slot];
+        window = 1'b1;
+        ready = status[0];
+      end
+    end
+    if (!ready)
+      fail($sformatf("READY still 0 %0d hclk cycles after a core reset acted", queue_hcycle[slot] - acting_hcycle));
+    if (!failed) step($sformatf("READY rose once, %0d hclk cycles after the reset acted", rise_hcycle - acting_hcycle));
+  endtask
+
   task automatic run_core_reset();
     int first;
     int items [6];
+    int cut;
 
     load_case("workload", first);
     items[0] = queue_item(first + 0, MODE_NONE);
@@ -1206,6 +1306,14 @@ module curlew_cfe_tb;
     expect_status(STATUS_READY, "STATUS at the end");
     if (item_pixels[items[4]] == 0) $display("note: the final-pulse cut left no pixel");
 
+    // STATUS in every hclk cycle across a reset in a middle pulse
+    cut = queue_item(first + 2, MODE_NONE);
+    apply_segment(first + 2, cut);
+    status_across_core_reset(cut);
+    await_item_done(cut);
+    await_register(TILE_COUNT_ADDRESS, 0, "TILE_COUNT after a core reset");
+    expect_status(STATUS_READY, "STATUS after the dropped beats of a cut tile");
+
     test_mode_reset();
   endtask
 
@@ -1220,6 +1328,58 @@ module curlew_cfe_tb;
     expect_register(F_DEMOD_ADDRESS, DEFAULT_F_DEMOD, what);
     expect_register(POWER_FLOOR_ADDRESS, DEFAULT_POWER_FLOOR, what);
     expect_register(POWER_CEILING_ADDRESS, DEFAULT_POWER_CEILING, what);
+  endtask
+
+  // Holds hresetn low for 706 hclk cycles from the current beat of ITEM,
+  // which ends during the reset, and reads STATUS and TILE_COUNT in turn in
+  // every hclk cycle from the release on. COUNT tiles had completed before
+  // ITEM, and the core's status bundle held through the reset still carries
+  // that count and TILE_ACTIVE, which no read may show.
+  task automatic long_fabric_reset(input int item, input int count);
+    int          first;
+    int          slot;
+    longint      start_cycle;
+    logic [31:0] value;
+    bit          current;
+
+    bus_lock();
+    first = pushed;
+    for (int i = 0; i < FABRIC_POLLS; i++) void'(push(1'b0, i % 2 == 0 ? STATUS_ADDRESS : TILE_COUNT_ADDRESS, 32'd0));
+    fork
+      fabric_reset(706);
+    join_none
+    while (hresetn !== 1'b0) @(posedge hclk);
+    start_cycle = cycle;
+    while (hresetn !== 1'b1) @(posedge hclk);
+    wait_done(first + FABRIC_POLLS - 1);
+    bus_unlock();
+    if (item_last_cycle[item] < start_cycle)
+      fail("bench: the tile did not end while hresetn was low");
+
+    current = 1'b0;
+    for (int i = 0; i < FABRIC_POLLS; i++) begin
+      slot = (first + i) % QUEUE_LIMIT;
+      check_response(first + i, 1'b0, "read after a long fabric reset");
+      value = queue_rdata[slot];
+      if (i % 2 == 0) begin
+        if ((value & (STATUS_TILE_ACTIVE | STATUS_FRAMING_ERROR)) !== 32'd0)
+          fail($sformatf("STATUS reads %08h in hclk cycle %0d after a fabric reset that spanned the end of a tile",
+                         value, queue_hcycle[slot] - fabric_release_hcycle));
+      end
+      else begin
+        if (value !== 32'd0 && value !== count + 1)
+          fail($sformatf("TILE_COUNT reads %0d in hclk cycle %0d after a fabric reset, expected 0 or %0d",
+                         value, queue_hcycle[slot] - fabric_release_hcycle, count + 1));
+        if (current && value === 32'd0)
+          fail($sformatf("TILE_COUNT fell back to 0 in hclk cycle %0d after a fabric reset",
+                         queue_hcycle[slot] - fabric_release_hcycle));
+        if (!failed && !current && value !== 32'd0)
+          step($sformatf("TILE_COUNT reads %0d from hclk cycle %0d after the release", value,
+                         queue_hcycle[slot] - fabric_release_hcycle));
+        current = current || value !== 32'd0;
+      end
+    end
+    if (!current) fail($sformatf("TILE_COUNT still 0 %0d hclk cycles after a fabric reset", FABRIC_POLLS));
   endtask
 
   task automatic run_fabric_reset();
@@ -1301,6 +1461,10 @@ module curlew_cfe_tb;
     apply_segment(item_segment[items[4]], items[4]);
     skip_after = 1'b1;
 
+    // long fabric reset across the end of the last tile
+    await_beat(items[4], item_end[items[4]] - 290);
+    long_fabric_reset(items[4], 2);
+
     finish_traffic();
     await_register(TILE_COUNT_ADDRESS, 3, "TILE_COUNT at the end");
     expect_status(STATUS_READY, "STATUS at the end");
@@ -1340,6 +1504,7 @@ module curlew_cfe_tb;
     bit          old_outcome;
     string       difference;
     logic [31:0] status;
+    realtime     apply_time;
 
     load_case("workload", first);
     tile = first + 3;
@@ -1478,6 +1643,22 @@ module curlew_cfe_tb;
       if (status[8]) clear_framing_error();
     end
     capture_on = 1'b0;
+
+    // F_DEMOD applied during a long core reset
+    tile = first + 2;
+    apply_configuration(seg_ensemble[tile], STALE_F_DEMOD, seg_power_floor[tile], seg_power_ceiling[tile]);
+    hclk_cycles(CONFIGURATION_HCLK + 8);
+    item = queue_item(tile, MODE_NONE, 0, 1000);
+    item_gate[item] = 0;
+    await_item_done(item);
+    item = queue_item(tile);
+    apply_in_core_reset(159, 63.5, F_DEMOD_ADDRESS, seg_f_demod[tile], CTRL_ENABLE | CTRL_APPLY, apply_time);
+    item_gate[item] = 0;
+    await_first_beat(item);
+    if ($realtime - apply_time < CONFIGURATION_HCLK * hclk_period)
+      fail("bench: the tile's first beat was taken less than 32 hclk cycles after the APPLY");
+    finish_traffic();
+    await_register(TILE_COUNT_ADDRESS, 1, "TILE_COUNT after the tile that followed the reset");
   endtask
 
   // ==========================================================================
@@ -1719,6 +1900,59 @@ module curlew_cfe_tb;
   // Run: ensemble
   // ==========================================================================
 
+  // ENSEMBLE 9 is applied well inside a core reset of 380 cycles, and from
+  // the release the source offers nine pulses made of workload tile 0 (pulses
+  // 0, 1, 1, 2 to 7), with iq_last on beat 9 x 4096 - 1. The model gives no
+  // pixels for this tile, so only its framing is checked: no pixel before the
+  // ninth pulse, every pixel of the tile with FIRST and LAST in place, no
+  // framing error and one more complete tile.
+  task automatic ensemble_in_core_reset();
+    int          workload;
+    int          tile;
+    int          item;
+    int          pulses [3];
+    int          pixels;
+    longint      final_pulse_cycle;
+    realtime     apply_time;
+    logic [47:0] word;
+
+    load_case("workload", workload);
+    tile = workload;
+    apply_segment(tile);
+    hclk_cycles(CONFIGURATION_HCLK + 8);
+    item = queue_item(tile, MODE_NONE, 0, 1000);
+    item_gate[item] = 0;
+    await_item_done(item);
+
+    pulses[0] = queue_item(tile, MODE_CAPTURE, 0, BEATS_PER_PULSE);
+    pulses[1] = queue_item(tile, MODE_CAPTURE, BEATS_PER_PULSE, 2 * BEATS_PER_PULSE);
+    pulses[2] = queue_item(tile, MODE_CAPTURE, BEATS_PER_PULSE);
+    sb_item = item_count;
+    capture_count = 0;
+    capture_on = 1'b1;
+    apply_in_core_reset(380, 100.0, ENSEMBLE_ADDRESS, 9, CTRL_ENABLE | CTRL_APPLY, apply_time);
+    for (int i = 0; i < 3; i++) item_gate[pulses[i]] = 0;
+    await_beat(pulses[2], item_end[pulses[2]] - BEATS_PER_PULSE);
+    final_pulse_cycle = cycle;
+    await_item_done(pulses[2]);
+    clk_cycles(600);
+    capture_on = 1'b0;
+
+    pixels = seg_pixel_count[tile];
+    if (capture_count > 0 && capture_cycle[0] < final_pulse_cycle)
+      fail($sformatf("ENSEMBLE 9 applied during a core reset: pixel 0 left at cycle %0d, before the ninth pulse began at %0d",
+                     capture_cycle[0], final_pulse_cycle));
+    if (capture_count != pixels)
+      fail($sformatf("ENSEMBLE 9 applied during a core reset: %0d pixels, expected %0d", capture_count, pixels));
+    for (int i = 0; i < pixels; i++) begin
+      word = capture_word[i];
+      if (word[40] !== (i == 0) || word[41] !== (i == pixels - 1))
+        fail($sformatf("ENSEMBLE 9 tile pixel %0d: %s has FIRST or LAST out of place", i, hex48(word)));
+    end
+    expect_register(STATUS_ADDRESS, 32'd0, "FRAMING_ERROR after the ENSEMBLE 9 tile", STATUS_FRAMING_ERROR);
+    await_register(TILE_COUNT_ADDRESS, 1, "TILE_COUNT after the ENSEMBLE 9 tile");
+  endtask
+
   task automatic run_ensemble();
     int first;
 
@@ -1753,6 +1987,8 @@ module curlew_cfe_tb;
     join_none
     finish_traffic();
     expect_register(TILE_COUNT_ADDRESS, 1, "TILE_COUNT after the E = 64 tile");
+
+    ensemble_in_core_reset();
   endtask
 
   // ==========================================================================
@@ -1789,6 +2025,7 @@ module curlew_cfe_tb;
     int          c;
     logic [31:0] value;
     longint      start;
+    realtime     apply_time;
 
     load_case("workload", first);
 
@@ -1882,6 +2119,26 @@ module curlew_cfe_tb;
     await_item_done(c);
     hclk_cycles(60);
     expect_status(STATUS_READY, "STATUS after beats dropped while waiting for iq_first");
+    finish_traffic();
+
+    // ENABLE applied as 0 during a long core reset
+    a = queue_item(first, MODE_NONE, 0, 1000);
+    item_gate[a] = 0;
+    await_item_done(a);
+    b = queue_item(first, MODE_NONE, 0, 600);
+    apply_in_core_reset(381, 94.0, CTRL_ADDRESS, CTRL_APPLY, CTRL_APPLY, apply_time);
+    item_gate[b] = 0;
+    start = cycle;
+    while (cycle < start + 400) begin
+      @(posedge clk);
+      if (iq_ready !== 1'b0)
+        fail($sformatf("iq_ready high %0d cycles after rst_n rose, with ENABLE applied as 0 during the reset",
+                       cycle - start));
+    end
+    if (item_first_cycle[b] >= 0) fail("a beat was taken after a core reset with ENABLE applied as 0 during it");
+    expect_status(STATUS_READY, "STATUS after a core reset with ENABLE applied as 0");
+    write_register(CTRL_ADDRESS, CTRL_ENABLE | CTRL_APPLY);
+    await_item_done(b);
     finish_traffic();
   endtask
 
