@@ -11,5 +11,7 @@
 # routed clean. The stage still takes off
 # the wires of any further net that the router names so, in a new pass.
 # The port-chain stage's first routing on run 021's base stopped so on the
-# same pin (run 022).
+# same pin (run 022), and its first routing on run 023's base on the
+# second pin below, one minute into the router's first pass.
 u_estimator/u_queue/entry[4].early[9]/SE
+u_estimator/u_queue/entry[18].early[0]/D
