@@ -489,7 +489,10 @@ the core, or FRAMING_ERROR in ``STATUS``) for each captured bundle whose
 count differs from the reference, which is zero for a FRESH bundle and the
 count it holds otherwise. FRESH marks the first bundle a side sends after
 its own reset. A receiver that has itself been reset takes the count of the
-first bundle it captures as its own and raises no event. Several aborts
+first bundle it captures as its own and raises no event. It uses none of the
+other fields of that bundle, which may have been loaded before its release,
+and takes them from the second bundle on, which the sender always loads
+after the release. Several aborts
 written before the same bundle load therefore reach the core as one abort,
 with the effect of one.
 
@@ -506,7 +509,10 @@ receiving edges after that load. The table below gives the worst case of
 this count and the largest value seen in RTL simulation, where every
 synchronizer resolves at once. The simulation ran 3,000 apply writes, 1,000
 abort writes and 1,000 of each status event, with the phase between the
-clocks swept in 1 ps steps.
+clocks swept in 1 ps steps. The rows for ``STATUS`` after a fabric reset
+and for ``iq_ready`` after a core reset come from 245 fabric resets and 625
+core resets, with the phase swept in 10 and 20 ps steps, and for
+``iq_ready`` the simulated column gives the earliest and the latest edge.
 
 .. list-table:: Crossing latency
    :header-rows: 1
@@ -544,10 +550,14 @@ clocks swept in 1 ps steps.
      - register defaults in the core
      - 9 ns (4 ``hclk``)
      - 8.0 ns
+   * - first ``hclk`` edge with ``hresetn`` high
+     - READY, TILE_ACTIVE and ``TILE_COUNT`` follow the core
+     - 30 ns (12 ``hclk``)
+     - 25.0 ns
    * - ``rst_n`` rising
-     - configuration in the core
-     - 6 ``clk`` edges
-     - 5 edges
+     - ``iq_ready`` high, with ENABLE applied as 1
+     - 33 ``clk`` edges
+     - 22 to 26 edges
 
 A register update is seen by a read whose address phase is taken at or after
 the edge that makes it. The core's own pipeline adds its cycles before an
@@ -600,15 +610,21 @@ discarded without a framing error.
 =================
 
 The status bundle is loaded on the core side from the core's own state and
-captured on the fabric side every 17 to 28 ns (section 5.3). READY and
-TILE_ACTIVE are forced to 0 in ``STATUS`` while a synchronized copy of the
-core's configured state is low, because a core in reset sends no bundle.
+captured on the fabric side every 17 to 28 ns (section 5.3). While a
+synchronized copy of the core's configured state is low, READY and
+TILE_ACTIVE read 0 in ``STATUS`` and the fabric side clears its copies of
+them, because a core in reset sends no bundle. After a core reset,
+TILE_ACTIVE therefore stays 0 until a tile starts, and READY rises once,
+with a status bundle that the core loads after it has taken its
+configuration (section 8.1). TILE_COUNT keeps the last value received until
+the first status bundle after the release brings the cleared count.
+
 After a fabric reset, READY, TILE_ACTIVE and TILE_COUNT read 0 until the
-first status bundle arrives. With the core out of reset that bundle is
-already waiting, and it is captured at the third ``hclk`` edge with
-``hresetn`` high (the fourth if a synchronizer resolves late). After a core
-reset, TILE_COUNT keeps the last value received until the first status
-bundle after the release brings the cleared count.
+second status bundle after the release arrives, and then follow the core.
+The fabric side takes only the framing error count of the first bundle, as
+its reference (section 5.2), because the core may have loaded that bundle
+before the release. Section 5.3 gives the edge from which a read sees the
+core's state.
 
 8. Resets
 =========
@@ -630,16 +646,22 @@ seen at the ports are as follows.
   the core are lost.
 * STATUS.READY and TILE_ACTIVE read 0 within 3 ``hclk`` cycles of the reset
   taking effect.
-* The configuration bundle that the fabric side holds is captured at the
-  fifth ``clk`` edge after ``rst_n`` rises (the sixth if the reset
-  synchronizer resolves late). From then on the core holds the applied set
-  and ``iq_ready`` follows section 3.4.
+* After the release the core takes the applied set from the second
+  configuration bundle that it captures, which the fabric side loads after
+  the release (section 5.2). A set applied during the reset is therefore
+  used.
+* ``iq_ready`` can first be high after the 22nd ``clk`` edge after
+  ``rst_n`` rises, so a source can transfer a beat at the 23rd edge at the
+  earliest. With ENABLE applied as 1 and the fabric out of reset, it is
+  high after the 26th edge at the latest, or after the 33rd if synchronizers
+  resolve late (section 5.3). From then on ``iq_ready`` follows
+  section 3.4.
 * The slice then discards beats up to the next ``iq_first``.
 * A framing error counted less than one status handshake (28 ns) before the
   reset takes effect may be lost.
-* An abort written while the core is in reset is either lost or carried by
-  the second bundle after the release, within 14 ``hclk`` cycles of it. In
-  the second case it drops a tile that has started by then.
+* An abort written while the core is in reset has no effect. It is either
+  lost or arrives with the applied set before ``iq_ready`` rises, so no tile
+  has started.
 
 8.2 Fabric reset
 ----------------
@@ -659,6 +681,8 @@ used directly as a synchronous reset. It must stay low for at least
   reach the core within 4 ``hclk`` cycles of the release. Their ENABLE is 0,
   so ``iq_ready`` falls and the tile pauses at its current beat until the
   host applies ENABLE again. A fabric reset never aborts or drops a tile.
+* READY, TILE_ACTIVE and ``TILE_COUNT`` read 0 until the second status
+  bundle after the release arrives (section 7).
 * An abort written in the first cycle after the release reaches the core as
   an abort. An abort whose write ends less than one configuration handshake
   (10 ``hclk`` cycles) before the reset takes effect may be lost.
@@ -669,9 +693,9 @@ used directly as a synchronous reset. It must stay low for at least
 ---------------
 
 When both resets are applied, in either order and with any overlap, each
-side comes out of reset as described above. The core receives the registers'
-defaults with its first bundle, so ``iq_ready`` stays low until the host
-applies ENABLE. Both event counts restart from zero, and no abort or framing
+side comes out of reset as described above. Because the default ENABLE is
+0, ``iq_ready`` stays low until the host applies ENABLE after the fabric
+release. Both event counts restart from zero, and no abort or framing
 error is raised by the resets themselves.
 
 8.4 Minimum lengths
