@@ -613,19 +613,23 @@ datasheet, section 8).
      - asynchronous, through a two-stage synchronizer on ``clk``, acting
        and releasing at the third ``clk`` edge
      - 16 ``clk`` cycles
-     - the core takes the configuration at the fifth ``clk`` edge after
-       ``rst_n`` rises (the sixth if the synchronizer resolves late), and
-       ``iq_ready`` then follows flow control. Beats are discarded up to
-       the next ``iq_first``, so the first beat taken must start a tile
+     - the core uses the set that is applied when the fabric side loads
+       its second configuration bundle after the release, so a set applied
+       during the reset is used. ``iq_ready`` can first be high at the
+       ``clk`` edge that the interface datasheet gives in section 8.1, and
+       then follows flow control. Beats are discarded up to the next
+       ``iq_first``, so the first beat taken must start a tile
    * - ``hresetn``
      - released synchronously to ``hclk``, used directly as a synchronous
        reset
      - 8 ``hclk`` cycles
      - a transfer whose address phase is taken at the first ``hclk`` edge
        with ``hresetn`` high is served. The register defaults reach the
-       core within 4 ``hclk`` cycles, and their ENABLE is 0, so the host
-       writes the configuration and ``CTRL`` with ENABLE and APPLY before
-       the stream resumes
+       core as the interface datasheet gives in section 8.2, and their
+       ENABLE is 0, so the host writes the configuration and ``CTRL`` with
+       ENABLE and APPLY before the stream resumes. ``STATUS`` and
+       ``TILE_COUNT`` follow the core from the second status bundle after
+       the release
 
 A core reset leaves the register file as it is, and a fabric reset never
 drops a tile. After both resets ``iq_ready`` stays low until the host

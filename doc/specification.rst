@@ -506,18 +506,23 @@ and the bundle holding registers have none.
 is released at the third edge after it rises. It must stay low for at least
 16 ``clk`` cycles. A core reset alone clears the sequencer, lanes, accumulator
 control, estimator, output queue and the core side of both crossings.
-``iq_ready`` and ``px_valid`` are low from the third edge until a
-configuration has arrived after the reset, and the slice then discards beats
-up to the next ``iq_first``. A tile cut short by a reset ends without LAST.
-The register file keeps its contents.
+``iq_ready`` and ``px_valid`` are low from the third edge. After the release
+the core takes the applied set from the second configuration bundle that it
+captures, which the fabric side loads after the release, so a set applied
+during the reset is used. The Curlew-CFE interface datasheet, section 8.1,
+gives the ``clk`` edge at which ``iq_ready`` can first be high. The slice
+then discards beats up to the next ``iq_first``. A tile cut short by a reset
+ends without LAST. The register file keeps its contents.
 
 ``hresetn`` is released synchronously to ``hclk``, as AMBA requires, and is
 used directly as a synchronous reset. It must stay low for at least 8 ``hclk``
 cycles. A fabric reset alone returns the registers to their reset values,
 clears FRAMING_ERROR, and holds ``hreadyout`` high with OKAY. A transfer in
 the first cycle after ``hresetn`` rises is served normally. The core keeps
-its applied set until the registers' defaults arrive, within 32 ``hclk``
-cycles of the release. A fabric reset never aborts or drops a tile. Because
+its applied set until the registers' defaults arrive, at the time given in
+the interface datasheet, section 8.2. READY, TILE_ACTIVE and ``TILE_COUNT``
+read 0 until the second status bundle after the release. A fabric reset
+never aborts or drops a tile. Because
 the default ENABLE is 0, the stream pauses at the beat that it has reached
 once the defaults arrive, and the tile in progress runs on with the set that
 it took at its first beat when the host applies ENABLE again.
@@ -569,7 +574,9 @@ Abort and framing errors are carried as counts, so a one-cycle event is never
 missed. FRESH marks the first bundle that a side sends after its own reset.
 The receiver compares a FRESH bundle's count with zero, and any other bundle's
 count with the count it holds. A receiver that has itself been reset takes
-the next bundle's count as its own and reports no event. A reset of either
+the next bundle's count as its own and reports no event, and it uses the
+other fields only from the bundle after that one, because the first may have
+been loaded before its release. A reset of either
 side therefore never raises a false abort or framing error. An event that
 falls within one handshake period (about 40 ns) before a reset of either
 side, or while the other side is in reset, can be lost, because the reset
