@@ -210,8 +210,9 @@ gate, lane 0 first, so pixel k of a tile (counted from 0) is
 With one lane pixel k is (k div 64, k mod 64), so the pixels leave line by
 line: (0, 0), (0, 1) to (0, 63), then (1, 0) and so on to (15, 63). With two
 lanes it is (0, 0), (1, 0), (0, 1), (1, 1) and so on to
-(14, 63), (15, 63). The FIRST flag is set on pixel 0 and the LAST flag on
-pixel 1,023 of a complete tile only (specification, section 3.5).
+(14, 63), (15, 63). The FIRST flag is set on pixel 0 of every tile, a
+dropped one included, and the LAST flag only on pixel 1,023 of a complete
+tile (specification, section 3.5).
 
 3.4 Flow control
 ----------------
@@ -238,7 +239,8 @@ beats already accepted still leave while the input is paused.
 
 The core follows the beat count of the tile in progress and checks
 ``iq_first`` and ``iq_last`` on every accepted beat. Discarded beats are
-accepted (``iq_ready`` high) and have no effect. The outcomes are as follows.
+accepted (``iq_ready`` high) and add nothing to any pixel. The outcomes are
+as follows.
 
 .. list-table:: Framing outcomes
    :header-rows: 1
@@ -269,6 +271,10 @@ accepted (``iq_ready`` high) and have no effect. The outcomes are as follows.
    * - last beat of the final pulse with ``iq_last``
      - the tile is complete, its last pixel carries LAST
      - TILE_COUNT increments
+   * - ``iq_first`` and ``iq_last`` on one beat, in any state
+     - framing error, any tile in progress is dropped, and this beat and
+       every later beat up to the next ``iq_first`` are discarded
+     - FRAMING_ERROR set
 
 A dropped tile emits no further pixel. Pixels whose four beats were all
 accepted before the beat that dropped it still leave, in order and none with

@@ -179,7 +179,7 @@ The flags and the velocity that goes with them:
      - Set when
    * - 0
      - FIRST
-     - the pixel is the tile's first pixel
+     - the pixel is the tile's first pixel, also in a dropped tile
    * - 1
      - LAST
      - the pixel is the tile's last pixel of a complete tile
@@ -453,6 +453,9 @@ on every accepted beat:
      - framing error, the tile is dropped, the beat discarded
    * - the last beat of the final pulse with ``iq_last``
      - the tile is complete and ``TILE_COUNT`` increments
+   * - ``iq_first`` and ``iq_last`` on one beat, in any state
+     - framing error, any tile in progress is dropped, and this beat and
+       every later beat up to the next ``iq_first`` are discarded
 
 A dropped tile emits no further pixel. Pixels whose four beats were all
 accepted before the beat that dropped it still leave, and none of them
