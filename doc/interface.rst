@@ -468,6 +468,11 @@ captured (2 ns for the configuration, 5 ns for the status), and it does not
 change until the next handshake. Holding registers have no reset, so a reset
 of the sender never changes a bundle that the receiver may be capturing.
 
+Either clock may stop while the other runs. Each side keeps its state, the
+other side keeps the last bundle it captured, and the handshakes resume when
+the clock restarts. The latencies of section 5.3 count only time in which
+both clocks run.
+
 The bundles hold the fields below.
 
 .. list-table:: Bundles
@@ -566,12 +571,40 @@ core resets, with the phase swept in 10 and 20 ps steps, and for
      - 22 to 26 edges
 
 A register update is seen by a read whose address phase is taken at or after
-the edge that makes it. The core's own pipeline adds its cycles before an
-event is counted and after a configuration or an abort arrives. The
-specification promises that a set applied by a write that completes at least
-32 ``hclk`` cycles before a tile's first beat is accepted is used by that
-tile, and that an abort drops the tile in progress within 32 ``hclk`` cycles.
-Both rest on the 12 ``hclk`` cycles above.
+the edge that makes it. The core's own pipeline adds the ``clk`` cycles in
+the table below, counted from the edge that accepts a beat at the port or
+from the edge at which a bundle's content arrives in the core.
+
+.. list-table:: Core pipeline
+   :header-rows: 1
+   :widths: 44 40 16
+
+   * - From
+     - To
+     - Cycles
+   * - edge that accepts a beat that starts a tile, completes it or drops it
+       by a framing error
+     - TILE_ACTIVE changes
+     - 1
+   * - edge that accepts the beat that completes a tile
+     - the tile is counted
+     - 2
+   * - edge that accepts a beat with a framing error
+     - the framing error is counted
+     - 2
+   * - applied set in the core
+     - ``iq_ready`` follows ENABLE
+     - 1
+   * - abort taken by the core
+     - the tile in progress is dropped and TILE_ACTIVE falls
+     - 1
+
+The beat accepted at the edge at which an abort is taken is the first one
+discarded, unless it carries ``iq_first``. The specification promises that a
+set applied by a write that completes at least 32 ``hclk`` cycles before a
+tile's first beat is accepted is used by that tile, and that an abort drops
+the tile in progress within 32 ``hclk`` cycles. Both rest on the 12 ``hclk``
+cycles of the crossing latency table.
 
 6. Operation
 ============
@@ -663,8 +696,8 @@ seen at the ports are as follows.
   resolve late (section 5.3). From then on ``iq_ready`` follows
   section 3.4.
 * The slice then discards beats up to the next ``iq_first``.
-* A framing error counted less than one status handshake (28 ns) before the
-  reset takes effect may be lost.
+* A framing error counted less than 42 ns before the reset takes effect may
+  be lost.
 * An abort written while the core is in reset has no effect. It is either
   lost or arrives with the applied set before ``iq_ready`` rises, so no tile
   has started.
@@ -690,10 +723,11 @@ used directly as a synchronous reset. It must stay low for at least
 * READY, TILE_ACTIVE and ``TILE_COUNT`` read 0 until the second status
   bundle after the release arrives (section 7).
 * An abort written in the first cycle after the release reaches the core as
-  an abort. An abort whose write ends less than one configuration handshake
-  (10 ``hclk`` cycles) before the reset takes effect may be lost.
-* A framing error that the core counts while the fabric is in reset may be
-  lost. One counted after the release is reported.
+  an abort. An abort whose write ends less than 12 ``hclk`` cycles before
+  the reset takes effect may be lost.
+* A framing error counted less than 42 ns before the reset takes effect, or
+  while the fabric is in reset, may be lost or may be reported only after
+  the release. One counted after the release is reported.
 
 8.3 Both resets
 ---------------

@@ -521,14 +521,14 @@ ends without LAST. The register file keeps its contents.
 used directly as a synchronous reset. It must stay low for at least 8 ``hclk``
 cycles. A fabric reset alone returns the registers to their reset values,
 clears FRAMING_ERROR, and holds ``hreadyout`` high with OKAY. A transfer in
-the first cycle after ``hresetn`` rises is served normally. The core keeps
-its applied set until the registers' defaults arrive, at the time given in
-the interface datasheet, section 8.2. READY, TILE_ACTIVE and ``TILE_COUNT``
-read 0 until the second status bundle after the release. A fabric reset
-never aborts or drops a tile. Because
-the default ENABLE is 0, the stream pauses at the beat that it has reached
-once the defaults arrive, and the tile in progress runs on with the set that
-it took at its first beat when the host applies ENABLE again.
+the first cycle after ``hresetn`` rises is served normally. The core keeps its
+applied set until the registers' defaults arrive, at the time given in the
+interface datasheet, section 8.2. READY, TILE_ACTIVE and ``TILE_COUNT`` read 0
+until the second status bundle after the release. A fabric reset never aborts
+or drops a tile. Because the default ENABLE is 0, the stream pauses at the
+beat that it has reached once the defaults arrive, and the tile in progress
+runs on with the set that it took at its first beat when the host applies
+ENABLE again.
 
 7.3 Modes
 ---------
@@ -576,16 +576,16 @@ are reset.
 Abort and framing errors are carried as counts, so a one-cycle event is never
 missed. FRESH marks the first bundle that a side sends after its own reset.
 The receiver compares a FRESH bundle's count with zero, and any other bundle's
-count with the count it holds. A receiver that has itself been reset takes
-the next bundle's count as its own and reports no event, and it uses the
-other fields only from the bundle after that one, because the first may have
-been loaded before its release. A reset of either
-side therefore never raises a false abort or framing error. An event that
-falls within one handshake period (about 40 ns) before a reset of either
-side, or while the other side is in reset, can be lost, because the reset
-clears the count that carries it. A lost abort changes nothing that the
-reset does not already do on the core side, and after a fabric reset the
-host must abort again if it still wants to.
+count with the count it holds. A receiver that has itself been reset takes the
+next bundle's count as its own and reports no event, and it uses the other
+fields only from the bundle after that one, because the first may have been
+loaded before its release. A reset of either side therefore never raises a
+false abort or framing error. An event shortly before a reset of either side,
+or while the other side is in reset, can be lost, because the reset clears the
+count that carries it. The Curlew-CFE interface datasheet, sections 8.1 and
+8.2, gives these windows. A lost abort changes nothing that the reset does not
+already do on the core side, and after a fabric reset the host must abort
+again if it still wants to.
 
 9. Units and memories
 =====================
