@@ -222,17 +222,22 @@ tile (specification, section 3.5).
 * the core is in reset
 * no configuration has reached the core since its reset (section 6.2)
 * the applied ``ENABLE`` is 0
-* the output queue could not take every pixel of the beats already accepted
+* more than 32 - ``LANES`` pixels of accepted beats have not yet left (the
+  output queue holds 32), whatever the next beat would add
 
 With ``px_ready`` held high ``iq_ready`` stays high, so the slice takes one
 beat every ``clk`` cycle, back to back across tiles. During the final pulse
-the pixels then leave as their gates close, ``LANES`` pixels every four
-cycles (one every fourth cycle with one lane). While ``px_ready`` is
-low the output queue holds the pixels, and ``iq_ready`` falls before the
-queue can overflow. No pixel is lost or reordered, and no result depends on
-``px_ready``. While ``ENABLE`` is 0 the input pauses at whatever beat it has
-reached and resumes at the next beat when ``ENABLE`` returns to 1. Pixels of
-beats already accepted still leave while the input is paused.
+the pixels then leave as their gates close, ``LANES`` pixels every four cycles
+(one every fourth cycle with one lane). With ``px_ready`` high, a pixel is
+taken 48 ``clk`` cycles after the edge that accepts the fourth beat of its
+gate in the final pulse (48 to 50 with two lanes). While ``px_ready`` is low
+the output queue holds the pixels, and ``iq_ready`` falls before the queue can
+overflow. ``iq_ready`` is high again within 3 ``clk`` cycles of the pixel
+transfer that makes room in the queue. No pixel is lost or reordered, and no
+result depends on ``px_ready``. While ``ENABLE`` is 0 the input pauses at
+whatever beat it has reached and resumes at the next beat when ``ENABLE``
+returns to 1. Pixels of beats already accepted still leave while the input is
+paused.
 
 3.5 Framing
 -----------

@@ -416,15 +416,16 @@ change during the final pulse of one tile is seen only by the next.
 ----------------
 
 ``iq_ready`` is low while the core is in reset, until the core has received a
-configuration after its reset, while ENABLE is 0, and while the output queue
-could not take every pixel of the beats already accepted. With ``px_ready``
-held high it stays high, so the slice takes one sample a lane every cycle,
-back to back across tiles. Each lane then closes a gate every four cycles,
-and on the final pulse the slice delivers one pixel a lane every four cycles
-(0.25 pixels a cycle with one lane). The estimator accepts one pixel every
-two cycles, so it keeps up with one or two lanes. With ``px_ready`` low it
-falls before the queue can overflow, and no pixel is ever lost. ``px_valid``
-is low while the core is in reset. Inside the slice nothing stalls.
+configuration after its reset, while ENABLE is 0, and while more pixels of
+accepted beats have not yet left than the threshold that the Curlew-CFE
+interface datasheet gives in section 3.4. With ``px_ready`` held high it stays
+high, so the slice takes one sample a lane every cycle, back to back across
+tiles. Each lane then closes a gate every four cycles, and on the final pulse
+the slice delivers one pixel a lane every four cycles (0.25 pixels a cycle
+with one lane). The estimator accepts one pixel every two cycles, so it keeps
+up with one or two lanes. With ``px_ready`` low it falls before the queue can
+overflow, and no pixel is ever lost. ``px_valid`` is low while the core is in
+reset. Inside the slice nothing stalls.
 
 6.3 Framing
 -----------
