@@ -210,8 +210,9 @@ gate, lane 0 first, so pixel k of a tile (counted from 0) is
 With one lane pixel k is (k div 64, k mod 64), so the pixels leave line by
 line: (0, 0), (0, 1) to (0, 63), then (1, 0) and so on to (15, 63). With two
 lanes it is (0, 0), (1, 0), (0, 1), (1, 1) and so on to
-(14, 63), (15, 63). The FIRST flag is set on pixel 0 and the LAST flag on
-pixel 1,023 of a complete tile only (specification, section 3.5).
+(14, 63), (15, 63). The FIRST flag is set on pixel 0 of every tile, a
+dropped one included, and the LAST flag only on pixel 1,023 of a complete
+tile (specification, section 3.5).
 
 3.4 Flow control
 ----------------
@@ -221,24 +222,30 @@ pixel 1,023 of a complete tile only (specification, section 3.5).
 * the core is in reset
 * no configuration has reached the core since its reset (section 6.2)
 * the applied ``ENABLE`` is 0
-* the output queue could not take every pixel of the beats already accepted
+* more than 32 - ``LANES`` pixels of accepted beats have not yet left (the
+  output queue holds 32), whatever the next beat would add
 
 With ``px_ready`` held high ``iq_ready`` stays high, so the slice takes one
 beat every ``clk`` cycle, back to back across tiles. During the final pulse
-the pixels then leave as their gates close, ``LANES`` pixels every four
-cycles (one every fourth cycle with one lane). While ``px_ready`` is
-low the output queue holds the pixels, and ``iq_ready`` falls before the
-queue can overflow. No pixel is lost or reordered, and no result depends on
-``px_ready``. While ``ENABLE`` is 0 the input pauses at whatever beat it has
-reached and resumes at the next beat when ``ENABLE`` returns to 1. Pixels of
-beats already accepted still leave while the input is paused.
+the pixels then leave as their gates close, ``LANES`` pixels every four cycles
+(one every fourth cycle with one lane). With ``px_ready`` high, a pixel is
+taken 48 ``clk`` cycles after the edge that accepts the fourth beat of its
+gate in the final pulse (48 to 50 with two lanes). While ``px_ready`` is low
+the output queue holds the pixels, and ``iq_ready`` falls before the queue can
+overflow. ``iq_ready`` is high again within 3 ``clk`` cycles of the pixel
+transfer that makes room in the queue. No pixel is lost or reordered, and no
+result depends on ``px_ready``. While ``ENABLE`` is 0 the input pauses at
+whatever beat it has reached and resumes at the next beat when ``ENABLE``
+returns to 1. Pixels of beats already accepted still leave while the input is
+paused.
 
 3.5 Framing
 -----------
 
 The core follows the beat count of the tile in progress and checks
 ``iq_first`` and ``iq_last`` on every accepted beat. Discarded beats are
-accepted (``iq_ready`` high) and have no effect. The outcomes are as follows.
+accepted (``iq_ready`` high) and add nothing to any pixel. The outcomes are
+as follows.
 
 .. list-table:: Framing outcomes
    :header-rows: 1
@@ -269,6 +276,10 @@ accepted (``iq_ready`` high) and have no effect. The outcomes are as follows.
    * - last beat of the final pulse with ``iq_last``
      - the tile is complete, its last pixel carries LAST
      - TILE_COUNT increments
+   * - ``iq_first`` and ``iq_last`` on one beat, in any state
+     - framing error, any tile in progress is dropped, and this beat and
+       every later beat up to the next ``iq_first`` are discarded
+     - FRAMING_ERROR set
 
 A dropped tile emits no further pixel. Pixels whose four beats were all
 accepted before the beat that dropped it still leave, in order and none with
@@ -462,6 +473,11 @@ captured (2 ns for the configuration, 5 ns for the status), and it does not
 change until the next handshake. Holding registers have no reset, so a reset
 of the sender never changes a bundle that the receiver may be capturing.
 
+Either clock may stop while the other runs. Each side keeps its state, the
+other side keeps the last bundle it captured, and the handshakes resume when
+the clock restarts. The latencies of section 5.3 count only time in which
+both clocks run.
+
 The bundles hold the fields below.
 
 .. list-table:: Bundles
@@ -489,7 +505,10 @@ the core, or FRAMING_ERROR in ``STATUS``) for each captured bundle whose
 count differs from the reference, which is zero for a FRESH bundle and the
 count it holds otherwise. FRESH marks the first bundle a side sends after
 its own reset. A receiver that has itself been reset takes the count of the
-first bundle it captures as its own and raises no event. Several aborts
+first bundle it captures as its own and raises no event. It uses none of the
+other fields of that bundle, which may have been loaded before its release,
+and takes them from the second bundle on, which the sender always loads
+after the release. Several aborts
 written before the same bundle load therefore reach the core as one abort,
 with the effect of one.
 
@@ -506,7 +525,10 @@ receiving edges after that load. The table below gives the worst case of
 this count and the largest value seen in RTL simulation, where every
 synchronizer resolves at once. The simulation ran 3,000 apply writes, 1,000
 abort writes and 1,000 of each status event, with the phase between the
-clocks swept in 1 ps steps.
+clocks swept in 1 ps steps. The rows for ``STATUS`` after a fabric reset
+and for ``iq_ready`` after a core reset come from 245 fabric resets and 625
+core resets, with the phase swept in 10 and 20 ps steps, and for
+``iq_ready`` the simulated column gives the earliest and the latest edge.
 
 .. list-table:: Crossing latency
    :header-rows: 1
@@ -544,18 +566,50 @@ clocks swept in 1 ps steps.
      - register defaults in the core
      - 9 ns (4 ``hclk``)
      - 8.0 ns
+   * - first ``hclk`` edge with ``hresetn`` high
+     - READY, TILE_ACTIVE and ``TILE_COUNT`` follow the core
+     - 30 ns (12 ``hclk``)
+     - 25.0 ns
    * - ``rst_n`` rising
-     - configuration in the core
-     - 6 ``clk`` edges
-     - 5 edges
+     - ``iq_ready`` high, with ENABLE applied as 1
+     - 33 ``clk`` edges
+     - 22 to 26 edges
 
 A register update is seen by a read whose address phase is taken at or after
-the edge that makes it. The core's own pipeline adds its cycles before an
-event is counted and after a configuration or an abort arrives. The
-specification promises that a set applied by a write that completes at least
-32 ``hclk`` cycles before a tile's first beat is accepted is used by that
-tile, and that an abort drops the tile in progress within 32 ``hclk`` cycles.
-Both rest on the 12 ``hclk`` cycles above.
+the edge that makes it. The core's own pipeline adds the ``clk`` cycles in
+the table below, counted from the edge that accepts a beat at the port or
+from the edge at which a bundle's content arrives in the core.
+
+.. list-table:: Core pipeline
+   :header-rows: 1
+   :widths: 44 40 16
+
+   * - From
+     - To
+     - Cycles
+   * - edge that accepts a beat that starts a tile, completes it or drops it
+       by a framing error
+     - TILE_ACTIVE changes
+     - 1
+   * - edge that accepts the beat that completes a tile
+     - the tile is counted
+     - 2
+   * - edge that accepts a beat with a framing error
+     - the framing error is counted
+     - 2
+   * - applied set in the core
+     - ``iq_ready`` follows ENABLE
+     - 1
+   * - abort taken by the core
+     - the tile in progress is dropped and TILE_ACTIVE falls
+     - 1
+
+The beat accepted at the edge at which an abort is taken is the first one
+discarded, unless it carries ``iq_first``. The specification promises that a
+set applied by a write that completes at least 32 ``hclk`` cycles before a
+tile's first beat is accepted is used by that tile, and that an abort drops
+the tile in progress within 32 ``hclk`` cycles. Both rest on the 12 ``hclk``
+cycles of the crossing latency table.
 
 6. Operation
 ============
@@ -600,15 +654,21 @@ discarded without a framing error.
 =================
 
 The status bundle is loaded on the core side from the core's own state and
-captured on the fabric side every 17 to 28 ns (section 5.3). READY and
-TILE_ACTIVE are forced to 0 in ``STATUS`` while a synchronized copy of the
-core's configured state is low, because a core in reset sends no bundle.
+captured on the fabric side every 17 to 28 ns (section 5.3). While a
+synchronized copy of the core's configured state is low, READY and
+TILE_ACTIVE read 0 in ``STATUS`` and the fabric side clears its copies of
+them, because a core in reset sends no bundle. After a core reset,
+TILE_ACTIVE therefore stays 0 until a tile starts, and READY rises once,
+with a status bundle that the core loads after it has taken its
+configuration (section 8.1). TILE_COUNT keeps the last value received until
+the first status bundle after the release brings the cleared count.
+
 After a fabric reset, READY, TILE_ACTIVE and TILE_COUNT read 0 until the
-first status bundle arrives. With the core out of reset that bundle is
-already waiting, and it is captured at the third ``hclk`` edge with
-``hresetn`` high (the fourth if a synchronizer resolves late). After a core
-reset, TILE_COUNT keeps the last value received until the first status
-bundle after the release brings the cleared count.
+second status bundle after the release arrives, and then follow the core.
+The fabric side takes only the framing error count of the first bundle, as
+its reference (section 5.2), because the core may have loaded that bundle
+before the release. Section 5.3 gives the edge from which a read sees the
+core's state.
 
 8. Resets
 =========
@@ -630,16 +690,22 @@ seen at the ports are as follows.
   the core are lost.
 * STATUS.READY and TILE_ACTIVE read 0 within 3 ``hclk`` cycles of the reset
   taking effect.
-* The configuration bundle that the fabric side holds is captured at the
-  fifth ``clk`` edge after ``rst_n`` rises (the sixth if the reset
-  synchronizer resolves late). From then on the core holds the applied set
-  and ``iq_ready`` follows section 3.4.
+* After the release the core takes the applied set from the second
+  configuration bundle that it captures, which the fabric side loads after
+  the release (section 5.2). A set applied during the reset is therefore
+  used.
+* ``iq_ready`` can first be high after the 22nd ``clk`` edge after
+  ``rst_n`` rises, so a source can transfer a beat at the 23rd edge at the
+  earliest. With ENABLE applied as 1 and the fabric out of reset, it is
+  high after the 26th edge at the latest, or after the 33rd if synchronizers
+  resolve late (section 5.3). From then on ``iq_ready`` follows
+  section 3.4.
 * The slice then discards beats up to the next ``iq_first``.
-* A framing error counted less than one status handshake (28 ns) before the
-  reset takes effect may be lost.
-* An abort written while the core is in reset is either lost or carried by
-  the second bundle after the release, within 14 ``hclk`` cycles of it. In
-  the second case it drops a tile that has started by then.
+* A framing error counted less than 42 ns before the reset takes effect may
+  be lost.
+* An abort written while the core is in reset has no effect. It is either
+  lost or arrives with the applied set before ``iq_ready`` rises, so no tile
+  has started.
 
 8.2 Fabric reset
 ----------------
@@ -659,19 +725,22 @@ used directly as a synchronous reset. It must stay low for at least
   reach the core within 4 ``hclk`` cycles of the release. Their ENABLE is 0,
   so ``iq_ready`` falls and the tile pauses at its current beat until the
   host applies ENABLE again. A fabric reset never aborts or drops a tile.
+* READY, TILE_ACTIVE and ``TILE_COUNT`` read 0 until the second status
+  bundle after the release arrives (section 7).
 * An abort written in the first cycle after the release reaches the core as
-  an abort. An abort whose write ends less than one configuration handshake
-  (10 ``hclk`` cycles) before the reset takes effect may be lost.
-* A framing error that the core counts while the fabric is in reset may be
-  lost. One counted after the release is reported.
+  an abort. An abort whose write ends less than 12 ``hclk`` cycles before
+  the reset takes effect may be lost.
+* A framing error counted less than 42 ns before the reset takes effect, or
+  while the fabric is in reset, may be lost or may be reported only after
+  the release. One counted after the release is reported.
 
 8.3 Both resets
 ---------------
 
 When both resets are applied, in either order and with any overlap, each
-side comes out of reset as described above. The core receives the registers'
-defaults with its first bundle, so ``iq_ready`` stays low until the host
-applies ENABLE. Both event counts restart from zero, and no abort or framing
+side comes out of reset as described above. Because the default ENABLE is
+0, ``iq_ready`` stays low until the host applies ENABLE after the fabric
+release. Both event counts restart from zero, and no abort or framing
 error is raised by the resets themselves.
 
 8.4 Minimum lengths

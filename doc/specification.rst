@@ -179,7 +179,7 @@ The flags and the velocity that goes with them:
      - Set when
    * - 0
      - FIRST
-     - the pixel is the tile's first pixel
+     - the pixel is the tile's first pixel, also in a dropped tile
    * - 1
      - LAST
      - the pixel is the tile's last pixel of a complete tile
@@ -416,15 +416,16 @@ change during the final pulse of one tile is seen only by the next.
 ----------------
 
 ``iq_ready`` is low while the core is in reset, until the core has received a
-configuration after its reset, while ENABLE is 0, and while the output queue
-could not take every pixel of the beats already accepted. With ``px_ready``
-held high it stays high, so the slice takes one sample a lane every cycle,
-back to back across tiles. Each lane then closes a gate every four cycles,
-and on the final pulse the slice delivers one pixel a lane every four cycles
-(0.25 pixels a cycle with one lane). The estimator accepts one pixel every
-two cycles, so it keeps up with one or two lanes. With ``px_ready`` low it
-falls before the queue can overflow, and no pixel is ever lost. ``px_valid``
-is low while the core is in reset. Inside the slice nothing stalls.
+configuration after its reset, while ENABLE is 0, and while more pixels of
+accepted beats have not yet left than the threshold that the Curlew-CFE
+interface datasheet gives in section 3.4. With ``px_ready`` held high it stays
+high, so the slice takes one sample a lane every cycle, back to back across
+tiles. Each lane then closes a gate every four cycles, and on the final pulse
+the slice delivers one pixel a lane every four cycles (0.25 pixels a cycle
+with one lane). The estimator accepts one pixel every two cycles, so it keeps
+up with one or two lanes. With ``px_ready`` low it falls before the queue can
+overflow, and no pixel is ever lost. ``px_valid`` is low while the core is in
+reset. Inside the slice nothing stalls.
 
 6.3 Framing
 -----------
@@ -453,6 +454,9 @@ on every accepted beat:
      - framing error, the tile is dropped, the beat discarded
    * - the last beat of the final pulse with ``iq_last``
      - the tile is complete and ``TILE_COUNT`` increments
+   * - ``iq_first`` and ``iq_last`` on one beat, in any state
+     - framing error, any tile in progress is dropped, and this beat and
+       every later beat up to the next ``iq_first`` are discarded
 
 A dropped tile emits no further pixel. Pixels whose four beats were all
 accepted before the beat that dropped it still leave, and none of them
@@ -506,21 +510,26 @@ and the bundle holding registers have none.
 is released at the third edge after it rises. It must stay low for at least
 16 ``clk`` cycles. A core reset alone clears the sequencer, lanes, accumulator
 control, estimator, output queue and the core side of both crossings.
-``iq_ready`` and ``px_valid`` are low from the third edge until a
-configuration has arrived after the reset, and the slice then discards beats
-up to the next ``iq_first``. A tile cut short by a reset ends without LAST.
-The register file keeps its contents.
+``iq_ready`` and ``px_valid`` are low from the third edge. After the release
+the core takes the applied set from the second configuration bundle that it
+captures, which the fabric side loads after the release, so a set applied
+during the reset is used. The Curlew-CFE interface datasheet, section 8.1,
+gives the ``clk`` edge at which ``iq_ready`` can first be high. The slice
+then discards beats up to the next ``iq_first``. A tile cut short by a reset
+ends without LAST. The register file keeps its contents.
 
 ``hresetn`` is released synchronously to ``hclk``, as AMBA requires, and is
 used directly as a synchronous reset. It must stay low for at least 8 ``hclk``
 cycles. A fabric reset alone returns the registers to their reset values,
 clears FRAMING_ERROR, and holds ``hreadyout`` high with OKAY. A transfer in
-the first cycle after ``hresetn`` rises is served normally. The core keeps
-its applied set until the registers' defaults arrive, within 32 ``hclk``
-cycles of the release. A fabric reset never aborts or drops a tile. Because
-the default ENABLE is 0, the stream pauses at the beat that it has reached
-once the defaults arrive, and the tile in progress runs on with the set that
-it took at its first beat when the host applies ENABLE again.
+the first cycle after ``hresetn`` rises is served normally. The core keeps its
+applied set until the registers' defaults arrive, at the time given in the
+interface datasheet, section 8.2. READY, TILE_ACTIVE and ``TILE_COUNT`` read 0
+until the second status bundle after the release. A fabric reset never aborts
+or drops a tile. Because the default ENABLE is 0, the stream pauses at the
+beat that it has reached once the defaults arrive, and the tile in progress
+runs on with the set that it took at its first beat when the host applies
+ENABLE again.
 
 7.3 Modes
 ---------
@@ -568,14 +577,16 @@ are reset.
 Abort and framing errors are carried as counts, so a one-cycle event is never
 missed. FRESH marks the first bundle that a side sends after its own reset.
 The receiver compares a FRESH bundle's count with zero, and any other bundle's
-count with the count it holds. A receiver that has itself been reset takes
-the next bundle's count as its own and reports no event. A reset of either
-side therefore never raises a false abort or framing error. An event that
-falls within one handshake period (about 40 ns) before a reset of either
-side, or while the other side is in reset, can be lost, because the reset
-clears the count that carries it. A lost abort changes nothing that the
-reset does not already do on the core side, and after a fabric reset the
-host must abort again if it still wants to.
+count with the count it holds. A receiver that has itself been reset takes the
+next bundle's count as its own and reports no event, and it uses the other
+fields only from the bundle after that one, because the first may have been
+loaded before its release. A reset of either side therefore never raises a
+false abort or framing error. An event shortly before a reset of either side,
+or while the other side is in reset, can be lost, because the reset clears the
+count that carries it. The Curlew-CFE interface datasheet, sections 8.1 and
+8.2, gives these windows. A lost abort changes nothing that the reset does not
+already do on the core side, and after a fabric reset the host must abort
+again if it still wants to.
 
 9. Units and memories
 =====================
