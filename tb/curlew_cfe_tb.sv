@@ -1179,10 +1179,10 @@ module curlew_cfe_tb;
   // In test mode rst_n drives the core reset directly: the core runs on with
   // rst_n high, the reset acts at the first clk edge after rst_n falls (the
   // monitor then takes the first stage), and iq_ready is back after the
-  // 20th to 24th edge after it rises, two edges ahead of the synchronized
-  // path: the core takes the first bundle after its release only as the
-  // abort reference and its configuration from the second, one handshake
-  // later, which the hclk phase spreads over four edges.
+  // 20th to 24th edge after it rises (22nd to 26th through the reset
+  // synchronizer): the core takes the first bundle after its release only
+  // as the abort reference and its configuration from the second, one
+  // handshake later, which the hclk phase spreads over four edges.
   task automatic test_mode_reset();
     longint start;
     step("test_mode raised with rst_n high");
