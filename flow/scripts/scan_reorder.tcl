@@ -61,23 +61,43 @@ proc scan_walk {chain} {
     return $order
 }
 
-# The buffer whose input is on the chain's last QN net, on the way from that
-# net to the scan_out port
+# The buffer on the way from the chain's last QN net to the scan_out port
+# from which on the buffers carry the shift path alone: the one whose input
+# net has other loads, nearest the port, or else the one on the QN net. Its
+# input moves to the new last flop. In run 023 a wire buffer on that way also
+# drove a functional inverter, which moved with the whole way to the new last
+# flop while the first buffer was taken.
 proc scan_tail_entry {chain last} {
     set net [[[ord::get_db_block] findBTerm "scan_out\[$chain\]"] getNet]
     set last_net [[$last findITerm QN] getNet]
+    set entry ""
     for {set depth 0} {$depth < 8} {incr depth} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} break
         set inst [$driver getInst]
         if {![string match BUF* [[$inst getMaster] getName]]} break
         set input [$inst findITerm A]
-        if {[$input getNet] eq $last_net} {
-            return $input
+        set input_net [$input getNet]
+        if {$entry eq "" && ($input_net eq $last_net || [scan_net_loads $input_net] > 1)} {
+            set entry $input
         }
-        set net [$input getNet]
+        if {$input_net eq $last_net} {
+            return $entry
+        }
+        set net $input_net
     }
     error "scan_reorder: scan_out\[$chain\] is not reached from the last flop of its chain"
+}
+
+# Inputs and ports that a net drives
+proc scan_net_loads {net} {
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    return $loads
 }
 
 # A buffer left without a load once the shift wires have moved is removed,
