@@ -253,3 +253,12 @@ written with ``--record`` by run 021, the release build of 1.2
      - 0 (router); sign-off's drawn windows passed
      - 14 fewer in the base than run 021 (count not read)
      - not read
+   * - 023
+     - first base of the repaired crossings, from a clean clone, stages to finish (``939731a``); the clock-tree stage's scan reorder moved a functional inverter with chain 4's old end, so sign-off of the base failed ``equiv``, ``rtl`` and ``gatesim`` (mended in ``scan_reorder.tcl``); revision stopped unfinished; port margins of ``px_ready``, ``px_valid`` and ``hwdata`` over the allowance (023_crossing_rebuild.rst)
+     - +42.3
+     - 0
+     - +27.8 at SS, +22.1 at TT, +12.1 at FF
+     - 0
+     - 0 (router and sign-off's draw)
+     - 47,463
+     - 55.63% utilization routed

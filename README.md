@@ -14,6 +14,24 @@ routed database.
 
 ![Routed layout of the metal-only pulse-reject revision of release 1.2, run 021](runs/021_routed_eco.png)
 
+The RTL at this commit differs from release 1.2's in the configuration
+and status crossings (`rtl/cfe_crossing.v`). A receiver now takes the
+first bundle that it captures after its own reset only as the reference
+of its event count and uses the other fields from the second bundle on,
+so a set applied while the core is in reset is used by the next tile,
+and STATUS shows no state from before a reset of either side (interface
+datasheet, sections 5.3, 7 and 8). The bench checks each of the three
+faults that this removes, and each check failed on the RTL before the
+repair. The repaired RTL has no signed-off layout yet. Its first layout,
+run 023 (runs/023_crossing_rebuild.rst), was routed and finished, but
+the sign-off of its base failed `equiv`, `rtl` and `gatesim`, because
+the clock-tree stage's scan reorder had moved one functional load with a
+scan chain's old end (`flow/scripts/scan_reorder.tcl` is mended since, and equivalence
+passes on the clock-tree database that it now gives),
+so the layout must be built again from the clock-tree stage on. Release
+1.2 below is the last signed-off design, and it is built from the RTL
+before the repair, whose crossings have those three faults.
+
 Release 1.2 is signed off. Both revisions were built by one `make signoff
 SIGNOFF_ARGS=--record` from a clean clone of commit `f33b0d5`, which
 ended with SIGNOFF PASS for both and exit status 0, and both passed
@@ -48,7 +66,8 @@ release 1.2, with 1.1 and 1.0 in their last sections.
 ## Targets and results
 
 The following table gives each target with the figures of run 021, the
-release build of 1.2 from commit `f33b0d5`, for the base and the
+release build of 1.2 from commit `f33b0d5` (the RTL before the crossing
+repair), for the base and the
 metal-only pulse-reject revision. Release 1.1's figures are in the
 release notes, section 9.
 
@@ -96,10 +115,26 @@ both new limits met (runs 016 to 018), the threshold-voltage stage with
 its clock-slew and port steps (runs 017 to 020), the spare plan of the new
 base with a group beside the register file and a sequencer group for two
 changes, the metal-only revision on it, and the DRC draws as they ran.
+Since release 1.2: the repair of the crossings in the RTL with five
+bench checks of the faults that it removes (tb/README.rst, section 3),
+and the documents' rules for resets, the core's pipeline, flow control,
+framing, pixel latency, stopped clocks and the FIRST flag (interface
+datasheet, sections 3, 5 and 8).
 
 Open:
 
-- Port margins. The specification lets release 1.2 take at most 5 ps
+- The repaired crossings' layout. Run 023 built the base of the
+  repaired RTL to its finished database (setup +42.3 ps at SS, hold
+  +12.1 ps at FF, finish stage) and its sign-off passed every check but
+  `equiv`, `rtl` and `gatesim` (one register's next state, from the scan
+  reorder's fault, mended since), the two power checks, which run the
+  workload on that netlist, and `rebuilt` and `record`, which compare
+  with release 1.2. The base must be laid out again from the clock-tree
+  stage, then the pulse-reject revision made on it as a metal-only
+  change, both signed off with the own checks, and the hand-off folder
+  renewed; the revision's ECO on run 023's base was stopped unfinished.
+- Port margins, listed in `signoff/pending` after three attempts. The
+  specification lets release 1.2 take at most 5 ps
   from any port group's margin in release 1.1's integration notes. Five
   margins at the `iq_*` inputs take 5.1 to 5.6 ps (run 021; integration
   notes, section 6.3): in the base `iq_data` setup at FF (391.1 ps
@@ -130,7 +165,14 @@ Open:
   64.0 ps in the revision, -4.1), but the port step left `iq_ready`'s
   hold at FF in the revision at 71.3 ps against 1.1's 76.8 (-5.5), where
   every flavour swap on its path moves it 3 ps or more. Release 1.2 stays
-  the build of run 021; no clean-clone build of the stage was made.
+  the build of run 021. On run 023's new base the stage took one buffer
+  off, on `px_ready`, which put its hold at SS 6.6 ps under 1.1's, and
+  after the threshold-voltage stage `px_valid`'s hold at FF (-11.0 ps)
+  and `hwdata`'s setup at SS and FF (-28.0 and -14.5 ps) miss as well
+  (`make port-margins` on the base; runs/023_crossing_rebuild.rst).
+- `scripts/drc_windows.py` now takes a clip's window as the grid square
+  that all of its shapes touch; it has not yet run on a sign-off draw in
+  that form.
 - DRC covers 188 of the die's 384 windows, in sign-off's draw and four
   seeds on each revision's GDS (release notes, section 6); the other 196
   were not checked.
