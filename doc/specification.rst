@@ -900,8 +900,8 @@ register gains a level. The SRAM clock pins are taken off the tree before
 clock tree synthesis and driven afterwards by a buffer of their own for
 each SRAM, tapped on the ungated tree about two levels up, which gives the
 early SRAM clock of section 10.3. Repeaters at most 35 um apart carry that
-clock to the macro pin, the last a BUFx12f for the pin's 25 fF, to keep its
-slew within the clock-path limit.
+clock to the macro pin, and a BUFx12f beside the pin drives its 25 fF, to
+keep its slew within the clock-path limit.
 
 The logic draws at most 17.3 mW on the workload at TT, the macros left
 out. The clock network is the largest part of it, so its cells are

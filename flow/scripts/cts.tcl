@@ -604,8 +604,10 @@ proc tap_location {net} {
 }
 
 # Chain from a tap net to a macro's clock pin: the tap buffer at the tap's
-# driver, then repeaters on the straight line to the pin, the last within one
-# segment of it and strong enough for the pin's 25 fF. A chain built for an
+# driver, then repeaters on the straight line to the pin, and beside the pin
+# a driver strong enough for its 25 fF. Up to run 024 the driver stood as
+# far as one segment from the pin, and there two SRAM clock pins read 70.0
+# ps of slew at TT after routing, against 60. A chain built for an
 # earlier tap is taken out first. insert_buffer puts each buffer in the
 # macro's module, so its name carries that module's path; in release 1.1
 # the chains of earlier taps were matched without it, stayed on the tree
@@ -642,10 +644,10 @@ proc build_sram_chain {clock_pin tap} {
   set py [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
   set count [expr {max(1, int(ceil((abs($px - $tx) + abs($py - $ty)) / $::sram_segment)))}]
   set pin [get_pins [$clock_pin getName]]
-  for {set index 0} {$index < $count} {incr index} {
+  for {set index 0} {$index <= $count} {incr index} {
     set fraction [expr {double($index) / $count}]
     set location [list [expr {$tx + $fraction * ($px - $tx)}] [expr {$ty + $fraction * ($py - $ty)}]]
-    if {$index == $count - 1} {
+    if {$index == $count} {
       set cell $::sram_driver
     } elseif {$index == 0} {
       set cell $::sram_buffer
