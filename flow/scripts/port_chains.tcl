@@ -179,8 +179,21 @@ dict for {name targets} [port_targets] {
   }
   lappend chosen [list $name [lindex $chain 0] $figures [llength $chain]]
 }
+
+# No input to mend: the routed database goes on unchanged
 if {[llength $chosen] == 0} {
-  utl::error FLW 770 "No input has setup at FF under its target with hold at SS over its own."
+  file copy -force $build/5_2_route.odb $build/5_2_chains.odb
+  set report [open $reports/port_chains.rpt w]
+  puts $report "Hold buffers taken off input chains: 0 (both corners timed in one session, ps)"
+  puts $report "No input has setup at FF under its target with hold at SS over its own;\
+    5_2_chains.odb is 5_2_route.odb unchanged."
+  if {[llength $rows]} {
+    puts $report "\nInputs under their setup target at FF and left as they are:"
+    puts $report [join $rows \n]
+  }
+  close $report
+  utl::info FLW 770 "No hold buffer to take off; 5_2_chains.odb is the routed database unchanged."
+  exit
 }
 utl::info FLW 780 "Hold buffers to take off: [join [lmap entry $chosen {
   format "%s on %s" [[lindex $entry 1] getName] [lindex $entry 0]}] {, }]"
