@@ -15,10 +15,11 @@ except ImportError:
     sys.exit(1)
 
 # Sign-off cuts the die into a grid of windows about 10 um on a side and
-# runs the deck on a sample of them, one GDS clip each. A clip holds every
-# shape that touches its window, so the window is the one grid square that
-# all of its shapes touch. Shapes of neighbouring cells that only reach the
-# window make the median of their centres fall outside it at times.
+# runs the deck on a sample of them, one GDS clip each. A clip also holds
+# shapes of the neighbouring squares near its window, so neither the median
+# of the shapes' centres nor a square that all of them touch finds the
+# window every time. The window is the square that holds the centres of
+# most shapes, and it must hold more than half of them.
 COLUMNS = 24
 ROWS = 16
 
@@ -31,26 +32,24 @@ def window_of(clip):
     width = die.width() / COLUMNS
     height = die.height() / ROWS
 
-    columns = [0, COLUMNS - 1]
-    rows = [0, ROWS - 1]
-    shapes = 0
+    squares = collections.Counter()
     for index in layout.layer_indexes():
         for shape in top.begin_shapes_rec(index).each():
             bounds = shape.shape().bbox().transformed(shape.trans())
             if bounds.empty():
                 continue
-            shapes += 1
-            columns = [max(columns[0], int(bounds.left * layout.dbu / width)),
-                       min(columns[1], int(bounds.right * layout.dbu / width))]
-            rows = [max(rows[0], int(bounds.bottom * layout.dbu / height)),
-                    min(rows[1], int(bounds.top * layout.dbu / height))]
+            centre = bounds.center()
+            column = min(COLUMNS - 1, max(0, int(centre.x * layout.dbu / width)))
+            row = min(ROWS - 1, max(0, int(centre.y * layout.dbu / height)))
+            squares[column, row] += 1
+    shapes = sum(squares.values())
     if shapes == 0:
         raise ValueError(f"{clip} holds no shape")
-    if columns[0] > columns[1] or rows[0] > rows[1]:
-        raise ValueError(f"{clip}: no grid square touches all of its shapes")
-    if columns[0] != columns[1] or rows[0] != rows[1]:
-        raise ValueError(f"{clip}: its shapes all touch columns {columns} and rows {rows}")
-    return columns[0], rows[0]
+    square, count = squares.most_common(1)[0]
+    if 2 * count <= shapes:
+        raise ValueError(f"{clip}: no square holds the centres of most shapes "
+                         f"(square {square[0]},{square[1]} holds {count} of {shapes})")
+    return square
 
 
 def markers(violations):
