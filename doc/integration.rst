@@ -95,18 +95,25 @@ empty cells in ``6_final.gds``, so the chip's stream-out must supply them.
 The hand-off folder keeps the views of each revision that an integrator
 reads first (abstract, timing models, mode SDCs, pin order and the
 sign-off report) in ``handoff/base`` and ``handoff/pulse_reject``. It
-holds release 1.2's, from the release build of commit ``f33b0d5`` (run
-021), which these notes describe. Release 1.1's (run 013), whose base
-views equal release 1.0's byte for byte, are those of commit
+holds those of the release 1.3 candidate (run 024, built from commit
+``b907fcd``), which these notes describe. The candidate is the layout of
+the RTL with the repaired crossings, and it is not signed off: the
+block's own clock-slew check reads 70.0 ps at TT on one SRAM clock pin,
+against 60 ps (section 10). Release 1.2 (run 021), the last signed-off
+release, has the crossing faults that the candidate removes, and its
+views are those of commit ``b907fcd``. Release 1.1's (run 013), whose
+base views equal release 1.0's byte for byte, are those of commit
 ``c387d39``, and release 1.0's those of commit ``314fb1f``.
 
-Release 1.2 is a new base behind the same interface. Its pin file is
-equal to release 1.1's byte for byte, and its abstract differs from
-1.1's only by two obstructions over the whole block, on RVTN and RVTP,
-since the base now uses RVT cells (section 5), so a chip floorplan that
-placed 1.1's abstract takes 1.2's unchanged. The timing models are new:
-the block's clock insertion delay, its port margins and its hold margin
-changed (section 6).
+The candidate is a new base behind the same interface. Its pin file and
+abstract are equal to release 1.2's byte for byte. The pin file is equal
+to release 1.1's, and the abstract differs from 1.1's only by two
+obstructions over the whole block, on RVTN and RVTP (section 5), so a
+chip floorplan that placed 1.1's abstract takes the candidate's
+unchanged. The timing models and mode SDCs are new: the block's clock
+insertion delay, its port margins and its hold margin changed (section
+6), and the SDCs' reference pins carry the new synthesis's register
+names.
 ``handoff/manifest.rst``
 gives the size and SHA-256 of those and of the built database, GDS,
 netlist and SPEF files, with a sum of the GDS and SPEF content without
@@ -215,19 +222,20 @@ M8 or M9 wire of its own there.
 The static IR drop limit is 3% of the supply for each rail, and the block
 takes all of it. The chip's grid and bumps must therefore add none, which
 means that every M9 strap must be held at the supply voltage. The final
-sign-off measured at most 0.54% on either rail (run 021) at a workload
-power of 84.1 mW at TT (release 1.1: 0.69% at 86.4 mW).
+sign-off measured at most 0.66% on either rail (run 024) at a workload
+power of 83.8 mW at TT (release 1.2: 0.54% at 84.1 mW; release 1.1:
+0.69% at 86.4 mW).
 
-That power is 67.2 mW for the twelve SRAM macros and 16.9 mW for the
-logic: 9.25 mW combinational, 3.86 mW sequential and 3.79 mW in the clock
+That power is 67.2 mW for the twelve SRAM macros and 16.6 mW for the
+logic: 9.12 mW combinational, 3.85 mW sequential and 3.67 mW in the clock
 network (release 1.1: 19.2 mW of logic, 6.1 mW of it clock). The macro figure holds each macro's own Liberty power, 34.4 mW
 in all (about 2.7 mW of internal power a macro, with its leakage and
 switching), and on top of it the specification's figure for each macro,
 3.5 mW for each of the eight ``fakeram_256x128`` and 1.2 mW for each of
 the four ``fakeram7_256x32`` (32.8 mW), which sign-off adds to every
 instance. With the macros at the specification's figures alone the block
-would draw about 49.7 mW, so the drop is taken at 1.69 times that current
-and is conservative. Scaled by current it would be about 0.32%; that
+would draw about 49.4 mW, so the drop is taken at 1.70 times that current
+and is conservative. Scaled by current it would be about 0.39%; that
 figure is an estimate, and no run measured it.
 
 5. Routing resources and blockages
@@ -298,15 +306,15 @@ registers, counted from the clock pin, in the final layout.
    * - ``clk``
      - 1.0 GHz
      - 100 MHz
-     - 368.6 (1.1: 349.4)
-     - 221.5 (1.1: 214.8)
+     - 369.2 (1.1: 349.4)
+     - 221.3 (1.1: 214.8)
    * - ``hclk``
      - 400 MHz
      - 100 MHz
-     - 145.1 (1.1: 142.2)
-     - 86.3 (1.1: 85.3)
+     - 146.2 (1.1: 142.2)
+     - 86.8 (1.1: 85.3)
 
-The figures are the base's in run 021 (sign-off's mean register arrival);
+The figures are the base's in run 024 (sign-off's mean register arrival);
 the revision's are within 0.5 ps of them.
 
 The chip's tree must deliver each clock to the block's pin earlier than to
@@ -377,42 +385,49 @@ that for hold as well. The following table gives the budgets in ps.
 
 In shift every port has 30% of the 10 ns period outside the block. The
 ``iq_*`` inputs enter flip-flops at the west edge with no logic in front of
-them, only hold buffers (in release 1.2's pulse-reject revision,
-``iq_reject`` passes seven spare BUFx2; in 1.1's it passed five spare
-cells wired as buffers), and ``hreadyout`` and ``hresp`` come straight from
+them, only hold buffers (in the pulse-reject revision ``iq_reject``
+passes seven spare BUFx2, as in release 1.2; in 1.1's it passed five
+spare cells wired as buffers), and ``hreadyout`` and ``hresp`` come straight from
 registers.
 
 6.3 Margins at the ports
 ------------------------
 
 The following table gives the worst slack that each port group keeps
-inside its budget in ``func``, in ps, at SS and FF for release 1.2's base
-and its metal-only pulse-reject revision (run 021, ``make
-port-margins``; ``runs/021_port_margins.txt``). Release 1.1's figures are
-in these notes as of commit ``c387d39``, section 6.3. The specification
-lets release 1.2 take at most 5 ps from any of them, and five margins
-take a little more, all at the ``iq_*`` inputs, whose hold buffers the
-routing stage placed anew: in the base ``iq_data``'s setup at FF (391.1
-ps against 396.7) and that of ``iq_valid``'s group (392.7 against
-397.9); in the revision ``iq_data``'s hold at SS (62.6 against 68.1) and
-setup at FF (391.6 against 397.0), and the hold at SS of ``iq_valid``'s
-group (68.6 against 73.7). Each is still far inside its budget.
+inside its budget in ``func``, in ps, at SS and FF for the base and the
+metal-only pulse-reject revision of the release 1.3 candidate (run 024,
+``make port-margins``; ``runs/024_port_margins.txt``). Release 1.1's
+figures are in these notes as of commit ``c387d39``, section 6.3, and
+release 1.2's as of commit ``b907fcd``. The specification lets a new base
+take at most 5 ps from any margin of the release before it, here release
+1.2, and the candidate takes more from several. In the base these are
+the setup at SS of ``hwdata`` (897.5 ps against 932.2), ``px_valid``
+(283.4 against 290.8) and ``scan_in`` (400.7 against 408.3), the setup
+at FF of ``hwdata`` (1067.2 against 1076.8) and ``scan_in`` (513.5
+against 520.2), and the hold at FF of ``px_valid`` (63.1 against 69.7)
+and ``scan_out`` (67.4 against 79.4). The revision misses the same but
+``scan_in``'s setup at FF, and also ``iq_data``'s hold at FF (19.3
+against 25.8), the setup at SS of the IQ control inputs on ``iq_reject``'s
+path (265.6 against 272.9) and ``hrdata``'s setup at SS and FF (945.2
+against 950.4 and 1116.7 against 1122.8). The threshold-voltage stage
+still holds the ports to release 1.1's figures, and against those the
+base misses three margins (``iq_ready`` and ``px_valid`` hold at FF,
+``hwdata`` setup at SS). Each margin is still far inside its budget.
 
 A chip's flat timing reads a block's boundary hold a few ps worse than the
-block alone, so the smallest hold margins (``hwdata`` and ``htrans`` at
-FF, 13.0 to 13.9 ps) bound what the chip's own clock skew at the block's
-ports may take from them. The smallest setup margin at a port is
-``px_ready``'s at SS (30.0 ps in the base, 30.3 ps in the revision); the
-block's worst setup path, +25.1 ps at SS, lies inside the lane's
-multiplier. In the revision, ``iq_reject`` keeps 272.9 ps of setup at SS
-and 84.0 ps of hold behind its seven hold stages, and ``hrdata`` 950.4
-ps, on the ``ID`` bit's path. Inside the block, hold keeps +12.0 ps at
-FF in the base and +12.2 ps in the revision, against the specification's
-+10 ps (release 1.1: +4.6 and +5.8 ps); where the chip's flat timing
-reads it 4 to 6 ps worse, as it did for blocks of this kit, +6 to +8 ps
-remain. ``rst_n`` is bounded by its maximum delay alone (935.2 ps of
-setup slack at SS), and ``scan_en`` and ``test_mode`` are held in
-``func``.
+block alone, so the smallest hold margins (the AHB-Lite control inputs,
+``hwdata`` and ``htrans`` at FF, 13.8 to 14.6 ps) bound what the chip's
+own clock skew at the block's ports may take from them. The smallest
+setup margin at a port is ``px_ready``'s at SS (38.6 ps in the base,
+39.3 ps in the revision). In the revision, ``iq_reject`` keeps 265.6 ps
+of setup and 93.2 ps of hold at SS behind its seven hold stages, and
+``hrdata`` 945.2 ps of setup, on the ``ID`` bit's path. Inside the
+block, hold keeps +13.0 ps at FF in the base and +13.1 ps in the
+revision, against the specification's +10 ps (release 1.1: +4.6 and
++5.8 ps); where the chip's flat timing reads it 4 to 6 ps worse, as it
+did for blocks of this kit, +7 to +9 ps remain. ``rst_n`` is bounded by
+its maximum delay alone (945.8 ps of setup slack at SS), and
+``scan_en`` and ``test_mode`` are held in ``func``.
 
 .. list-table:: Port margins in ``func`` (ps)
    :header-rows: 2
@@ -440,154 +455,154 @@ setup slack at SS), and ``scan_en`` and ``test_mode`` are held in
      - hold FF
    * - IQ stream
      - ``iq_data`` in
-     - 287.5
-     - 63.4
-     - 391.1
-     - 26.2
-     - 287.8
-     - 62.6
-     - 391.6
-     - 25.8
+     - 287.4
+     - 63.6
+     - 394.3
+     - 22.8
+     - 292.2
+     - 60.9
+     - 396.5
+     - 19.3
    * - IQ stream
      - ``iq_valid``, ``iq_first``, ``iq_last``, ``iq_reject`` in
-     - 283.2
+     - 283.8
+     - 72.1
+     - 394.4
+     - 27.2
+     - 265.6
      - 69.1
-     - 392.7
-     - 28.1
-     - 272.9
-     - 68.6
-     - 384.4
-     - 27.9
+     - 381.3
+     - 23.8
    * - IQ stream
      - ``iq_ready`` out
-     - 322.4
-     - 158.9
-     - 428.5
-     - 72.3
-     - 321.8
-     - 159.4
-     - 428.1
-     - 72.6
+     - 327.2
+     - 160.8
+     - 431.7
+     - 69.6
+     - 326.7
+     - 159.3
+     - 432.6
+     - 69.7
    * - pixel stream
      - ``px_ready`` in
-     - 30.0
-     - 54.5
-     - 228.7
-     - 20.2
-     - 30.3
-     - 54.0
-     - 228.9
-     - 19.8
+     - 38.6
+     - 52.2
+     - 230.0
+     - 25.5
+     - 39.3
+     - 53.7
+     - 229.1
+     - 25.3
    * - pixel stream
      - ``px_valid`` out
-     - 290.8
-     - 140.4
-     - 379.9
-     - 69.7
-     - 290.5
-     - 140.7
-     - 379.7
-     - 69.9
+     - 283.4
+     - 143.2
+     - 386.9
+     - 63.1
+     - 282.9
+     - 141.8
+     - 387.9
+     - 63.3
    * - pixel stream
      - ``px_data`` out
-     - 316.1
-     - 83.7
-     - 397.3
-     - 35.3
-     - 317.4
-     - 83.5
-     - 398.0
-     - 35.2
+     - 337.0
+     - 82.9
+     - 404.4
+     - 38.0
+     - 335.9
+     - 81.9
+     - 404.9
+     - 38.5
    * - AHB-Lite
      - ``haddr`` in
-     - 1070.0
-     - 33.2
-     - 1189.5
-     - 15.6
-     - 1069.2
-     - 33.7
-     - 1189.4
-     - 15.6
+     - 1066.9
+     - 42.8
+     - 1188.4
+     - 16.2
+     - 1067.0
+     - 42.7
+     - 1188.7
+     - 16.0
    * - AHB-Lite
      - ``htrans`` in
      - 1090.3
-     - 32.0
-     - 1198.5
-     - 13.9
-     - 1089.4
-     - 32.6
-     - 1198.4
-     - 13.9
+     - 39.2
+     - 1199.9
+     - 14.6
+     - 1090.5
+     - 39.1
+     - 1200.2
+     - 14.3
    * - AHB-Lite
      - ``hwdata`` in
-     - 932.2
-     - 35.8
-     - 1076.8
-     - 13.0
-     - 931.6
-     - 36.1
-     - 1076.6
-     - 13.1
+     - 897.5
+     - 43.5
+     - 1067.2
+     - 14.4
+     - 897.4
+     - 43.9
+     - 1067.2
+     - 14.6
    * - AHB-Lite
      - ``hsize`` in
-     - 1054.2
-     - 57.0
-     - 1179.8
-     - 27.1
-     - 1053.3
-     - 57.8
-     - 1179.7
-     - 27.1
+     - 1053.1
+     - 61.8
+     - 1179.3
+     - 28.6
+     - 1053.2
+     - 61.7
+     - 1179.6
+     - 28.3
    * - AHB-Lite
      - ``hresetn``, ``hsel``, ``hwrite``, ``hready`` in
-     - 861.3
-     - 40.3
-     - 1073.6
-     - 18.5
-     - 860.1
-     - 40.9
-     - 1073.3
-     - 18.5
+     - 922.7
+     - 38.4
+     - 1093.8
+     - 14.0
+     - 922.2
+     - 38.3
+     - 1093.7
+     - 13.8
    * - AHB-Lite
      - ``hrdata`` out
-     - 976.6
-     - 122.7
-     - 1136.4
-     - 59.3
-     - 950.4
-     - 122.4
-     - 1122.8
-     - 59.3
+     - 974.4
+     - 123.1
+     - 1133.3
+     - 61.0
+     - 945.2
+     - 122.9
+     - 1116.7
+     - 60.9
    * - AHB-Lite
      - ``hreadyout``, ``hresp`` out
-     - 1158.4
-     - 128.9
-     - 1240.8
-     - 62.4
-     - 1159.2
-     - 128.2
-     - 1240.9
-     - 62.4
+     - 1161.6
+     - 125.2
+     - 1240.1
+     - 61.6
+     - 1161.5
+     - 125.3
+     - 1239.6
+     - 61.8
    * - scan
      - ``scan_in`` in
-     - 408.3
-     - 29.3
-     - 520.2
-     - 21.4
-     - 408.0
-     - 28.7
-     - 520.1
-     - 21.5
+     - 400.7
+     - 61.4
+     - 513.5
+     - 29.6
+     - 401.7
+     - 62.9
+     - 515.6
+     - 29.1
    * - scan
      - ``scan_out`` out
-     - 281.4
-     - 159.1
-     - 442.8
-     - 79.4
-     - 281.0
-     - 159.5
-     - 442.5
-     - 79.6
+     - 293.1
+     - 162.6
+     - 451.9
+     - 67.4
+     - 292.3
+     - 161.2
+     - 451.7
+     - 67.6
 
 In ``shift`` every port's hold margin equals its ``func`` margin, every
 setup margin exceeds 4.3 ns (``scan_en``'s, 4,349 ps at SS, is the
@@ -710,3 +725,11 @@ each revision.
      - run 021, commit ``f33b0d5``
      - SIGNOFF PASS with ``--release`` (31 checks passed; ``frozen`` 11 of 11, 476 nets rerouted); every own check passes
      - ``iq_data`` loses 5.5 ps of hold at SS and 5.4 ps of setup at FF, and ``iq_valid``'s group 5.1 ps of hold at SS, against release 1.1 (section 6.3)
+   * - base, release 1.3 candidate
+     - run 024, commit ``b907fcd``
+     - SIGNOFF PASS with ``--release`` (30 checks passed); the own clock-slew check fails at TT, every other own check passes
+     - clock slew at TT 70.0 and 64.3 ps on two SRAM clock pins, against 60 ps; seven port margins in four groups more than 5 ps under release 1.2's (section 6.3)
+   * - pulse reject, release 1.3 candidate, metal-only
+     - run 024, commit ``b907fcd``
+     - SIGNOFF PASS with ``--release`` (31 checks passed; ``frozen`` 11 of 11, 428 nets rerouted); the own clock-slew check fails at TT, every other own check passes
+     - clock slew at TT 68.2 and 64.3 ps on the same pins; ten port margins in seven groups more than 5 ps under release 1.2's (section 6.3)

@@ -10,8 +10,9 @@ Each run that decided something has a record beside this table. Slack is at
 the slow corner (SS, 5% derate) for setup and the fast corner (FF) for hold,
 in ps. Before the clock tree, clocks are ideal. ``signoff.csv`` holds the
 main figures of the sign-off of the base and of the metal-only revision,
-written with ``--record`` by run 021, the release build of 1.2
-(release 1.1's, written in runs 012 and 013, are those of commit
+written with ``--record`` by run 024, the release 1.3 candidate
+(release 1.2's, written by run 021, are those of commit ``b907fcd``, and
+release 1.1's, written in runs 012 and 013, those of commit
 ``6d132fa``), and sign-off's record check compares later runs with it. The routed pictures are written by ``make picture``
 (``scripts/layout_picture.tcl``).
 
@@ -261,4 +262,13 @@ written with ``--record`` by run 021, the release build of 1.2
      - 0
      - 0 (router and sign-off's draw)
      - 47,463
+     - 55.63% utilization routed
+   * - 024
+     - both revisions of the repaired crossings, release 1.3 candidate: run 023's clone carried to ``b907fcd``, ``make signoff SIGNOFF_ARGS=--record`` from routing on, ``signoff run --release`` on both (SIGNOFF PASS), ``make handoff``; the own clock-slew check fails at TT on two SRAM clock pins (70.0 and 64.3 ps against 60), whose chains ended up to 35 um from the pin (mended in the clock-tree stage since); port margins under release 1.2's (024_crossing_layout.rst)
+     - +37.0 (revision +37.0)
+     - 0
+     - +27.4 at SS, +22.4 at TT, +13.0 at FF (revision +27.4, +22.4, +13.1)
+     - 0
+     - 0 (router and sign-off deck, five draws of each revision, stock rules only)
+     - 47,463 in both; the revision connects 28 spares, 0 cells added, removed, moved or resized, 428 nets rerouted
      - 55.63% utilization routed
