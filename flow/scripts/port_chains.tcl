@@ -6,8 +6,8 @@
 # BUFx2 behind its port buffer. Where the chain runs along the edge, the
 # chain's wire adds to its cells, and in run 021 thirteen iq_data inputs
 # and iq_valid read 387 to 389 ps of setup at FF with 76 to 81 ps of hold
-# at SS before the threshold-voltage stage, against port targets (release
-# 1.1's figures less 4.5 ps, port_groups.tcl) of 392.5 and 63.6 ps. Flavour
+# at SS before the threshold-voltage stage, against the port targets of then
+# (release 1.1's figures less 4.5 ps) of 392.5 and 63.6 ps. Flavour
 # swaps alone trade about 3 ps of hold at SS for each ps of setup at FF
 # there (SLVT), too little to meet both; the stage then left those ports
 # 0.1 to 0.6 ps beyond release 1.1's figures less 5 ps. A BUFx2 less takes
@@ -300,7 +300,7 @@ set hold_after [list [block_slack min slow] [block_slack min fast]]
 
 set report [open $reports/port_chains.rpt w]
 puts $report "Hold buffers taken off input chains: [llength $chosen] (both corners timed in one session, ps)"
-puts $report "Columns: setup at SS, hold at SS, setup at FF, hold at FF; targets are release 1.1's figures less $port_allowance ps"
+puts $report "Columns: setup at SS, hold at SS, setup at FF, hold at FF; targets are $port_reference figures less $port_allowance ps"
 puts $report [format "\n  %-14s %-27s %-27s %-27s %s" port targets before after "buffer taken off, of the hold buffers on both paths"]
 foreach entry $chosen removed_text $removed {
   lassign $entry name inst figures count

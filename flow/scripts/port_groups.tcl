@@ -1,33 +1,34 @@
 # ============================================================================
-# port_groups.tcl   Release 1.1's port-group margins, the port step's targets
+# port_groups.tcl   Release 1.2's port-group margins, the port step's targets
 # ============================================================================
 
-# Sourced by vt_swap.tcl and vt_ports.tcl. Release 1.1's worst slack of each
-# port group in func, in ps: setup and hold at SS, setup and hold at FF
-# (Curlew-CFE integration notes, section 6.3, run 013). Each figure is the
-# larger of the base's and the revision's, since the revision is made on
-# this base by metal alone and inherits its margins. Release 1.2 may take
-# at most 5 ps from any of them: every port of a group is held to
-# port_allowance under its group's figure, measured one corner a session
-# as the port report and sign-off time it, and the 0.5 ps left covers the
-# revision's rerouting beside the port paths (0.4 to 0.5 ps on iq_data,
-# iq_ready and scan_out in run 019).
+# Sourced by port_chains.tcl, vt_swap.tcl and vt_ports.tcl. Release 1.2's
+# worst slack of each port group in func, in ps: setup and hold at SS,
+# setup and hold at FF (Curlew-CFE integration notes of release 1.2,
+# section 6.3, run 021). Each figure is the larger of the base's and the
+# revision's, since the revision is made on this base by metal alone and
+# inherits its margins. A new base may take at most 5 ps from any of them:
+# every port of a group is held to port_allowance under its group's
+# figure, measured one corner a session as the port report and sign-off
+# time it, and the 0.5 ps left covers the revision's rerouting beside the
+# port paths (0.4 to 0.5 ps on iq_data, iq_ready and scan_out in run 019).
+set port_reference "release 1.2's"
 set port_groups {
-  {iq_data[*]}                          287.1   68.1  397.0  20.9
-  {iq_valid iq_first iq_last iq_reject} 286.2   73.7  397.9  25.5
-  {iq_ready}                            327.3  157.7  422.2  76.8
-  {px_ready}                             24.4   57.8  229.6  20.9
-  {px_valid}                            287.5  144.9  375.2  74.0
-  {px_data[*]}                          316.9   87.1  396.3  38.0
-  {haddr[*]}                           1070.3   34.6 1190.6  11.5
-  {htrans[*]}                          1092.7   33.0 1200.6  10.6
-  {hwdata[*]}                           916.7   38.7 1071.2  15.1
-  {hsize[*]}                           1055.4   58.8 1181.4  24.5
-  {hresetn hsel hwrite hready}          857.3   42.2 1060.2  15.6
-  {hrdata[*]}                           957.1  126.9 1131.4  63.2
-  {hreadyout hresp}                    1160.7  126.4 1240.5  62.8
-  {scan_in[*]}                          397.7   33.2  517.2  23.8
-  {scan_out[*]}                         285.0  134.0  446.7  65.1
+  {iq_data[*]}                          287.8   63.4  391.6  26.2
+  {iq_valid iq_first iq_last iq_reject} 283.2   69.1  392.7  28.1
+  {iq_ready}                            322.4  159.4  428.5  72.6
+  {px_ready}                             30.3   54.5  228.9  20.2
+  {px_valid}                            290.8  140.7  379.9  69.9
+  {px_data[*]}                          317.4   83.7  398.0  35.3
+  {haddr[*]}                           1070.0   33.7 1189.5  15.6
+  {htrans[*]}                          1090.3   32.6 1198.5  13.9
+  {hwdata[*]}                           932.2   36.1 1076.8  13.1
+  {hsize[*]}                           1054.2   57.8 1179.8  27.1
+  {hresetn hsel hwrite hready}          861.3   40.9 1073.6  18.5
+  {hrdata[*]}                           976.6  122.7 1136.4  59.3
+  {hreadyout hresp}                    1159.2  128.9 1240.9  62.4
+  {scan_in[*]}                          408.3   29.3  520.2  21.5
+  {scan_out[*]}                         281.4  159.5  442.8  79.6
 }
 set port_allowance 4.5
 # The four checks of a port, in the order of the figures above

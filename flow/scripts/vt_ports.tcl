@@ -118,7 +118,7 @@ if {[info exists ::env(PORT_REPORT)] && $corner eq "FF"} {
   }
   set report [open $build/reports/vt_swap.rpt a]
   puts $report "\nPort groups $::env(PORT_REPORT), one corner a session: [llength $short] ports under\
-    their targets (release 1.1's figure less $port_allowance ps), largest shortfall [format %.1f $worst] ps"
+    their targets ($port_reference figure less $port_allowance ps), largest shortfall [format %.1f $worst] ps"
   if {[llength $short]} {
     puts $report [join $short \n]
   }

@@ -680,7 +680,7 @@ if {$step eq "check"} {
   utl::info FLW 705 $after_line
 
   set report [open $reports/vt_swap.rpt a]
-  puts $report "\nPort step, round $::env(PORT_ROUND), targets release 1.1's figures less\
+  puts $report "\nPort step, round $::env(PORT_ROUND), targets $port_reference figures less\
     $port_allowance ps; this session's readings moved by $offset_range to the measure of\
     one corner a session"
   puts $report "Port groups, before: $port_before"
