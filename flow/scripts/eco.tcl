@@ -109,17 +109,40 @@ proc new_net {name} {
 }
 
 # The output net of an inverter that reads the given net, where the base
-# has one: the true value of a register that has only QN
-proc inverse_of {net} {
+# has one: the true value of a register that has only QN. The routing
+# stage's hold repair can put a buffer between the register and its
+# inverter (line[1] in run 025), so the search goes on through buffers.
+proc inverter_after {net depth} {
+  set buffered {}
   foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [string match INV* [[[$iterm getInst] getMaster] getName]]} {
-      set output [[$iterm getInst] findITerm Y]
-      if {[$output getNet] ne "NULL"} {
-        return [$output getNet]
+    if {![$iterm isInputSignal]} continue
+    set master [[[$iterm getInst] getMaster] getName]
+    set output [[$iterm getInst] findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    if {[string match INV* $master]} {
+      return [$output getNet]
+    }
+    if {[string match BUF* $master]} {
+      lappend buffered [$output getNet]
+    }
+  }
+  if {$depth < 3} {
+    foreach next $buffered {
+      set inverse [inverter_after $next [expr {$depth + 1}]]
+      if {$inverse ne ""} {
+        return $inverse
       }
     }
   }
-  utl::error FLW 621 "No inverter reads [$net getName]."
+  return ""
+}
+
+proc inverse_of {net} {
+  set inverse [inverter_after $net 0]
+  if {$inverse eq ""} {
+    utl::error FLW 621 "No inverter reads [$net getName], directly or through buffers."
+  }
+  return $inverse
 }
 
 # ----------------------------------------------------------------------------
