@@ -182,7 +182,10 @@ dict for {name targets} [port_targets] {
 
 # No input to mend: the routed database goes on unchanged
 if {[llength $chosen] == 0} {
+  # file copy keeps the routed database's date, which would leave the copy
+  # older than this stage's stamp and start the stage again at every make
   file copy -force $build/5_2_route.odb $build/5_2_chains.odb
+  file mtime $build/5_2_chains.odb [clock seconds]
   set report [open $reports/port_chains.rpt w]
   puts $report "Hold buffers taken off input chains: 0 (both corners timed in one session, ps)"
   puts $report "No input has setup at FF under its target with hold at SS over its own;\
