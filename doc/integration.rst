@@ -95,21 +95,19 @@ empty cells in ``6_final.gds``, so the chip's stream-out must supply them.
 The hand-off folder keeps the views of each revision that an integrator
 reads first (abstract, timing models, mode SDCs, pin order and the
 sign-off report) in ``handoff/base`` and ``handoff/pulse_reject``. It
-holds those of the release 1.3 candidate (run 024, built from commit
-``b907fcd``), which these notes describe. The candidate is the layout of
-the RTL with the repaired crossings, and it is not signed off: the
-block's own clock-slew check reads 70.0 ps at TT on one SRAM clock pin,
-against 60 ps (section 10). Release 1.2 (run 021), the last signed-off
-release, has the crossing faults that the candidate removes, and its
-views are those of commit ``b907fcd``. Release 1.1's (run 013), whose
-base views equal release 1.0's byte for byte, are those of commit
-``c387d39``, and release 1.0's those of commit ``314fb1f``.
+holds those of release 1.3 (run 025, built from commits ``000d6dc`` and
+``19f6a85``), which these notes describe. Release 1.3 is the layout of
+the RTL with the repaired crossings. Release 1.2 (run 021) has the
+crossing faults that 1.3 removes, and its views are those of commit
+``b907fcd``. Release 1.1's (run 013), whose base views equal release
+1.0's byte for byte, are those of commit ``c387d39``, and release 1.0's
+those of commit ``314fb1f``.
 
-The candidate is a new base behind the same interface. Its pin file and
+Release 1.3 is a new base behind the same interface. Its pin file and
 abstract are equal to release 1.2's byte for byte. The pin file is equal
 to release 1.1's, and the abstract differs from 1.1's only by two
 obstructions over the whole block, on RVTN and RVTP (section 5), so a
-chip floorplan that placed 1.1's abstract takes the candidate's
+chip floorplan that placed 1.1's abstract takes release 1.3's
 unchanged. The timing models and mode SDCs are new: the block's clock
 insertion delay, its port margins and its hold margin changed (section
 6), and the SDCs' reference pins carry the new synthesis's register
@@ -222,12 +220,13 @@ M8 or M9 wire of its own there.
 The static IR drop limit is 3% of the supply for each rail, and the block
 takes all of it. The chip's grid and bumps must therefore add none, which
 means that every M9 strap must be held at the supply voltage. The final
-sign-off measured at most 0.66% on either rail (run 024) at a workload
+sign-off measured at most 0.36% on either rail (run 025) at a workload
 power of 83.8 mW at TT (release 1.2: 0.54% at 84.1 mW; release 1.1:
-0.69% at 86.4 mW).
+0.69% at 86.4 mW). The worst point lies beside the clock chain of
+``lag_bank[0]``'s SRAM.
 
 That power is 67.2 mW for the twelve SRAM macros and 16.6 mW for the
-logic: 9.12 mW combinational, 3.85 mW sequential and 3.67 mW in the clock
+logic: 9.06 mW combinational, 3.86 mW sequential and 3.74 mW in the clock
 network (release 1.1: 19.2 mW of logic, 6.1 mW of it clock). The macro figure holds each macro's own Liberty power, 34.4 mW
 in all (about 2.7 mW of internal power a macro, with its leakage and
 switching), and on top of it the specification's figure for each macro,
@@ -235,7 +234,7 @@ switching), and on top of it the specification's figure for each macro,
 the four ``fakeram7_256x32`` (32.8 mW), which sign-off adds to every
 instance. With the macros at the specification's figures alone the block
 would draw about 49.4 mW, so the drop is taken at 1.70 times that current
-and is conservative. Scaled by current it would be about 0.39%; that
+and is conservative. Scaled by current it would be about 0.21%; that
 figure is an estimate, and no run measured it.
 
 5. Routing resources and blockages
@@ -306,16 +305,17 @@ registers, counted from the clock pin, in the final layout.
    * - ``clk``
      - 1.0 GHz
      - 100 MHz
-     - 369.2 (1.1: 349.4)
-     - 221.3 (1.1: 214.8)
+     - 367.7 (1.1: 349.4)
+     - 220.0 (1.1: 214.8)
    * - ``hclk``
      - 400 MHz
      - 100 MHz
-     - 146.2 (1.1: 142.2)
+     - 146.4 (1.1: 142.2)
      - 86.8 (1.1: 85.3)
 
-The figures are the base's in run 024 (sign-off's mean register arrival);
-the revision's are within 0.5 ps of them.
+The figures are the base's in run 025 (the mean register arrival of the
+own clock-tree check, ``make check-clock-tree``); the revision's are
+within 0.5 ps of them.
 
 The chip's tree must deliver each clock to the block's pin earlier than to
 the chip registers that exchange data with the block, by this insertion
@@ -395,39 +395,39 @@ registers.
 
 The following table gives the worst slack that each port group keeps
 inside its budget in ``func``, in ps, at SS and FF for the base and the
-metal-only pulse-reject revision of the release 1.3 candidate (run 024,
-``make port-margins``; ``runs/024_port_margins.txt``). Release 1.1's
-figures are in these notes as of commit ``c387d39``, section 6.3, and
-release 1.2's as of commit ``b907fcd``. The specification lets a new base
-take at most 5 ps from any margin of the release before it, here release
-1.2, and the candidate takes more from several. In the base these are
-the setup at SS of ``hwdata`` (897.5 ps against 932.2), ``px_valid``
-(283.4 against 290.8) and ``scan_in`` (400.7 against 408.3), the setup
-at FF of ``hwdata`` (1067.2 against 1076.8) and ``scan_in`` (513.5
-against 520.2), and the hold at FF of ``px_valid`` (63.1 against 69.7)
-and ``scan_out`` (67.4 against 79.4). The revision misses the same but
-``scan_in``'s setup at FF, and also ``iq_data``'s hold at FF (19.3
-against 25.8), the setup at SS of the IQ control inputs on ``iq_reject``'s
-path (265.6 against 272.9) and ``hrdata``'s setup at SS and FF (945.2
-against 950.4 and 1116.7 against 1122.8). The threshold-voltage stage
-still holds the ports to release 1.1's figures, and against those the
-base misses three margins (``iq_ready`` and ``px_valid`` hold at FF,
-``hwdata`` setup at SS). Each margin is still far inside its budget.
+metal-only pulse-reject revision of release 1.3 (run 025, ``make
+port-margins``; ``runs/025_port_margins.txt``). Release 1.1's figures
+are in these notes as of commit ``c387d39``, section 6.3, and release
+1.2's as of commit ``b907fcd``. The specification lets a new base take
+at most 5 ps from any margin of the release before it, here release
+1.2, and release 1.3 takes more from five margins of the base. These are
+the setup of ``px_valid`` at SS and FF (233.8 ps against 290.8, 366.0
+against 379.9), the setup of ``hwdata`` at SS and FF (893.1 against
+932.2, 1064.8 against 1076.8) and the hold of ``scan_out`` at FF (68.9
+against 79.4). The revision misses the same and also the hold of
+``iq_data``, of the IQ control inputs and of the AHB-Lite control inputs
+at SS, by 5.6 to 9.0 ps, the hold of ``iq_data`` and of the IQ control
+inputs at FF, and the setup of ``hreadyout`` and ``hresp`` at SS (1151.8
+against 1159.2). ``px_valid`` and ``scan_out[12]`` share their register,
+``u_estimator/u_queue/output_valid``, which the threshold-voltage stage
+put in RVT to bring ``scan_out[12]``'s hold at FF towards its target,
+at the cost of ``px_valid``'s setup. Each margin is still far inside its
+budget.
 
 A chip's flat timing reads a block's boundary hold a few ps worse than the
 block alone, so the smallest hold margins (the AHB-Lite control inputs,
-``hwdata`` and ``htrans`` at FF, 13.8 to 14.6 ps) bound what the chip's
+``htrans`` and ``hwdata`` at FF, 14.3 to 15.5 ps) bound what the chip's
 own clock skew at the block's ports may take from them. The smallest
-setup margin at a port is ``px_ready``'s at SS (38.6 ps in the base,
-39.3 ps in the revision). In the revision, ``iq_reject`` keeps 265.6 ps
-of setup and 93.2 ps of hold at SS behind its seven hold stages, and
-``hrdata`` 945.2 ps of setup, on the ``ID`` bit's path. Inside the
-block, hold keeps +13.0 ps at FF in the base and +13.1 ps in the
-revision, against the specification's +10 ps (release 1.1: +4.6 and
-+5.8 ps); where the chip's flat timing reads it 4 to 6 ps worse, as it
-did for blocks of this kit, +7 to +9 ps remain. ``rst_n`` is bounded by
-its maximum delay alone (945.8 ps of setup slack at SS), and
-``scan_en`` and ``test_mode`` are held in ``func``.
+setup margin at a port is ``px_ready``'s at SS (26.2 ps in the base,
+27.2 ps in the revision). In the revision, the IQ control inputs, with
+``iq_reject`` behind its seven hold stages, keep 275.1 ps of setup and
+61.2 ps of hold at SS, and ``hrdata``, which carries the ``ID`` bit,
+946.7 ps of setup. Inside the block, hold keeps +12.7 ps at FF in the
+base and +12.4 ps in the revision, against the specification's
++10 ps; where the chip's flat timing reads it 4 to 6 ps worse, as it did
+for blocks of this kit, +6.4 to +8.7 ps remain. ``rst_n`` is bounded by its
+maximum delay alone (946.0 ps of setup slack at SS), and ``scan_en`` and
+``test_mode`` are held in ``func``.
 
 .. list-table:: Port margins in ``func`` (ps)
    :header-rows: 2
@@ -455,159 +455,159 @@ its maximum delay alone (945.8 ps of setup slack at SS), and
      - hold FF
    * - IQ stream
      - ``iq_data`` in
-     - 287.4
-     - 63.6
-     - 394.3
-     - 22.8
-     - 292.2
-     - 60.9
-     - 396.5
-     - 19.3
+     - 284.1
+     - 61.1
+     - 393.9
+     - 22.1
+     - 288.9
+     - 57.0
+     - 397.0
+     - 18.5
    * - IQ stream
      - ``iq_valid``, ``iq_first``, ``iq_last``, ``iq_reject`` in
-     - 283.8
-     - 72.1
-     - 394.4
-     - 27.2
-     - 265.6
-     - 69.1
-     - 381.3
-     - 23.8
+     - 289.6
+     - 65.6
+     - 398.5
+     - 25.4
+     - 275.1
+     - 61.2
+     - 388.7
+     - 21.6
    * - IQ stream
      - ``iq_ready`` out
-     - 327.2
-     - 160.8
-     - 431.7
-     - 69.6
-     - 326.7
-     - 159.3
-     - 432.6
-     - 69.7
+     - 325.2
+     - 163.9
+     - 434.2
+     - 68.0
+     - 323.9
+     - 163.4
+     - 433.8
+     - 68.2
    * - pixel stream
      - ``px_ready`` in
-     - 38.6
-     - 52.2
-     - 230.0
-     - 25.5
-     - 39.3
-     - 53.7
-     - 229.1
-     - 25.3
+     - 26.2
+     - 51.4
+     - 226.4
+     - 24.3
+     - 27.2
+     - 51.9
+     - 226.5
+     - 24.0
    * - pixel stream
      - ``px_valid`` out
-     - 283.4
-     - 143.2
-     - 386.9
-     - 63.1
-     - 282.9
-     - 141.8
-     - 387.9
-     - 63.3
+     - 233.8
+     - 198.3
+     - 366.0
+     - 83.6
+     - 232.0
+     - 198.3
+     - 365.5
+     - 84.0
    * - pixel stream
      - ``px_data`` out
-     - 337.0
-     - 82.9
-     - 404.4
-     - 38.0
-     - 335.9
-     - 81.9
-     - 404.9
-     - 38.5
+     - 338.0
+     - 81.0
+     - 406.0
+     - 36.5
+     - 337.1
+     - 80.2
+     - 406.0
+     - 36.4
    * - AHB-Lite
      - ``haddr`` in
      - 1066.9
-     - 42.8
+     - 43.0
      - 1188.4
-     - 16.2
-     - 1067.0
-     - 42.7
-     - 1188.7
-     - 16.0
+     - 16.6
+     - 1070.8
+     - 35.9
+     - 1188.4
+     - 16.5
    * - AHB-Lite
      - ``htrans`` in
-     - 1090.3
-     - 39.2
-     - 1199.9
-     - 14.6
-     - 1090.5
-     - 39.1
-     - 1200.2
-     - 14.3
+     - 1089.1
+     - 39.9
+     - 1199.1
+     - 14.9
+     - 1093.1
+     - 32.8
+     - 1199.1
+     - 14.8
    * - AHB-Lite
      - ``hwdata`` in
-     - 897.5
-     - 43.5
-     - 1067.2
-     - 14.4
-     - 897.4
-     - 43.9
-     - 1067.2
-     - 14.6
+     - 893.1
+     - 45.4
+     - 1064.8
+     - 15.5
+     - 896.8
+     - 38.4
+     - 1064.8
+     - 15.5
    * - AHB-Lite
      - ``hsize`` in
      - 1053.1
-     - 61.8
+     - 61.6
      - 1179.3
-     - 28.6
-     - 1053.2
-     - 61.7
-     - 1179.6
+     - 28.4
+     - 1056.9
+     - 54.5
+     - 1179.4
      - 28.3
    * - AHB-Lite
      - ``hresetn``, ``hsel``, ``hwrite``, ``hready`` in
-     - 922.7
-     - 38.4
-     - 1093.8
-     - 14.0
-     - 922.2
-     - 38.3
-     - 1093.7
-     - 13.8
+     - 911.5
+     - 39.0
+     - 1086.0
+     - 14.3
+     - 915.4
+     - 31.9
+     - 1086.2
+     - 14.2
    * - AHB-Lite
      - ``hrdata`` out
-     - 974.4
-     - 123.1
-     - 1133.3
-     - 61.0
-     - 945.2
-     - 122.9
-     - 1116.7
-     - 60.9
+     - 978.2
+     - 118.3
+     - 1136.1
+     - 59.9
+     - 946.7
+     - 125.2
+     - 1120.3
+     - 59.8
    * - AHB-Lite
      - ``hreadyout``, ``hresp`` out
-     - 1161.6
-     - 125.2
-     - 1240.1
-     - 61.6
-     - 1161.5
-     - 125.3
-     - 1239.6
-     - 61.8
+     - 1155.7
+     - 126.4
+     - 1239.5
+     - 63.2
+     - 1151.8
+     - 133.2
+     - 1239.5
+     - 63.2
    * - scan
      - ``scan_in`` in
-     - 400.7
-     - 61.4
-     - 513.5
-     - 29.6
-     - 401.7
-     - 62.9
-     - 515.6
-     - 29.1
+     - 403.9
+     - 32.6
+     - 516.5
+     - 28.0
+     - 404.7
+     - 33.0
+     - 519.6
+     - 27.8
    * - scan
      - ``scan_out`` out
-     - 293.1
-     - 162.6
+     - 294.8
+     - 166.6
      - 451.9
-     - 67.4
-     - 292.3
-     - 161.2
+     - 68.9
+     - 293.7
+     - 166.0
      - 451.7
-     - 67.6
+     - 69.0
 
 In ``shift`` every port's hold margin equals its ``func`` margin, every
-setup margin exceeds 4.3 ns (``scan_en``'s, 4,349 ps at SS, is the
-least), and ``scan_en`` keeps 104.0 ps of hold at SS and 49.2 ps at FF
-in the base (103.7 and 49.2 ps in the revision).
+setup margin exceeds 4.5 ns (``scan_en``'s, 4,516 ps at SS, is the
+least), and ``scan_en`` keeps 145.6 ps of hold at SS and 65.6 ps at FF
+in the base (138.4 and 65.6 ps in the revision).
 
 7. Resets
 =========
@@ -725,11 +725,11 @@ each revision.
      - run 021, commit ``f33b0d5``
      - SIGNOFF PASS with ``--release`` (31 checks passed; ``frozen`` 11 of 11, 476 nets rerouted); every own check passes
      - ``iq_data`` loses 5.5 ps of hold at SS and 5.4 ps of setup at FF, and ``iq_valid``'s group 5.1 ps of hold at SS, against release 1.1 (section 6.3)
-   * - base, release 1.3 candidate
-     - run 024, commit ``b907fcd``
-     - SIGNOFF PASS with ``--release`` (30 checks passed); the own clock-slew check fails at TT, every other own check passes
-     - clock slew at TT 70.0 and 64.3 ps on two SRAM clock pins, against 60 ps; seven port margins in four groups more than 5 ps under release 1.2's (section 6.3)
-   * - pulse reject, release 1.3 candidate, metal-only
-     - run 024, commit ``b907fcd``
-     - SIGNOFF PASS with ``--release`` (31 checks passed; ``frozen`` 11 of 11, 428 nets rerouted); the own clock-slew check fails at TT, every other own check passes
-     - clock slew at TT 68.2 and 64.3 ps on the same pins; ten port margins in seven groups more than 5 ps under release 1.2's (section 6.3)
+   * - base, release 1.3
+     - run 025, commits ``000d6dc`` and ``19f6a85``
+     - SIGNOFF PASS with ``--release`` (30 checks passed); every own check passes
+     - five port margins in three groups more than 5 ps under release 1.2's (section 6.3)
+   * - pulse reject, release 1.3, metal-only
+     - run 025, commits ``000d6dc`` and ``19f6a85``
+     - SIGNOFF PASS with ``--release`` (31 checks passed; ``frozen`` 11 of 11, 424 nets rerouted); every own check passes
+     - eleven port margins in six groups more than 5 ps under release 1.2's (section 6.3)

@@ -1,10 +1,10 @@
 .. ============================================================================
-.. release_notes.rst   Curlew-CFE release 1.3 candidate
+.. release_notes.rst   Curlew-CFE release 1.3
 .. ============================================================================
 
-===============================================
-Curlew-CFE release notes, version 1.3 candidate
-===============================================
+=====================================
+Curlew-CFE release notes, version 1.3
+=====================================
 
 1. Design
 =========
@@ -18,13 +18,8 @@ correlator lane and twelve SRAM macros. The core clock ``clk`` runs at
 Release 1.3 is a new base tape-out of release 1.2's RTL with the
 configuration and status crossings repaired (section 2). Every layer is
 new, and the block keeps 1.2's outline, pins, floorplan, power grid and
-flow. These notes describe its candidate, run 024, whose views the
-hand-off folder holds. The candidate is not signed off: sign-off passes
-on both revisions, but the project's own clock-slew check reads 70.0 ps
-at TT on one SRAM clock pin and 64.3 ps on another, against the 60 ps
-limit at TT (constraints notes, section 2; section 7 here). Release 1.2 (section 9)
-remains the last signed-off release, and it has the three crossing
-faults that the candidate removes (section 9.1). Two revisions are
+flow. Release 1.2 (section 9) has the three crossing faults that 1.3
+removes (section 9.1). Two revisions are
 delivered. The base revision ignores
 ``iq_reject``. The pulse-reject revision reads it (Curlew-CFE
 specification, section 14) and is a metal-only change on the base's
@@ -55,24 +50,18 @@ revision.
      - 0xCFE1_0101
      - read on each pulse's first beat
 
-Both revisions were built in run 024 and pass ``signoff run --release``
-(SIGNOFF PASS) on that build, and every own check passes on both but the
-clock slew at TT. Run 024 began as run 023, a clean clone of commit
-``939731a`` in an empty build folder, whose stages were carried
-to commit ``b907fcd`` in the same folder: synthesis, floorplan and
-placement ran at ``939731a``, the clock-tree stage at ``f48ab45``, and
-routing and every later stage, both revisions' views, ``make signoff
-SIGNOFF_ARGS=--record`` and the release runs at ``b907fcd``. A stage
-runs again when the content of its inputs changes, and the inputs of the
-first three stages and of the clock-tree stage are the same at
-``b907fcd``, so the build is that of ``b907fcd`` (record of run 024,
-section 1). No build of a clean clone in one run was made for the
-candidate, and the clock-tree stage was changed after it (section 7).
-Every figure in these notes comes from run 024 unless it names
-another. Release 1.2 (section 9) was built from
-commit ``f33b0d5``, release 1.1 (section 10) from ``6d132fa`` and
-release 1.0 (section 11) from ``657f533``, and each stays buildable
-from its commit.
+Both revisions were built in run 025 and pass ``signoff run --release``
+(SIGNOFF PASS) on that build, and every own check passes on both. Run
+025 is a clean clone built in one empty build folder: ``make signoff
+SIGNOFF_ARGS=--record`` built the base at commit ``000d6dc`` and
+stopped in the revision's ECO stage, which found the inverter after a
+line-counter bit behind a hold buffer. With the ECO stage mended at
+``19f6a85``, ``make eco views`` built the revision and the views of
+both in the same folder, and the base's stages did not run again. Every
+figure in these notes comes from run 025 unless it names another.
+Release 1.2 was built from commit ``f33b0d5``, release 1.1 (section 10)
+from ``6d132fa`` and release 1.0 (section 11) from ``657f533``, and each
+stays buildable from its commit.
 
 2. Changes from release 1.2
 ===========================
@@ -90,70 +79,70 @@ from its commit.
   READY, TILE_ACTIVE and ``TILE_COUNT`` read 0 for one more status
   handshake after a fabric reset (interface datasheet, section 8.2).
 - The crossing repair adds no flip-flop. Synthesis gives 43,378 cells
-  (1.2: 43,465), and the finished base holds 47,463 (1.2: 47,901), 273
+  (1.2: 43,465), and the finished base holds 47,291 (1.2: 47,901), 413
   fewer hold buffers among them.
-- The layout stages are 1.2's with two changes. A port-chain stage after
-  detailed routing takes one of the routing stage's hold buffers off
-  each input whose setup at FF falls short of its port target while its
-  hold at SS exceeds its own, and routes the joined nets again. In run
-  024 it took one buffer off ``px_ready``. The clock-tree stage's scan
-  reorder now moves, with a chain's end, only the buffers that carry the
-  shift path alone.
+- The layout stages are 1.2's with these changes. A port-chain stage
+  after detailed routing takes one of the routing stage's hold buffers
+  off each input whose setup at FF falls short of its port target while
+  its hold at SS exceeds its own, and routes the joined nets again; in
+  run 025 no input qualified. The clock-tree stage's scan reorder moves,
+  with a chain's end, only the buffers that carry the shift path alone,
+  and each SRAM clock chain now ends in its BUFx12f beside the macro's
+  pin. The threshold-voltage stage's port step aims at release 1.2's
+  port margins less 4.5 ps, where it aimed at 1.1's. The ECO stage finds
+  the inverter after a register's QN also behind up to three buffers.
 - The pin file and the abstract are equal to release 1.2's byte for
   byte.
 - The timing models keep 1.2's form, with the new base's figures: clock
   insertion, port margins and hold (integration notes, sections 2 and 6).
 
 The following table compares the main figures of the base in both
-releases (runs 021 and 024).
+releases (runs 021 and 025).
 
-.. list-table:: Release 1.2 and the 1.3 candidate, base
+.. list-table:: Releases 1.2 and 1.3, base
    :header-rows: 1
    :widths: 40 30 30
 
    * - Figure
      - Release 1.2 (run 021)
-     - 1.3 candidate (run 024)
+     - Release 1.3 (run 025)
    * - setup of ``clk`` at SS, TT, FF (ps)
      - +25.1, +159.1, +228.7
-     - +37.0, +163.4, +230.0
+     - +26.2, +156.8, +226.4
    * - hold at SS, TT, FF (ps)
      - +27.5, +20.7, +12.0
-     - +27.4, +22.4, +13.0
+     - +32.6, +20.6, +12.7
    * - logic power, workload at TT (mW)
      - 16.90
-     - 16.64
+     - 16.65
    * - static IR drop
      - 0.54%
-     - 0.66%
+     - 0.36%
    * - cells placed; hold buffers
      - 47,901; 3,885
-     - 47,463; 3,612
+     - 47,291; 3,472
    * - SLVT share
      - 0.24% (114 cells)
-     - 0.07% (35 cells)
+     - 0.08% (39 cells)
    * - threshold-voltage stage swaps
      - 144
-     - 91
+     - 51
    * - clock slew at TT, worst tree pin (ps)
      - 59.8
-     - 70.0 (not met)
-   * - port groups more than 5 ps under release 1.1's
-     - two (5.2 and 5.6 ps)
-     - three (6.2 to 19.0 ps)
+     - 58.1
    * - port margins more than 5 ps under release 1.2's
      -
-     - seven, in four groups (6.6 to 34.7 ps)
+     - five, in three groups (10.5 to 57.0 ps)
    * - revision: nets rerouted; masks
      - 476; M1 to M7, V1 to V6
-     - 428; M1 to M6, V1 to V5
+     - 424; M1 to M7, V1 to V6
 
 2.1 Power by group
 ------------------
 
 ``make power-table`` breaks sign-off's logic power on the workload at TT
 down by what draws it, from sign-off's own instance figures. The
-following table compares the candidate with release 1.2, in the groups
+following table compares release 1.3 with release 1.2, in the groups
 of release 1.2's notes.
 
 .. list-table:: Logic power by group, workload at TT (mW)
@@ -164,80 +153,80 @@ of release 1.2's notes.
      - 1.2 cells
      - 1.2 (run 021)
      - 1.3 cells
-     - 1.3 (run 024)
+     - 1.3 (run 025)
      - Change
    * - clock: builder buffers
      - 697
      - 2.574
      - 687
-     - 2.583
-     - +0.009
+     - 2.574
+     - 0
    * - clock: SRAM clock chains
      - 28
      - 0.336
-     - 29
-     - 0.347
-     - +0.011
+     - 44
+     - 0.416
+     - +0.080
    * - clock: builder delay buffers
      - 42
      - 0.228
      - 40
-     - 0.223
-     - -0.005
+     - 0.222
+     - -0.006
    * - clock: slew repair buffers
      - 51
      - 0.462
-     - 38
-     - 0.339
-     - -0.123
+     - 39
+     - 0.342
+     - -0.120
    * - clock: gate balancing delays
      - 61
      - 0.111
      - 56
-     - 0.097
-     - -0.014
+     - 0.099
+     - -0.012
    * - clock: clock gates and other tree cells
      - 92
      - 0.080
      - 92
-     - 0.079
-     - -0.001
+     - 0.080
+     - 0
    * - hold buffers
      - 3,885
      - 0.382
-     - 3,612
-     - 0.318
-     - -0.064
+     - 3,472
+     - 0.315
+     - -0.067
    * - registers
      - 5,733
      - 3.835
      - 5,733
-     - 3.834
-     - -0.001
+     - 3.838
+     - +0.003
    * - logic by unit: ``lane[0].u_lane``
      - 15,833
      - 5.925
      - 15,833
-     - 5.880
-     - -0.045
+     - 5.881
+     - -0.044
    * - logic by unit: the other eight units and the top
      - 19,336
      - 1.253
      - 19,265
-     - 1.253
-     - 0
+     - 1.249
+     - -0.004
    * - repair buffers of placement, tree and routing
      - 1,526
      - 1.647
-     - 1,459
-     - 1.620
-     - -0.027
+     - 1,410
+     - 1.570
+     - -0.077
    * - port buffers and the scan enable chain
      - 219
      - 0.043
-     - 221
-     - 0.047
-     - +0.004
+     - 222
+     - 0.046
+     - +0.003
    * - spares and their ties
      - 398
      - 0.020
@@ -247,32 +236,33 @@ of release 1.2's notes.
    * - total
      - 47,901
      - 16.897
-     - 47,463
-     - 16.638
-     - -0.259
+     - 47,291
+     - 16.651
+     - -0.246
 
-Group figures are rounded to 1 uW. The clock network draws 3.669 mW
-(1.2: 3.791) and leakage is 0.058 mW (1.2: 0.059). Sign-off's ``power``
-reads 83.82 mW in all: 67.19 mW for the twelve macros, each at its own
-Liberty power with the specification's figure added, and 16.64 mW for the
-logic, of which 9.12 mW combinational, 3.85 mW sequential and 3.67 mW
-clock. The revision reads 83.83 mW, the logic 16.65 mW. How each part of
-the clock network was chosen, and what it saved against release 1.1, is
-in release 1.2's notes (commit ``b907fcd``, sections 2.1 and 2.2).
+Group figures are rounded to 1 uW. The clock network draws 3.734 mW
+(1.2: 3.791), of which the SRAM clock chains, with one repeater more
+each so that the last BUFx12f stands beside the macro's pin, take 0.080
+mW more than in 1.2. Leakage is 0.058 mW (1.2: 0.059). Sign-off's
+``power`` reads 83.84 mW in all: 67.19 mW for the twelve macros, each at
+its own Liberty power with the specification's figure added, and 16.65
+mW for the logic. The revision reads 83.85 mW, the logic 16.66 mW. How
+each part of the clock network was chosen, and what it saved against
+release 1.1, is in release 1.2's notes (commit ``b907fcd``, sections 2.1
+and 2.2).
 
 2.2 Hold and setup
 ------------------
 
 The routing stage repairs hold to 15 ps, and to 22 ps on paths between
-two leaves of the tree, as in release 1.2. The port-chain stage then took
-one hold buffer off ``px_ready``, and the threshold-voltage stage made 91
-swaps on the extracted layout (``vt_swap.rpt``): 4 for setup and hold,
-3 tree drivers to SLVT for the clock slew at TT (two of them the last
-buffers of SRAM clock chains), and 84 for the port margins. The flavours of one
-cell share size, pins and blockages, so no wire moves. SLVT cells are
-0.07% of all cells (35).
+two leaves of the tree, as in release 1.2. No input qualified for the
+port-chain stage, and the threshold-voltage stage made 51 swaps on the
+extracted layout (``vt_swap.rpt``), all in its port step: no setup or
+hold endpoint and no clock-tree pin was under its target. The flavours
+of one cell share size, pins and blockages, so no wire moves. SLVT cells
+are 0.08% of all cells (39).
 
-.. list-table:: Worst slack, run 024 (ps)
+.. list-table:: Worst slack, run 025 (ps)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -281,21 +271,23 @@ cell share size, pins and blockages, so no wire moves. SLVT cells are
      - Pulse-reject revision
      - Release 1.2 base
    * - setup of ``clk`` at SS, TT, FF
-     - +37.0, +163.4, +230.0
-     - +37.0, +162.5, +229.1
+     - +26.2, +156.8, +226.4
+     - +27.2, +158.1, +226.5
      - +25.1, +159.1, +228.7
    * - hold at SS, TT, FF, both modes
-     - +27.4, +22.4, +13.0
-     - +27.4, +22.4, +13.1
+     - +32.6, +20.6, +12.7
+     - +31.9, +20.6, +12.4
      - +27.5, +20.7, +12.0
    * - setup in ``shift`` at SS
-     - +779.1
-     - +779.0
+     - +778.7
+     - +778.7
      - +803.8
 
-The chip is timed flat, and flat timing read a block's inner hold 4 to 6
-ps worse than the block alone; the +13.0 ps at FF leaves +7 to +9 ps
-there (integration notes, section 6.3).
+The worst setup at SS is ``px_ready``'s path into the queue's ready
+count, inside the port's budget. The chip is timed flat, and flat
+timing read a block's inner hold 4 to 6 ps worse than the block alone;
+the +12.7 ps at FF leaves +6.7 to +8.7 ps there (integration notes,
+section 6.3).
 
 2.3 Spare plan of the base
 --------------------------
@@ -318,7 +310,7 @@ file's (``eco.rpt``).
 The ECO stage's report (``eco.rpt``) gives the map as built: 28 spares
 connected, as in release 1.2, and 78 nets changed.
 
-.. list-table:: Functions of the change and their spares, run 024
+.. list-table:: Functions of the change and their spares, run 025
    :header-rows: 1
    :widths: 44 40 16
 
@@ -354,14 +346,15 @@ connected, as in release 1.2, and 78 nets changed.
 
 Two NAND2x1 of the depth-zero test come from the register file's group,
 49.2 um from the depth counter's bits, and drive the NOR2x1 of the
-sequencer's group 95.6 and 98.1 um away. Those two nets have the largest
-slew of the changed nets, 202.2 and 208.5 ps at SS (Liberty's limit
-320 ps), and keep at least 332.1 ps of setup at SS. ``make eco-paths``
-(``runs/024_eco_paths.txt``) gives every changed net's worst setup, hold
-and slew before and after, in both modes at SS, TT and FF. On
-``iq_reject``'s chain the revision keeps 265.6 ps of setup and 93.2 ps of
-hold at SS, and ``hrdata``, which now carries the ``ID`` bit, 945.2 ps
-of setup at SS.
+sequencer's group 95.6 and 98.1 um away. Runs 024 and 025 share the
+placement and the spare map. In run 024 those two nets had the largest
+slew of the changed nets, 202.2 and 208.5 ps at SS (Liberty's limit 320
+ps), and kept at least 332.1 ps of setup at SS (``make eco-paths``,
+``runs/024_eco_paths.txt``); ``make eco-paths`` was not run on run 025,
+whose sign-off ``electrical`` check passes on every net. In run 025 the
+IQ control inputs, ``iq_reject`` among them, keep 275.1 ps of setup and
+61.2 ps of hold at SS, and ``hrdata``, which now carries the ``ID`` bit,
+946.7 ps of setup at SS.
 
 2.5 Frozen figures and masks
 ----------------------------
@@ -369,7 +362,7 @@ of setup at SS.
 Sign-off's ``frozen`` check compares the revision with the base's final
 database.
 
-.. list-table:: ``frozen``, pulse-reject revision against the base, run 024
+.. list-table:: ``frozen``, pulse-reject revision against the base, run 025
    :header-rows: 1
    :widths: 40 60
 
@@ -384,15 +377,15 @@ database.
    * - cells added, removed, moved, resized
      - 0, 0, 0, 0 (goal ``metal_only`` 0, at most 0)
    * - nets rerouted
-     - 428 (the 78 changed nets and those that the detailed router's
+     - 424 (the 78 changed nets and those that the detailed router's
        iterations routed again around them)
 
 ``make eco-layers`` compares the revision's routing with the base's
-from the DEF files (``runs/024_eco_layers.txt``). The 78 changed nets
-have new wiring on V1 to M5, and the router moved the wiring of 363
-unchanged nets of 48,526, on V1 to M6. V6 and every layer above it, and
-the supply grid, are unchanged, so the revision's masks are M1 to M6 and
-V1 to V5.
+from the DEF files (``runs/025_eco_layers.txt``). The 78 changed nets
+have new wiring on V1 to M5, and the router moved the wiring of 348
+unchanged nets of 48,354, on V1 to M7. V7 and every layer above it, and
+the supply grid, are unchanged, so the revision's masks are M1 to M7 and
+V1 to V6, as in release 1.2.
 
 3. Deliverables
 ===============
@@ -455,7 +448,7 @@ and structure dates and the SPEF ``*DATE`` line), so they do not repeat
 byte for byte. The manifest also gives the sum of their content without
 the date, and no file names the checkout's path, so these sums repeat in
 a build of the same commit in any folder, as runs 020 and 021 showed for
-release 1.2 (record of run 021, section 2). No second build of run 024's
+release 1.2 (record of run 021, section 2). No second build of run 025's
 commit was made to compare with. The kit has one set of extraction
 rules, so the three SPEF files of a revision hold the same parasitics,
 and the manifest shows one content sum for them.
@@ -466,10 +459,12 @@ and the manifest shows one content sum for them.
 Every deliverable is rebuilt from a clone of the build commit with the
 installed tools named in the README, the layout stages on six threads
 and the routing stages on eleven. The following table gives the steps in
-their order, with their time and peak memory in run 024, whose stages
-ran in one build folder as section 1 gives.
+their order, with their time and peak memory in run 025. Its machine
+took 6,119 s for the detailed routing that took 2,995 s in a trial on
+run 024's machine on the same placement (record of run 024, section 7),
+so times on another machine may differ by half.
 
-.. list-table:: Build of run 024
+.. list-table:: Build of run 025
    :header-rows: 1
    :widths: 34 36 15 15
 
@@ -480,31 +475,39 @@ ran in one build folder as section 1 gives.
    * - ``make signoff SIGNOFF_ARGS=--record``, synthesis to the tree
        stage
      - the base to its clock trees
-     - 21 min (synthesis 52 s, floorplan 58 s, placement 228 s, trees
-       945 s)
+     - 35 min (synthesis 104 s, floorplan 105 s, placement 381 s, trees
+       1,482 s)
      - 2.6 GB
-   * - the same, routing to the revision's views
-     - both revisions' databases, GDS, netlists and SPEF, and their views
-     - 2 h 15 min (routing 3,053 s, port chains 2,001 s, the
-       threshold-voltage stage 385 s, finish 115 s, the revision's synthesis 61 s, ECO
-       2,065 s in one pass and finish 117 s, views 312 s)
-     - 24.9 GB
-   * - the same, sign-off and own checks
-     - both revisions' sign-off reports and own checks
-     - 1,494 s for the two sign-offs, 861 s for the own checks
-     - 9.1 GB
-   * - ``signoff run signoff/curlew_cfe.toml --release`` and ``signoff run
+   * - the same, routing to the base's finish
+     - the base's database, GDS, netlist and SPEF
+     - 1 h 55 min (routing 6,119 s, port chains 99 s, the
+       threshold-voltage stage 550 s, finish 177 s)
+     - 22.6 GB
+   * - ``make eco views``, after the ECO stage's mend
+     - the revision's database, GDS, netlist and SPEF, and both
+       revisions' views
+     - 1 h 25 min (the port-chain stage again 99 s, the revision's
+       synthesis 105 s, ECO 4,457 s in one pass, finish 152 s, views
+       401 s)
+     - 25.2 GB
+   * - ``make handoff-views``, then ``signoff run
+       signoff/curlew_cfe.toml --release`` and ``signoff run
        signoff/curlew_cfe_eco.toml --release``, side by side
      - the release runs' reports
-     - 1,164 s and 1,211 s
-     - 8.9 GB and 10.8 GB
+     - 1,969 s and 2,017 s
+     - 9.1 GB and 10.3 GB
+   * - the own checks of each revision (``make check-...``)
+     - their reports in each build folder
+     - about 20 min each
+     - under 3 GB
    * - ``make handoff``
      - the views and release reports in ``handoff/``, and the manifest
      - under a minute
      - under 1 GB
 
-``make signoff`` writes the views of both revisions itself (``make
-views``), before its checks. The rebuilt check of the release run
+Where the ECO stage does not stop, ``make signoff SIGNOFF_ARGS=--record``
+builds both revisions and their views in one run, and then runs the
+sign-off and own checks of each. The rebuilt check of the release run
 compares each committed view with the one just written: Liberty figures
 may differ by 1% or 0.5 ps, and every other view must be equal.
 
@@ -512,9 +515,9 @@ may differ by 1% or 0.5 ps, and every other view must be equal.
 ======================
 
 The following table gives each target of the specification with the
-figure of each revision in run 024 (commit ``b907fcd``).
+figure of each revision in run 025 (commits ``000d6dc`` and ``19f6a85``).
 
-.. list-table:: Targets and results, run 024
+.. list-table:: Targets and results, run 025
    :header-rows: 1
    :widths: 16 24 30 30
 
@@ -525,21 +528,21 @@ figure of each revision in run 024 (commit ``b907fcd``).
    * - Core clock ``clk``
      - 1.0 GHz, setup uncertainty 30 ps, 5% OCV; at least +20 ps at SS
        for a new base
-     - setup +37.0 ps at SS, +163.4 ps at TT, +230.0 ps at FF (extracted)
-     - +37.0 ps at SS, +162.5 ps at TT, +229.1 ps at FF
+     - setup +26.2 ps at SS, +156.8 ps at TT, +226.4 ps at FF (extracted; the worst at SS is ``px_ready``'s input path)
+     - +27.2 ps at SS, +158.1 ps at TT, +226.5 ps at FF
    * - Fabric clock ``hclk``
      - 400 MHz, setup uncertainty 75 ps
-     - +897.2 ps at SS (finish stage, extracted)
-     - +897.1 ps at SS; ``hrdata``, with the ``ID`` bit, +945.2 ps
+     - +892.8 ps at SS (finish stage, extracted)
+     - ``hrdata``, with the ``ID`` bit, +946.7 ps at SS
    * - Hold, every corner and mode
      - at least +10 ps, 8 ps uncertainty
-     - +27.4 ps at SS, +22.4 ps at TT, +13.0 ps at FF
-     - +27.4 ps at SS, +22.4 ps at TT, +13.1 ps at FF
+     - +32.6 ps at SS, +20.6 ps at TT, +12.7 ps at FF
+     - +31.9 ps at SS, +20.6 ps at TT, +12.4 ps at FF
    * - Shift mode
      - 100 MHz
-     - setup +779.1 ps at SS; ``scan_en`` within its 30% budget (hold
-       +125.9 ps at SS, +53.5 ps at FF)
-     - setup +779.0 ps
+     - setup +778.7 ps at SS; ``scan_en`` within its 30% budget (hold
+       +145.6 ps at SS, +65.2 ps at FF)
+     - setup +778.7 ps
    * - Input rate
      - 1 sample a lane a cycle
      - 1.0 (one lane), bench ``test=workload``
@@ -550,66 +553,62 @@ figure of each revision in run 024 (commit ``b907fcd``).
      - 0.25
    * - Size
      - about 50,000 cells, 12 macros
-     - 43,378 cells synthesized, 47,463 placed, 12 macros
-     - 47,463 placed (the base's cells; 28 spares now in use)
+     - 43,378 cells synthesized, 47,291 placed, 12 macros
+     - 47,291 placed (the base's cells; 28 spares now in use)
    * - Starting utilization
      - 53%
-     - 55.63% routed
-     - 55.63% routed
+     - 55.59% routed
+     - 55.59% routed
    * - Outline
      - 1.5:1, from the frozen netlist
      - die 233.685 x 155.790 um (36,406 um2), as 1.1 and 1.2
      - the same (frozen)
    * - SLVT share
      - at most 35% of cells
-     - 0.07% (35 cells)
-     - 0.07%
+     - 0.08% (39 cells)
+     - 0.08%
    * - Logic power
      - at most 17.3 mW on the workload at TT, the macros left out
-     - 16.638 mW (1.2: 16.897 mW; 1.1: 19.192 mW)
-     - 16.648 mW
+     - 16.651 mW (1.2: 16.897 mW; 1.1: 19.192 mW)
+     - 16.661 mW
    * - Static IR drop
      - at most 3% a rail
-     - 0.66% at 83.8 mW (workload at TT; macros 67.2 mW as section 2.1
+     - 0.36% at 83.8 mW (workload at TT; macros 67.2 mW as section 2.1
        gives; conservative, see section 8)
-     - 0.66% at 83.8 mW
+     - 0.36% at 83.9 mW
    * - Routing
      - signals M1 to M7, every third M7 track free
      - 0 router markers; LVS passes; DRC as section 6 gives; no shape on
        a reserved M7 track
-     - the same; the revision's masks M1 to M6 and V1 to V5
+     - the same; the revision's masks M1 to M7 and V1 to V6
    * - Electrical
      - Liberty's slew, capacitance and fanout
      - passes
-     - passes; the largest slew of a changed net 208.5 ps at SS (a
-       depth-zero NAND2 of the register file's group driving a NOR2 98 um
-       away)
+     - passes
    * - Clock slew
      - SDC clock-path limit (75 ps) at SS, 60 ps at TT
-     - not met at TT: 73.9 ps at SS, 70.0 ps at TT, 67.9 ps at FF at the
-       worst of 7,645 tree pins, ``power_bank[3]``'s SRAM clock pin;
-       ``power_bank[2]``'s reads 64.3 ps at TT (own check)
-     - not met at TT: 72.1, 68.2 and 66.1 ps at the same pin (the tree
-       is frozen)
+     - 65.8 ps at SS, 58.1 ps at TT, 58.7 ps at FF at the worst of 7,677
+       tree pins, the input of a slew repair copy (own check)
+     - 66.7, 58.2 and 58.7 ps (the tree is frozen)
    * - Clock tree
      - balanced by the tree builder
      - 687 builder buffers, 40 delay buffers, 56 gate balancing delays,
-       38 slew repair copies, 29 SRAM chain cells, 91 clock gates; no
-       dummy load; clock power 3.67 mW at TT
+       39 slew repair copies, 44 SRAM chain cells, 91 clock gates; no
+       dummy load; clock power 3.73 mW at TT
      - frozen: 0 changes
    * - Port-register skew
      - 30 ps
-     - clk -16.0 ps at SS, -14.5 ps at TT, -14.3 ps at FF at the worst
-       of 123 port registers; hclk -8.0 ps at SS
-     - clk -15.9 ps at SS over 124 port registers, the ``iq_reject``
+     - clk -21.1 ps at SS, -18.7 ps at TT, -18.3 ps at FF at the worst
+       of 123 port registers (``iq_ready``'s); hclk -7.3 ps at SS
+     - clk -20.6 ps at SS over 124 port registers, the ``iq_reject``
        port register among them
    * - Port margins
-     - no group more than 5 ps under release 1.1's (section 7)
-     - three groups over: ``iq_ready`` hold at FF -6.2 ps, ``px_valid``
-       hold at FF -10.9 ps, ``hwdata`` setup at SS -19.0 ps
-     - four over: ``iq_data`` hold at SS -7.2 ps, ``iq_ready`` hold at
-       FF -7.1 ps, ``px_valid`` hold at FF -10.6 ps, ``hwdata`` setup at
-       SS -19.3 ps
+     - no margin more than 5 ps under release 1.2's (section 7)
+     - not met: five margins in three groups, ``px_valid`` setup at SS
+       -57.0 ps, ``hwdata`` setup at SS -39.1 ps, ``scan_out`` hold at
+       FF -10.5 ps, and the setup at FF of both of the first two
+     - not met: eleven margins in six groups (integration notes,
+       section 6.3)
    * - Scan
      - 16 chains, 15 on ``clk``, 1 on ``hclk``
      - 281 to 365 flops, 5,733 in all; shift simulation passes
@@ -623,7 +622,7 @@ figure of each revision in run 024 (commit ``b907fcd``).
      - metal-only
      -
      - 0 cells added, removed, moved or resized, 28 spares connected,
-       428 nets rerouted; equivalent to the patched RTL
+       424 nets rerouted; equivalent to the patched RTL
 
 6. DRC as it ran
 ================
@@ -633,14 +632,16 @@ whole die. Sign-off's ``drc`` cuts the die into 384 windows of about 10
 um and runs the kit's deck on 77 of them, a fifth, as it draws them for
 this kit; ``--seed N`` draws others. Each draw counts the markers of the
 rules that stock blocks also break as ``drc_stock_markers``, without
-judging them, and fails on any other marker. On the GDS of each revision
-(run 024), the release run's own draw and ``signoff run ... --only drc
---seed N`` for N = 11 to 14, each with its own ``--out`` and four
-threads (570 to 685 s each), all passed with ``drc_violations`` 0,
-covering 182 of the 384 windows together; the other 202 windows were not
-checked.
+judging them, and fails on any other marker. In run 025 the release
+run's own draw on each revision's GDS and ``signoff run ... --only drc
+--seed N`` for N = 11 to 14 on the base's GDS, each with its own
+``--out`` and three threads (1,470 to 1,580 s each), all passed with
+``drc_violations`` 0, covering 183 of the 384 windows together; the
+other 201 windows were not checked. The seeds were not drawn on the
+revision's GDS, whose masks differ from the base's on M1 to M7 and V1
+to V6 only around the changed nets.
 
-.. list-table:: DRC draws, run 024
+.. list-table:: DRC draws, run 025
    :header-rows: 1
    :widths: 24 14 20 20
 
@@ -650,34 +651,34 @@ checked.
      - Stock markers, revision
    * - sign-off's own draw
      - 77
-     - 47,208
-     - 47,484
+     - 47,261
+     - 47,293
    * - ``--seed 11``
      - 77
-     - 46,987
-     - 46,996
+     - 46,938
+     -
    * - ``--seed 12``
      - 77
-     - 47,994
-     - 48,014
+     - 47,985
+     -
    * - ``--seed 13``
      - 77
-     - 47,708
-     - 47,731
+     - 47,838
+     -
    * - ``--seed 14``
      - 77
-     - 47,644
-     - 47,664
+     - 47,673
+     -
    * - all five
-     - 182 of 384
+     - 183 of 384
      -
      -
 
-The markers of the base's own draw by rule: V4.M5.AUX.2 17,118,
-V7.M8.AUX.2 12,877, V2.M3.AUX.2 7,849, V5.M6.AUX.2 3,315, M1.S.2 2,322,
-LIG.S.4-5 2,218, V1.S.4 514, M4.S.5 310, M1.S.6 287, LIG.LISD.S.7 176,
-V0.S.1 93, M5.S.5 54, GATE.S.1 33, M4.S.3 28 and M4.S.4 14.
-``runs/024_drc_windows.txt`` (by ``scripts/drc_windows.py``) gives every
+The markers of the base's own draw by rule: V4.M5.AUX.2 17,134,
+V7.M8.AUX.2 12,881, V2.M3.AUX.2 7,885, V5.M6.AUX.2 3,265, M1.S.2 2,365,
+LIG.S.4-5 2,260, V1.S.4 509, M4.S.5 297, M1.S.6 292, LIG.LISD.S.7 176,
+V0.S.1 92, M5.S.5 48, GATE.S.1 33, M4.S.3 19 and M4.S.4 5.
+``runs/025_drc_windows.txt`` (by ``scripts/drc_windows.py``) gives every
 draw's windows and markers by rule. LVS runs on the whole layout and
 passes; the kit has no LVS deck, so sign-off traces the GDS's metal and
 vias to the cells' pins and extracts no device, and the SRAMs are black
@@ -686,43 +687,41 @@ boxes taken as their LEF pins.
 7. Open items
 =============
 
-- Clock slew at TT. The project's own check reads every pin of the tree
-  in every corner and mode, and holds it to the SDC's 75 ps clock-path
-  limit at SS and FF and to 60 ps at TT. Two SRAM clock pins miss the
-  latter: ``u_accumulator/power_bank[3]``'s reads 70.0 ps at TT in the
-  base (68.2 ps in the revision) and ``power_bank[2]``'s 64.3 ps. The
-  last buffer of each SRAM clock chain, a BUFx12f, stood as far as one
-  35 um segment from the macro's pin, 31 um for ``power_bank[3]``, and
-  the threshold-voltage stage's swap of that buffer to SLVT took only 1.1
-  ps off. The clock-tree stage now puts that buffer beside the pin, a
-  change made after run 024; a trial of it on run 024's placement,
-  finished but not signed off, passes the own check at 58.1 ps at TT
-  (README). The same pin reads 73.9 ps at SS in run 024, inside the 75
-  ps limit.
 - Port margins (integration notes, section 6.3). Against release 1.2's
   figures, the reference for a new base, the base takes more than 5 ps
-  from seven margins in four groups (``hwdata``, ``px_valid``,
-  ``scan_in``, ``scan_out``; up to 34.7 ps, ``hwdata``'s setup at SS)
-  and the revision from ten in seven groups. The threshold-voltage
-  stage's port step still aims at release 1.1's figures less 4.5 ps, and
-  against 1.1's figures the base misses three margins. Every margin is
-  still far inside its budget. This target stands in ``signoff/pending``
-  after three attempts on release 1.2's base (runs 018, 020 and 022).
-- DRC covers 182 of the 384 windows (section 6).
-- The candidate was built in one folder over three commits (section 1),
-  not by one ``make signoff`` from a clean clone.
+  from five margins in three groups: ``px_valid``'s setup at SS and FF
+  (-57.0 and -13.9 ps), ``hwdata``'s setup at SS and FF (-39.1 and
+  -12.0 ps) and ``scan_out``'s hold at FF (-10.5 ps). The revision
+  takes more from eleven margins in six groups. ``px_valid`` and
+  ``scan_out[12]`` are driven by one register,
+  ``u_estimator/u_queue/output_valid``; the threshold-voltage stage's
+  port step put it in RVT for ``scan_out[12]``'s hold at FF, and the
+  step weighs only the shortfall of the port that asked for a swap, so
+  ``px_valid``'s setup at SS fell to 233.8 ps. ``hwdata[1]``'s setup
+  is lost on the register file's ``applied_power_floor`` bits, far from
+  the port, which no stage aims at. Every margin is still far inside its
+  budget. This target stands in ``signoff/pending`` after four attempts
+  (runs 018, 020, 022 and 025).
+- DRC covers 183 of the 384 windows (section 6).
+- ``runs/signoff.csv`` holds run 024's figures. Both release runs of run
+  025 passed sign-off's ``record`` check against them (within 2%), and
+  sign-off does not record in a release run, so the file was not
+  renewed.
 
 The following are known and left as they are:
 
 - Two NAND2x1 of the depth-zero test come from the register file's spare
   group, so their outputs cross about 96 um of the die to the sequencer's
-  group (section 2.4). Their slew is 208.5 ps at SS against Liberty's
-  320 ps, and their setup keeps 332.1 ps.
+  group (section 2.4). In run 024, on the same placement, their slew was
+  208.5 ps at SS against Liberty's 320 ps.
 - The revision's detailed routing routes the whole database again, so
-  sign-off counts 428 nets rerouted against the base, the 78 changed
-  ones among them, and 363 unchanged nets move on V1 to M6.
+  sign-off counts 424 nets rerouted against the base, the 78 changed
+  ones among them, and 348 unchanged nets move on V1 to M7.
 - ``hrdata[24]``'s port net also drives the wire to the ``ID`` bit's OR2,
   so the revision's timing views differ from the base's for that port.
+- ``make eco-paths``, ``make hold-buffers``, ``make gate-arrivals``,
+  ``make iq-chain-probe`` and ``make test-net-slew`` were not run on run
+  025, nor ``make power-table`` on the revision.
 
 8. Not delivered
 ================
@@ -743,9 +742,9 @@ assumed power are estimates (integration notes, section 9). Sign-off
 counts each macro at its Liberty power (about 2.9 mW, 34.4 mW for the
 twelve) and adds the specification's figure for it (32.8 mW for the
 twelve), so the workload power of 83.8 mW holds about 34 mW more than the
-specification's figures give (49.4 mW), and the IR drop of 0.66% is
+specification's figures give (49.4 mW), and the IR drop of 0.36% is
 taken at about 1.7 times that current. The drop is therefore
-conservative; scaled by current it would be about 0.39%, an estimate
+conservative; scaled by current it would be about 0.21%, an estimate
 that no run measured.
 
 9. Release 1.2

@@ -10,7 +10,8 @@ Each run that decided something has a record beside this table. Slack is at
 the slow corner (SS, 5% derate) for setup and the fast corner (FF) for hold,
 in ps. Before the clock tree, clocks are ideal. ``signoff.csv`` holds the
 main figures of the sign-off of the base and of the metal-only revision,
-written with ``--record`` by run 024, the release 1.3 candidate
+written with ``--record`` by run 024, the release 1.3 candidate, against
+which both release runs of release 1.3 (run 025) passed the record check
 (release 1.2's, written by run 021, are those of commit ``b907fcd``, and
 release 1.1's, written in runs 012 and 013, those of commit
 ``6d132fa``), and sign-off's record check compares later runs with it. The routed pictures are written by ``make picture``
@@ -272,3 +273,12 @@ release 1.1's, written in runs 012 and 013, those of commit
      - 0 (router and sign-off deck, five draws of each revision, stock rules only)
      - 47,463 in both; the revision connects 28 spares, 0 cells added, removed, moved or resized, 428 nets rerouted
      - 55.63% utilization routed
+   * - 025
+     - release 1.3: a clean clone, ``make signoff SIGNOFF_ARGS=--record`` at ``000d6dc`` to the base's finish, stopped in the ECO stage (FLW-0621, mended at ``19f6a85``), then ``make eco views``, ``signoff run --release`` on both (SIGNOFF PASS, 30 and 31 checks), every own check passing (clock slew 58.1 ps at TT), ``make handoff``; port margins under release 1.2's in five places of the base (025_release_1_3.rst)
+     - +26.2 (revision +27.2)
+     - 0
+     - +32.6 at SS, +20.6 at TT, +12.7 at FF (revision +31.9, +20.6, +12.4)
+     - 0
+     - 0 (router and sign-off deck, five draws of the base, one of the revision, stock rules only)
+     - 47,291 in both; the revision connects 28 spares, 0 cells added, removed, moved or resized, 424 nets rerouted
+     - 55.59% utilization routed
