@@ -933,7 +933,14 @@ revision at most 5 ps from the same revision's margins there. The flow
 holds each port of a group to 4.5 ps under the larger of that release's
 base and revision figures for its group, in ``func`` at SS and FF, and
 measures it one corner a session, as the port report and sign-off time it.
-The 0.5 ps left covers the revision's rerouting beside the port paths.
+The revision's routing moves no clock: it keeps every clock wire of the
+base as it is, and keeps the changed nets and the nets that it routes
+again off the three tracks on either side of each clock wire on M3 to M7
+in the area of the change, the changed nets' route guides and 5 um round
+them, since a clock stub that moves or a wire that runs beside a clock
+wire shifts the arrival at the registers that the clock reaches, port
+registers among them. The 0.5 ps left covers the revision's rerouting
+beside the port paths.
 
 The port-chain stage makes the coarse changes on the routed layout. An
 input whose setup at FF is short while its hold at SS is over its target
