@@ -416,14 +416,16 @@ budget.
 
 The own check ``make check-port-margins`` holds each revision to this
 rule at sign-off. It reads release 1.2's figures from the port step's
-table (``flow/scripts/port_groups.tcl``), the larger of that release's
-base and revision for each group, times each group in ``func`` one
+table (``flow/scripts/port_groups.tcl``), the base's for the base and
+the revision's for the revision, times each group in ``func`` one
 corner a session as the port report does, and fails where a margin falls
-more than 5 ps under its figure or a group has no timed path. Held to
-the larger figure, run 025's base fails on the five margins above, with
-``scan_out``'s hold at FF 10.7 ps under 79.6, and the revision on 14 in
-eight groups, the setup of the IQ control inputs at SS and of ``hrdata``
-at SS and FF among them (``runs/025_port_margin_check.txt``).
+more than 5 ps under its figure, a group has no timed path or a session
+fails. Run 025's record of the check (``runs/025_port_margin_check.txt``)
+was made by its first form, which held both revisions to the larger of
+the two figures: the base failed on the five margins above and the
+revision on 14 in eight groups. Held each to its own figures, as the
+check does now, the revision takes more than 5 ps from the eleven
+margins above.
 
 A chip's flat timing reads a block's boundary hold a few ps worse than the
 block alone, so the smallest hold margins (the AHB-Lite control inputs,

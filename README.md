@@ -26,14 +26,15 @@ removes, and each check failed on the RTL before the repair.
 Release 1.3 is the layout of the repaired RTL, run 025
 (runs/025_release_1_3.rst), and the hand-off folder holds its views.
 Both revisions pass `signoff run --release` (SIGNOFF PASS, 30 and 31 checks)
-and every own check, among them the clock slew at TT, which run 024,
-the candidate before it, missed on two SRAM clock pins. Run 025 is a
+and every own check but `check-port-margins`, which both fail (the
+specification's port-margin rule, section 12; below, Open). Among the
+checks that pass is the clock slew at TT, which run 024, the candidate
+before it, missed on two SRAM clock pins. Run 025 is a
 clean clone built in one build folder. Its base was built by `make
 signoff SIGNOFF_ARGS=--record` at commit `000d6dc`, which stopped in the
 revision's ECO stage (FLW-0621, runs/025_release_1_3.rst, section 4);
 after the mend the clone was brought to `19f6a85` and `make eco views`
-built the revision and the views of both. The release runs wrote
-`runs/signoff.csv` (`--record`). Commit `17a0bf7` only dates the
+built the revision and the views of both. Commit `17a0bf7` only dates the
 port-chain stage's unchanged copy of the routed database, and the
 commits after it change no stage's input, so they rebuild the same
 layout. Every figure below is run 025's unless it
@@ -99,7 +100,8 @@ stages from synthesis to GDS for both revisions, `make views` and the
 hand-off folder with its manifest, and releases 1.0 (run 011, commit
 `657f533`), 1.1 (run 013, commit `6d132fa`), 1.2 (run 021, commit
 `f33b0d5`) and 1.3 (run 025, commits `000d6dc` and `19f6a85`), each with
-both revisions passing `signoff run --release` and every own check.
+both revisions passing `signoff run --release` and, up to release 1.2,
+every own check; release 1.3 fails `check-port-margins`.
 Release 1.3 holds the repair of the crossings in the RTL with five bench
 checks of the faults that it removes (tb/README.rst, section 3) and the
 documents' rules for resets, the core's pipeline, flow control, framing,
@@ -121,7 +123,13 @@ Open:
   RVT for `scan_out[12]`'s hold; the step weighs only the shortfall of
   the port that asked for a swap, not that of the other ports on the
   swapped cell. `hwdata[1]`'s setup is lost on the register file's
-  `applied_power_floor` bits, far from the port, which no stage aims at.
+  `applied_power_floor` bits, far from the port, which no stage aimed at.
+  The flow now holds the mends of these causes (commit `f5065a4`: the
+  port step weighs every port on a swapped cell, and the port-chain
+  stage sizes up short input paths and puts hold buffers in front of
+  short outputs) and of the revision's share (commit `10f7bf5`: its
+  routing keeps the clock wires as they are and the tracks beside them
+  free), but no layout has been finished with them.
 - DRC covers 183 of the die's 384 windows, in sign-off's draw and four
   seeds on the base's GDS and sign-off's draw on the revision's (release
   notes, section 6); the other 201 were not checked.
