@@ -51,7 +51,8 @@ revision.
      - read on each pulse's first beat
 
 Both revisions were built in run 025 and pass ``signoff run --release``
-(SIGNOFF PASS) on that build, and every own check passes on both. Run
+(SIGNOFF PASS) on that build, and every own check but
+``check-port-margins`` passes on both (section 7). Run
 025 is a clean clone built in one empty build folder: ``make signoff
 SIGNOFF_ARGS=--record`` built the base at commit ``000d6dc`` and
 stopped in the revision's ECO stage, which found the inverter after a
