@@ -95,9 +95,11 @@ empty cells in ``6_final.gds``, so the chip's stream-out must supply them.
 The hand-off folder keeps the views of each revision that an integrator
 reads first (abstract, timing models, mode SDCs, pin order and the
 sign-off report) in ``handoff/base`` and ``handoff/pulse_reject``. It
-holds those of release 1.3 (run 025, built from commits ``000d6dc`` and
-``19f6a85``), which these notes describe. Release 1.3 is the layout of
-the RTL with the repaired crossings. Release 1.2 (run 021) has the
+holds those of release 1.3.1 (run 026, built at commit ``10f7bf5``),
+which these notes describe. Release 1.3.1 is the second layout of the
+RTL with the repaired crossings, and replaces release 1.3 (run 025,
+commits ``000d6dc`` and ``19f6a85``, whose views are those of commit
+``a03112b``). Release 1.2 (run 021) has the
 crossing faults that 1.3 removes, and its views are those of commit
 ``b907fcd``. Release 1.1's (run 013), whose base views equal release
 1.0's byte for byte, are those of commit ``c387d39``, and release 1.0's
@@ -220,7 +222,7 @@ M8 or M9 wire of its own there.
 The static IR drop limit is 3% of the supply for each rail, and the block
 takes all of it. The chip's grid and bumps must therefore add none, which
 means that every M9 strap must be held at the supply voltage. The final
-sign-off measured at most 0.36% on either rail (run 025) at a workload
+sign-off measured at most 0.36% on either rail (run 026) at a workload
 power of 83.8 mW at TT (release 1.2: 0.54% at 84.1 mW; release 1.1:
 0.69% at 86.4 mW). The worst point lies beside the clock chain of
 ``lag_bank[0]``'s SRAM.
@@ -305,17 +307,17 @@ registers, counted from the clock pin, in the final layout.
    * - ``clk``
      - 1.0 GHz
      - 100 MHz
-     - 367.7 (1.1: 349.4)
-     - 220.0 (1.1: 214.8)
+     - 368.0 (1.1: 349.4)
+     - 220.2 (1.1: 214.8)
    * - ``hclk``
      - 400 MHz
      - 100 MHz
-     - 146.4 (1.1: 142.2)
-     - 86.8 (1.1: 85.3)
+     - 146.5 (1.1: 142.2)
+     - 87.0 (1.1: 85.3)
 
-The figures are the base's in run 025 (the mean register arrival of the
+The figures are the base's in run 026 (the mean register arrival of the
 own clock-tree check, ``make check-clock-tree``); the revision's are
-within 0.5 ps of them.
+the same, since its routing keeps every clock wire of the base.
 
 The chip's tree must deliver each clock to the block's pin earlier than to
 the chip registers that exchange data with the block, by this insertion
@@ -395,24 +397,21 @@ registers.
 
 The following table gives the worst slack that each port group keeps
 inside its budget in ``func``, in ps, at SS and FF for the base and the
-metal-only pulse-reject revision of release 1.3 (run 025, ``make
-port-margins``; ``runs/025_port_margins.txt``). Release 1.1's figures
-are in these notes as of commit ``c387d39``, section 6.3, and release
-1.2's as of commit ``b907fcd``. The specification lets a new base take
-at most 5 ps from any margin of the release before it, here release
-1.2, and release 1.3 takes more from five margins of the base. These are
-the setup of ``px_valid`` at SS and FF (233.8 ps against 290.8, 366.0
-against 379.9), the setup of ``hwdata`` at SS and FF (893.1 against
-932.2, 1064.8 against 1076.8) and the hold of ``scan_out`` at FF (68.9
-against 79.4). The revision misses the same and also the hold of
-``iq_data``, of the IQ control inputs and of the AHB-Lite control inputs
-at SS, by 5.6 to 9.0 ps, the hold of ``iq_data`` and of the IQ control
-inputs at FF, and the setup of ``hreadyout`` and ``hresp`` at SS (1151.8
-against 1159.2). ``px_valid`` and ``scan_out[12]`` share their register,
-``u_estimator/u_queue/output_valid``, which the threshold-voltage stage
-put in RVT to bring ``scan_out[12]``'s hold at FF towards its target,
-at the cost of ``px_valid``'s setup. Each margin is still far inside its
-budget.
+metal-only pulse-reject revision of release 1.3.1 (run 026, ``make
+port-margins``; ``runs/026_port_margins.txt``). Release 1.1's figures
+are in these notes as of commit ``c387d39``, section 6.3, release 1.2's
+as of commit ``b907fcd`` and release 1.3's (run 025) as of commit
+``a03112b``. The specification lets a new base take at most 5 ps from
+any margin of the release before it, here release 1.2, and its revision
+at most 5 ps from the same revision's. The base keeps every margin
+within 5 ps of release 1.2's base; the most taken is 4.5 ps, from the
+hold of ``iq_data`` at FF (21.7 ps against 26.2). The revision keeps 59
+of its 60 margins within 5 ps of release 1.2's revision, and takes 5.2
+ps from the setup of ``hrdata`` at SS (945.2 ps against 950.4, at
+``hrdata[8]``): the revision's ``ID`` bit puts a spare OR2x2 (31.3 ps)
+in series on ``hrdata[8]``, behind the base's read-select inverter with
+17 loads. That margin is listed as open in the release notes, section
+7. Each margin is still far inside its budget.
 
 The own check ``make check-port-margins`` holds each revision to this
 rule at sign-off. It reads release 1.2's figures from the port step's
@@ -420,27 +419,27 @@ table (``flow/scripts/port_groups.tcl``), the base's for the base and
 the revision's for the revision, times each group in ``func`` one
 corner a session as the port report does, and fails where a margin falls
 more than 5 ps under its figure, a group has no timed path or a session
-fails. Run 025's record of the check (``runs/025_port_margin_check.txt``)
-was made by its first form, which held both revisions to the larger of
-the two figures: the base failed on the five margins above and the
-revision on 14 in eight groups. Held each to its own figures, as the
-check does now, the revision takes more than 5 ps from the eleven
-margins above.
+fails. On run 026 it passes on the base (60 margins within 5 ps) and
+fails on the revision on ``hrdata``'s setup at SS alone
+(``runs/026_port_margin_check.txt``). On run 025 it failed, in the form
+that held both revisions to the larger of release 1.2's two figures, on
+five margins of the base and 14 of the revision
+(``runs/025_port_margin_check.txt``).
 
 A chip's flat timing reads a block's boundary hold a few ps worse than the
-block alone, so the smallest hold margins (the AHB-Lite control inputs,
-``htrans`` and ``hwdata`` at FF, 14.3 to 15.5 ps) bound what the chip's
+block alone, so the smallest hold margins (``htrans``, ``hwdata`` and the
+AHB-Lite control inputs at FF, 14.8 to 16.1 ps) bound what the chip's
 own clock skew at the block's ports may take from them. The smallest
-setup margin at a port is ``px_ready``'s at SS (26.2 ps in the base,
-27.2 ps in the revision). In the revision, the IQ control inputs, with
-``iq_reject`` behind its seven hold stages, keep 275.1 ps of setup and
-61.2 ps of hold at SS, and ``hrdata``, which carries the ``ID`` bit,
-946.7 ps of setup. Inside the block, hold keeps +12.7 ps at FF in the
-base and +12.4 ps in the revision, against the specification's
-+10 ps; where the chip's flat timing reads it 4 to 6 ps worse, as it did
-for blocks of this kit, +6.4 to +8.7 ps remain. ``rst_n`` is bounded by its
-maximum delay alone (946.0 ps of setup slack at SS), and ``scan_en`` and
-``test_mode`` are held in ``func``.
+setup margin at a port is ``px_ready``'s at SS (30.0 ps in the base,
+30.7 ps in the revision). In the revision, the IQ control inputs, with
+``iq_reject`` behind its seven hold stages, keep 271.7 ps of setup and
+66.1 ps of hold at SS, and ``hrdata``, which carries the ``ID`` bit,
+945.2 ps of setup. Inside the block, hold keeps +12.4 ps at FF in both
+revisions, against the specification's +10 ps; where the chip's flat
+timing reads it 4 to 6 ps worse, as it did for blocks of this kit,
++6.4 to +8.4 ps remain. ``rst_n`` is bounded by its maximum delay alone
+(946.0 ps of setup slack at SS), and ``scan_en`` and ``test_mode`` are
+held in ``func``.
 
 .. list-table:: Port margins in ``func`` (ps)
    :header-rows: 2
@@ -468,154 +467,154 @@ maximum delay alone (946.0 ps of setup slack at SS), and ``scan_en`` and
      - hold FF
    * - IQ stream
      - ``iq_data`` in
-     - 284.1
-     - 61.1
-     - 393.9
-     - 22.1
-     - 288.9
-     - 57.0
-     - 397.0
-     - 18.5
-   * - IQ stream
-     - ``iq_valid``, ``iq_first``, ``iq_last``, ``iq_reject`` in
-     - 289.6
-     - 65.6
-     - 398.5
-     - 25.4
-     - 275.1
-     - 61.2
-     - 388.7
+     - 283.4
+     - 61.3
+     - 394.2
+     - 21.7
+     - 284.5
+     - 61.7
+     - 394.4
      - 21.6
    * - IQ stream
+     - ``iq_valid``, ``iq_first``, ``iq_last``, ``iq_reject`` in
+     - 290.4
+     - 65.8
+     - 398.7
+     - 25.1
+     - 271.7
+     - 66.1
+     - 385.7
+     - 24.9
+   * - IQ stream
      - ``iq_ready`` out
-     - 325.2
-     - 163.9
-     - 434.2
-     - 68.0
-     - 323.9
-     - 163.4
-     - 433.8
+     - 324.2
+     - 163.6
+     - 433.9
+     - 68.2
+     - 323.4
+     - 162.9
+     - 433.9
      - 68.2
    * - pixel stream
      - ``px_ready`` in
-     - 26.2
-     - 51.4
-     - 226.4
-     - 24.3
-     - 27.2
-     - 51.9
-     - 226.5
-     - 24.0
+     - 30.0
+     - 51.5
+     - 226.9
+     - 23.9
+     - 30.7
+     - 52.3
+     - 226.9
+     - 23.9
    * - pixel stream
      - ``px_valid`` out
-     - 233.8
-     - 198.3
-     - 366.0
-     - 83.6
-     - 232.0
-     - 198.3
-     - 365.5
-     - 84.0
+     - 293.2
+     - 147.4
+     - 385.3
+     - 67.9
+     - 292.5
+     - 146.7
+     - 385.3
+     - 67.9
    * - pixel stream
      - ``px_data`` out
-     - 338.0
-     - 81.0
+     - 337.2
+     - 80.5
      - 406.0
      - 36.5
-     - 337.1
-     - 80.2
+     - 336.5
+     - 79.7
      - 406.0
-     - 36.4
+     - 36.5
    * - AHB-Lite
      - ``haddr`` in
-     - 1066.9
-     - 43.0
-     - 1188.4
-     - 16.6
-     - 1070.8
-     - 35.9
-     - 1188.4
-     - 16.5
+     - 1072.9
+     - 35.0
+     - 1191.8
+     - 16.9
+     - 1072.7
+     - 35.0
+     - 1191.7
+     - 16.9
    * - AHB-Lite
      - ``htrans`` in
-     - 1089.1
-     - 39.9
-     - 1199.1
-     - 14.9
-     - 1093.1
-     - 32.8
-     - 1199.1
+     - 1092.0
+     - 32.6
+     - 1198.5
+     - 14.8
+     - 1092.0
+     - 32.6
+     - 1198.5
      - 14.8
    * - AHB-Lite
      - ``hwdata`` in
-     - 893.1
-     - 45.4
-     - 1064.8
-     - 15.5
-     - 896.8
+     - 942.7
      - 38.4
-     - 1064.8
-     - 15.5
+     - 1097.2
+     - 15.6
+     - 942.7
+     - 38.4
+     - 1097.2
+     - 15.6
    * - AHB-Lite
      - ``hsize`` in
-     - 1053.1
-     - 61.6
-     - 1179.3
-     - 28.4
-     - 1056.9
-     - 54.5
-     - 1179.4
-     - 28.3
+     - 1057.3
+     - 62.4
+     - 1182.1
+     - 31.2
+     - 1057.1
+     - 62.3
+     - 1182.0
+     - 31.2
    * - AHB-Lite
      - ``hresetn``, ``hsel``, ``hwrite``, ``hready`` in
-     - 911.5
-     - 39.0
-     - 1086.0
-     - 14.3
-     - 915.4
-     - 31.9
-     - 1086.2
-     - 14.2
+     - 917.4
+     - 38.2
+     - 1087.0
+     - 16.1
+     - 917.3
+     - 38.2
+     - 1086.9
+     - 16.1
    * - AHB-Lite
      - ``hrdata`` out
-     - 978.2
-     - 118.3
-     - 1136.1
-     - 59.9
-     - 946.7
-     - 125.2
-     - 1120.3
-     - 59.8
+     - 973.7
+     - 120.6
+     - 1135.8
+     - 57.6
+     - 945.2
+     - 120.6
+     - 1119.6
+     - 57.6
    * - AHB-Lite
      - ``hreadyout``, ``hresp`` out
-     - 1155.7
-     - 126.4
-     - 1239.5
-     - 63.2
-     - 1151.8
-     - 133.2
-     - 1239.5
-     - 63.2
+     - 1157.1
+     - 130.6
+     - 1239.4
+     - 60.7
+     - 1157.4
+     - 130.7
+     - 1239.6
+     - 60.7
    * - scan
      - ``scan_in`` in
-     - 403.9
-     - 32.6
-     - 516.5
-     - 28.0
-     - 404.7
-     - 33.0
-     - 519.6
+     - 404.5
+     - 32.8
+     - 516.6
+     - 27.8
+     - 405.3
+     - 33.5
+     - 516.6
      - 27.8
    * - scan
      - ``scan_out`` out
-     - 294.8
-     - 166.6
-     - 451.9
-     - 68.9
-     - 293.7
-     - 166.0
+     - 293.8
+     - 165.4
      - 451.7
-     - 69.0
+     - 79.9
+     - 293.1
+     - 164.7
+     - 451.7
+     - 79.9
 
 In ``shift`` every port's hold margin equals its ``func`` margin, every
 setup margin exceeds 4.5 ns (``scan_en``'s, 4,516 ps at SS, is the
@@ -740,9 +739,17 @@ each revision.
      - ``iq_data`` loses 5.5 ps of hold at SS and 5.4 ps of setup at FF, and ``iq_valid``'s group 5.1 ps of hold at SS, against release 1.1 (section 6.3)
    * - base, release 1.3
      - run 025, commits ``000d6dc`` and ``19f6a85``
-     - SIGNOFF PASS with ``--release`` (30 checks passed); every own check passes
+     - SIGNOFF PASS with ``--release`` (30 checks passed); every own check passes but ``check-port-margins``
      - five port margins in three groups more than 5 ps under release 1.2's (section 6.3)
    * - pulse reject, release 1.3, metal-only
      - run 025, commits ``000d6dc`` and ``19f6a85``
-     - SIGNOFF PASS with ``--release`` (31 checks passed; ``frozen`` 11 of 11, 424 nets rerouted); every own check passes
+     - SIGNOFF PASS with ``--release`` (31 checks passed; ``frozen`` 11 of 11, 424 nets rerouted); every own check passes but ``check-port-margins``
      - eleven port margins in six groups more than 5 ps under release 1.2's (section 6.3)
+   * - base, release 1.3.1
+     - run 026, commit ``10f7bf5``
+     - SIGNOFF PASS with ``--release`` (30 checks passed); every own check passes
+     - none
+   * - pulse reject, release 1.3.1, metal-only
+     - run 026, commit ``10f7bf5``
+     - SIGNOFF PASS with ``--release`` (31 checks passed; ``frozen`` 11 of 11, 296 nets rerouted); every own check passes but ``check-port-margins``
+     - ``hrdata``'s setup at SS 5.2 ps under release 1.2's revision (section 6.3)

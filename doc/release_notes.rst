@@ -1,10 +1,10 @@
 .. ============================================================================
-.. release_notes.rst   Curlew-CFE release 1.3
+.. release_notes.rst   Curlew-CFE release 1.3.1
 .. ============================================================================
 
-=====================================
-Curlew-CFE release notes, version 1.3
-=====================================
+=======================================
+Curlew-CFE release notes, version 1.3.1
+=======================================
 
 1. Design
 =========
@@ -15,8 +15,12 @@ correlator lane and twelve SRAM macros. The core clock ``clk`` runs at
 1.0 GHz and the AHB-Lite fabric clock ``hclk`` at 400 MHz. The die is
 233.685 x 155.790 um.
 
-Release 1.3 is a new base tape-out of release 1.2's RTL with the
-configuration and status crossings repaired (section 2). Every layer is
+Release 1.3.1 is a new base tape-out of release 1.2's RTL with the
+configuration and status crossings repaired (section 2). It replaces
+release 1.3 (run 025), whose port margins fell up to 57.0 ps under
+release 1.2's, with the same RTL, floorplan, placement and clock tree
+laid out again from the routed database by the mended port stages, and
+its revision routed so that the clock stays as it is. Every layer is
 new, and the block keeps 1.2's outline, pins, floorplan, power grid and
 flow. Release 1.2 (section 9) has the three crossing faults that 1.3
 removes (section 9.1). Two revisions are
@@ -50,16 +54,17 @@ revision.
      - 0xCFE1_0101
      - read on each pulse's first beat
 
-Both revisions were built in run 025 and pass ``signoff run --release``
-(SIGNOFF PASS) on that build, and every own check but
-``check-port-margins`` passes on both (section 7). Run
-025 is a clean clone built in one empty build folder: ``make signoff
-SIGNOFF_ARGS=--record`` built the base at commit ``000d6dc`` and
-stopped in the revision's ECO stage, which found the inverter after a
-line-counter bit behind a hold buffer. With the ECO stage mended at
-``19f6a85``, ``make eco views`` built the revision and the views of
-both in the same folder, and the base's stages did not run again. Every
-figure in these notes comes from run 025 unless it names another.
+Both revisions were built in run 026 and pass ``signoff run --release``
+(SIGNOFF PASS) on that build. The base passes every own check; the
+revision passes every own check but ``check-port-margins``, which finds
+``hrdata``'s setup at SS 5.2 ps under release 1.2's revision (section 7).
+Run 026 is a clean clone built from synthesis in one empty build folder,
+made at commit ``f5065a4`` and brought to ``10f7bf5`` while its routing
+stage ran; ``10f7bf5`` changes no input of any stage before the ECO
+stage, so every stage from the port-chain stage on ran at ``10f7bf5``.
+Every figure in these notes comes from run 026 unless it names another.
+Release 1.3 was built in run 025 from commits ``000d6dc`` and
+``19f6a85``.
 Release 1.2 was built from commit ``f33b0d5``, release 1.1 (section 10)
 from ``6d132fa`` and release 1.0 (section 11) from ``657f533``, and each
 stays buildable from its commit.
@@ -67,6 +72,20 @@ stays buildable from its commit.
 2. Changes from release 1.2
 ===========================
 
+- Release 1.3.1 against 1.3: the threshold-voltage stage's port step
+  keeps a swap only where the shortfall summed over every port whose
+  paths pass the swapped cell falls and no such port but the asking one
+  falls further under its targets; the port-chain stage puts hold
+  buffers in front of the port buffer of each output whose hold is
+  short (``scan_out[12]``, ``[11]``, ``[9]`` and ``[8]``: 3, 4, 4 and 3)
+  and sizes up the cells of an input's worst setup path (``hwdata[1]``:
+  seven steps on its two buffer trees, setup at SS from 821.5 to 942.7
+  ps as the stage timed it); and the revision's routing keeps every
+  clock wire of the base and keeps the tracks beside them free in the
+  area of the change (specification, section 12). The port margins of
+  release 1.3 that fell more than 5 ps under 1.2's are back within 5 ps
+  in the base, and in the revision but for ``hrdata``'s setup at SS
+  (section 7).
 - A receiver of either crossing now takes the first bundle that it
   captures after its own reset only as the reference of its event count,
   and the other fields from the second bundle on, which the sender always
@@ -80,13 +99,15 @@ stays buildable from its commit.
   READY, TILE_ACTIVE and ``TILE_COUNT`` read 0 for one more status
   handshake after a fabric reset (interface datasheet, section 8.2).
 - The crossing repair adds no flip-flop. Synthesis gives 43,378 cells
-  (1.2: 43,465), and the finished base holds 47,291 (1.2: 47,901), 413
-  fewer hold buffers among them.
+  (1.2: 43,465), and the finished base holds 47,305 (1.2: 47,901; 1.3:
+  47,291).
 - The layout stages are 1.2's with these changes. A port-chain stage
   after detailed routing takes one of the routing stage's hold buffers
   off each input whose setup at FF falls short of its port target while
   its hold at SS exceeds its own, and routes the joined nets again; in
-  run 025 no input qualified. The clock-tree stage's scan reorder moves,
+  run 026 no input qualified for that, and the stage made the changes
+  of the first bullet (25 cells placed with all others locked, at most
+  0.5 um from where they were put, 33 nets routed again). The clock-tree stage's scan reorder moves,
   with a chain's end, only the buffers that carry the shift path alone,
   and each SRAM clock chain now ends in its BUFx12f beside the macro's
   pin. The threshold-voltage stage's port step aims at release 1.2's
@@ -97,54 +118,69 @@ stays buildable from its commit.
 - The timing models keep 1.2's form, with the new base's figures: clock
   insertion, port margins and hold (integration notes, sections 2 and 6).
 
-The following table compares the main figures of the base in both
-releases (runs 021 and 025).
+The following table compares the main figures of the base in the three
+releases (runs 021, 025 and 026).
 
-.. list-table:: Releases 1.2 and 1.3, base
+.. list-table:: Releases 1.2, 1.3 and 1.3.1, base
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - Figure
      - Release 1.2 (run 021)
      - Release 1.3 (run 025)
+     - Release 1.3.1 (run 026)
    * - setup of ``clk`` at SS, TT, FF (ps)
      - +25.1, +159.1, +228.7
      - +26.2, +156.8, +226.4
+     - +30.0, +158.6, +226.9
    * - hold at SS, TT, FF (ps)
      - +27.5, +20.7, +12.0
      - +32.6, +20.6, +12.7
+     - +32.6, +22.0, +12.4
    * - logic power, workload at TT (mW)
      - 16.90
+     - 16.65
      - 16.65
    * - static IR drop
      - 0.54%
      - 0.36%
-   * - cells placed; hold buffers
-     - 47,901; 3,885
-     - 47,291; 3,472
+     - 0.36%
+   * - cells placed
+     - 47,901
+     - 47,291
+     - 47,305
    * - SLVT share
      - 0.24% (114 cells)
      - 0.08% (39 cells)
-   * - threshold-voltage stage swaps
-     - 144
-     - 51
+     - 0.03% (12 cells)
+   * - port-chain stage; threshold-voltage stage swaps
+     - ; 144
+     - no change; 51
+     - 12 port paths changed; 9
    * - clock slew at TT, worst tree pin (ps)
      - 59.8
      - 58.1
-   * - port margins more than 5 ps under release 1.2's
-     -
-     - five, in three groups (10.5 to 57.0 ps)
+     - 58.2
+   * - port margins more than 5 ps under release 1.2's, base; revision
+     - 
+     - five, 10.5 to 57.0 ps; eleven
+     - none; one, 5.2 ps
    * - revision: nets rerouted; masks
      - 476; M1 to M7, V1 to V6
      - 424; M1 to M7, V1 to V6
+     - 296; M1 to M7, V1 to V6
 
 2.1 Power by group
 ------------------
 
 ``make power-table`` breaks sign-off's logic power on the workload at TT
 down by what draws it, from sign-off's own instance figures. The
-following table compares release 1.3 with release 1.2, in the groups
-of release 1.2's notes.
+following table compares release 1.3 (run 025) with release 1.2, in the
+groups of release 1.2's notes. ``make power-table`` was not run on run
+026, whose sign-off reads 16.652 mW of logic power in the base and
+16.660 mW in the revision; its layout differs from run 025's by the
+port-chain stage's 14 hold buffers and 11 resized cells and by the
+threshold-voltage stage's 9 swaps in place of 51.
 
 .. list-table:: Logic power by group, workload at TT (mW)
    :header-rows: 1
@@ -256,14 +292,15 @@ and 2.2).
 ------------------
 
 The routing stage repairs hold to 15 ps, and to 22 ps on paths between
-two leaves of the tree, as in release 1.2. No input qualified for the
-port-chain stage, and the threshold-voltage stage made 51 swaps on the
-extracted layout (``vt_swap.rpt``), all in its port step: no setup or
-hold endpoint and no clock-tree pin was under its target. The flavours
-of one cell share size, pins and blockages, so no wire moves. SLVT cells
-are 0.08% of all cells (39).
+two leaves of the tree, as in release 1.2. The port-chain stage changed
+12 port paths (``port_chains.rpt``), and the threshold-voltage stage
+made 9 swaps on the extracted layout (``vt_swap.rpt``), all in its port
+step: no setup or hold endpoint and no clock-tree pin was under its
+target, and after its first round no port was under its targets. The
+flavours of one cell share size, pins and blockages, so no wire moves.
+SLVT cells are 0.03% of all cells (12).
 
-.. list-table:: Worst slack, run 025 (ps)
+.. list-table:: Worst slack, run 026 (ps)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -272,12 +309,12 @@ are 0.08% of all cells (39).
      - Pulse-reject revision
      - Release 1.2 base
    * - setup of ``clk`` at SS, TT, FF
-     - +26.2, +156.8, +226.4
-     - +27.2, +158.1, +226.5
+     - +30.0, +158.6, +226.9
+     - +30.7, +158.6, +226.9
      - +25.1, +159.1, +228.7
    * - hold at SS, TT, FF, both modes
-     - +32.6, +20.6, +12.7
-     - +31.9, +20.6, +12.4
+     - +32.6, +22.0, +12.4
+     - +32.6, +22.0, +12.4
      - +27.5, +20.7, +12.0
    * - setup in ``shift`` at SS
      - +778.7
@@ -287,7 +324,7 @@ are 0.08% of all cells (39).
 The worst setup at SS is ``px_ready``'s path into the queue's ready
 count, inside the port's budget. The chip is timed flat, and flat
 timing read a block's inner hold 4 to 6 ps worse than the block alone;
-the +12.7 ps at FF leaves +6.7 to +8.7 ps there (integration notes,
+the +12.4 ps at FF leaves +6.4 to +8.4 ps there (integration notes,
 section 6.3).
 
 2.3 Spare plan of the base
@@ -311,7 +348,7 @@ file's (``eco.rpt``).
 The ECO stage's report (``eco.rpt``) gives the map as built: 28 spares
 connected, as in release 1.2, and 78 nets changed.
 
-.. list-table:: Functions of the change and their spares, run 025
+.. list-table:: Functions of the change and their spares, run 026
    :header-rows: 1
    :widths: 44 40 16
 
@@ -347,15 +384,15 @@ connected, as in release 1.2, and 78 nets changed.
 
 Two NAND2x1 of the depth-zero test come from the register file's group,
 49.2 um from the depth counter's bits, and drive the NOR2x1 of the
-sequencer's group 95.6 and 98.1 um away. Runs 024 and 025 share the
-placement and the spare map. In run 024 those two nets had the largest
+sequencer's group 95.6 and 98.1 um away. Runs 024, 025 and 026 share
+the placement and the spare map. In run 024 those two nets had the largest
 slew of the changed nets, 202.2 and 208.5 ps at SS (Liberty's limit 320
 ps), and kept at least 332.1 ps of setup at SS (``make eco-paths``,
-``runs/024_eco_paths.txt``); ``make eco-paths`` was not run on run 025,
-whose sign-off ``electrical`` check passes on every net. In run 025 the
-IQ control inputs, ``iq_reject`` among them, keep 275.1 ps of setup and
-61.2 ps of hold at SS, and ``hrdata``, which now carries the ``ID`` bit,
-946.7 ps of setup at SS.
+``runs/024_eco_paths.txt``); ``make eco-paths`` was not run on runs 025
+and 026, whose sign-off ``electrical`` check passes on every net. In run
+026 the IQ control inputs, ``iq_reject`` among them, keep 271.7 ps of
+setup and 66.1 ps of hold at SS, and ``hrdata``, which now carries the
+``ID`` bit, 945.2 ps of setup at SS.
 
 2.5 Frozen figures and masks
 ----------------------------
@@ -363,7 +400,7 @@ IQ control inputs, ``iq_reject`` among them, keep 275.1 ps of setup and
 Sign-off's ``frozen`` check compares the revision with the base's final
 database.
 
-.. list-table:: ``frozen``, pulse-reject revision against the base, run 025
+.. list-table:: ``frozen``, pulse-reject revision against the base, run 026
    :header-rows: 1
    :widths: 40 60
 
@@ -378,13 +415,14 @@ database.
    * - cells added, removed, moved, resized
      - 0, 0, 0, 0 (goal ``metal_only`` 0, at most 0)
    * - nets rerouted
-     - 424 (the 78 changed nets and those that the detailed router's
+     - 296 (the 78 changed nets and those that the detailed router's
        iterations routed again around them)
 
 ``make eco-layers`` compares the revision's routing with the base's
-from the DEF files (``runs/025_eco_layers.txt``). The 78 changed nets
-have new wiring on V1 to M5, and the router moved the wiring of 348
-unchanged nets of 48,354, on V1 to M7. V7 and every layer above it, and
+from the DEF files (``runs/026_eco_layers.txt``). The 78 changed nets
+have new wiring on V1 to M5, and the router moved the wiring of 218
+unchanged nets of 48,368, on V1 to M7; the ECO stage found each of the
+960 clock nets that it held with its wires as they were. V7 and every layer above it, and
 the supply grid, are unchanged, so the revision's masks are M1 to M7 and
 V1 to V6, as in release 1.2.
 
@@ -449,7 +487,7 @@ and structure dates and the SPEF ``*DATE`` line), so they do not repeat
 byte for byte. The manifest also gives the sum of their content without
 the date, and no file names the checkout's path, so these sums repeat in
 a build of the same commit in any folder, as runs 020 and 021 showed for
-release 1.2 (record of run 021, section 2). No second build of run 025's
+release 1.2 (record of run 021, section 2). No second build of run 026's
 commit was made to compare with. The kit has one set of extraction
 rules, so the three SPEF files of a revision hold the same parasitics,
 and the manifest shows one content sum for them.
@@ -460,12 +498,13 @@ and the manifest shows one content sum for them.
 Every deliverable is rebuilt from a clone of the build commit with the
 installed tools named in the README, the layout stages on six threads
 and the routing stages on eleven. The following table gives the steps in
-their order, with their time and peak memory in run 025. Its machine
-took 6,119 s for the detailed routing that took 2,995 s in a trial on
-run 024's machine on the same placement (record of run 024, section 7),
-so times on another machine may differ by half.
+their order, with their time and peak memory in run 026. Run 025's
+machine took 6,119 s and run 026's 6,462 s for the detailed routing
+that took 2,995 s in a trial on run 024's machine on the same placement
+(record of run 024, section 7), so times on another machine may differ
+by half.
 
-.. list-table:: Build of run 025
+.. list-table:: Build of run 026
    :header-rows: 1
    :widths: 34 36 15 15
 
@@ -473,41 +512,46 @@ so times on another machine may differ by half.
      - Writes
      - Time
      - Peak memory
-   * - ``make signoff SIGNOFF_ARGS=--record``, synthesis to the tree
-       stage
+   * - ``make finish``, synthesis to the tree stage
      - the base to its clock trees
-     - 35 min (synthesis 104 s, floorplan 105 s, placement 381 s, trees
-       1,482 s)
+     - 37 min (synthesis 109 s, floorplan 102 s, placement 435 s, trees
+       1,568 s)
      - 2.6 GB
    * - the same, routing to the base's finish
      - the base's database, GDS, netlist and SPEF
-     - 1 h 55 min (routing 6,119 s, port chains 99 s, the
-       threshold-voltage stage 550 s, finish 177 s)
-     - 22.6 GB
-   * - ``make eco views``, after the ECO stage's mend
-     - the revision's database, GDS, netlist and SPEF, and both
-       revisions' views
-     - 1 h 25 min (the port-chain stage again 99 s, the revision's
-       synthesis 105 s, ECO 4,457 s in one pass, finish 152 s, views
-       401 s)
-     - 25.2 GB
-   * - ``make handoff-views``, then ``signoff run
-       signoff/curlew_cfe.toml --release`` and ``signoff run
-       signoff/curlew_cfe_eco.toml --release``, side by side
+     - 3 h 9 min (routing 6,462 s, port chains 4,247 s, the
+       threshold-voltage stage 462 s in its four sessions, finish 143 s)
+     - 23.7 GB
+   * - ``make eco``
+     - the revision's database, GDS, netlist and SPEF
+     - 1 h 20 min (synthesis 70 s, ECO 4,579 s in one pass, finish
+       167 s)
+     - 26.1 GB
+   * - ``make views``, then ``make handoff-views``
+     - both revisions' views, and their copies in ``handoff/``
+     - 453 s
+     - 1.6 GB
+   * - ``signoff run ... --record`` on each revision
+     - the record runs' reports and ``runs/signoff.csv``
+     - 3,235 s (base, four jobs, beside the ECO stage) and 2,092 s
+       (revision, eight jobs)
+     - under 11 GB
+   * - ``signoff run ... --release`` on each revision, with its own
+       ``--out``
      - the release runs' reports
-     - 1,969 s and 2,017 s
-     - 9.1 GB and 10.3 GB
+     - 3,667 s (four jobs) and 1,902 s (eight jobs)
+     - under 11 GB
    * - the own checks of each revision (``make check-...``)
-     - their reports in each build folder
-     - about 20 min each
+     - their logs in the base's build folder
+     - 14 and 19 min
      - under 3 GB
    * - ``make handoff``
      - the views and release reports in ``handoff/``, and the manifest
      - under a minute
      - under 1 GB
 
-Where the ECO stage does not stop, ``make signoff SIGNOFF_ARGS=--record``
-builds both revisions and their views in one run, and then runs the
+``make signoff SIGNOFF_ARGS=--record`` runs these steps one after
+another: it builds both revisions and their views, and then runs the
 sign-off and own checks of each. The rebuilt check of the release run
 compares each committed view with the one just written: Liberty figures
 may differ by 1% or 0.5 ps, and every other view must be equal.
@@ -516,9 +560,9 @@ may differ by 1% or 0.5 ps, and every other view must be equal.
 ======================
 
 The following table gives each target of the specification with the
-figure of each revision in run 025 (commits ``000d6dc`` and ``19f6a85``).
+figure of each revision in run 026 (commit ``10f7bf5``).
 
-.. list-table:: Targets and results, run 025
+.. list-table:: Targets and results, run 026
    :header-rows: 1
    :widths: 16 24 30 30
 
@@ -529,20 +573,20 @@ figure of each revision in run 025 (commits ``000d6dc`` and ``19f6a85``).
    * - Core clock ``clk``
      - 1.0 GHz, setup uncertainty 30 ps, 5% OCV; at least +20 ps at SS
        for a new base
-     - setup +26.2 ps at SS, +156.8 ps at TT, +226.4 ps at FF (extracted; the worst at SS is ``px_ready``'s input path)
-     - +27.2 ps at SS, +158.1 ps at TT, +226.5 ps at FF
+     - setup +30.0 ps at SS, +158.6 ps at TT, +226.9 ps at FF (extracted; the worst at SS is ``px_ready``'s input path)
+     - +30.7 ps at SS, +158.6 ps at TT, +226.9 ps at FF
    * - Fabric clock ``hclk``
      - 400 MHz, setup uncertainty 75 ps
-     - +892.8 ps at SS (finish stage, extracted)
-     - ``hrdata``, with the ``ID`` bit, +946.7 ps at SS
+     - +913.4 ps at SS (finish stage, extracted)
+     - ``hrdata``, with the ``ID`` bit, +945.2 ps at SS
    * - Hold, every corner and mode
      - at least +10 ps, 8 ps uncertainty
-     - +32.6 ps at SS, +20.6 ps at TT, +12.7 ps at FF
-     - +31.9 ps at SS, +20.6 ps at TT, +12.4 ps at FF
+     - +32.6 ps at SS, +22.0 ps at TT, +12.4 ps at FF
+     - +32.6 ps at SS, +22.0 ps at TT, +12.4 ps at FF
    * - Shift mode
      - 100 MHz
      - setup +778.7 ps at SS; ``scan_en`` within its 30% budget (hold
-       +145.6 ps at SS, +65.2 ps at FF)
+       +138.3 ps at SS, +64.4 ps at FF)
      - setup +778.7 ps
    * - Input rate
      - 1 sample a lane a cycle
@@ -554,8 +598,8 @@ figure of each revision in run 025 (commits ``000d6dc`` and ``19f6a85``).
      - 0.25
    * - Size
      - about 50,000 cells, 12 macros
-     - 43,378 cells synthesized, 47,291 placed, 12 macros
-     - 47,291 placed (the base's cells; 28 spares now in use)
+     - 43,378 cells synthesized, 47,305 placed, 12 macros
+     - 47,305 placed (the base's cells; 28 spares now in use)
    * - Starting utilization
      - 53%
      - 55.59% routed
@@ -566,17 +610,17 @@ figure of each revision in run 025 (commits ``000d6dc`` and ``19f6a85``).
      - the same (frozen)
    * - SLVT share
      - at most 35% of cells
-     - 0.08% (39 cells)
-     - 0.08%
+     - 0.03% (12 cells)
+     - 0.03%
    * - Logic power
      - at most 17.3 mW on the workload at TT, the macros left out
-     - 16.651 mW (1.2: 16.897 mW; 1.1: 19.192 mW)
-     - 16.661 mW
+     - 16.652 mW (1.2: 16.897 mW; 1.1: 19.192 mW)
+     - 16.660 mW
    * - Static IR drop
      - at most 3% a rail
      - 0.36% at 83.8 mW (workload at TT; macros 67.2 mW as section 2.1
        gives; conservative, see section 8)
-     - 0.36% at 83.9 mW
+     - 0.36% at 83.8 mW
    * - Routing
      - signals M1 to M7, every third M7 track free
      - 0 router markers; LVS passes; DRC as section 6 gives; no shape on
@@ -588,28 +632,29 @@ figure of each revision in run 025 (commits ``000d6dc`` and ``19f6a85``).
      - passes
    * - Clock slew
      - SDC clock-path limit (75 ps) at SS, 60 ps at TT
-     - 65.8 ps at SS, 58.1 ps at TT, 58.7 ps at FF at the worst of 7,677
+     - 66.7 ps at SS, 58.2 ps at TT, 58.7 ps at FF at the worst of 7,677
        tree pins, the input of a slew repair copy (own check)
-     - 66.7, 58.2 and 58.7 ps (the tree is frozen)
+     - the same (the tree is frozen)
    * - Clock tree
      - balanced by the tree builder
      - 687 builder buffers, 40 delay buffers, 56 gate balancing delays,
        39 slew repair copies, 44 SRAM chain cells, 91 clock gates; no
-       dummy load; clock power 3.73 mW at TT
-     - frozen: 0 changes
+       dummy load (run 025, whose tree stage had the same inputs and
+       report); clock power 3.73 mW at TT
+     - frozen: 0 changes, every clock wire kept
    * - Port-register skew
      - 30 ps
-     - clk -21.1 ps at SS, -18.7 ps at TT, -18.3 ps at FF at the worst
-       of 123 port registers (``iq_ready``'s); hclk -7.3 ps at SS
-     - clk -20.6 ps at SS over 124 port registers, the ``iq_reject``
-       port register among them
+     - clk -20.8 ps at SS, -18.5 ps at TT, -18.1 ps at FF at the worst
+       of 123 port registers (``iq_ready``'s); hclk -7.4 ps at SS
+     - clk -20.7 ps at SS over 124 port registers, the ``iq_reject``
+       port register among them; hclk -7.4 ps at SS
    * - Port margins
-     - no margin more than 5 ps under release 1.2's (section 7)
-     - not met: five margins in three groups, ``px_valid`` setup at SS
-       -57.0 ps, ``hwdata`` setup at SS -39.1 ps, ``scan_out`` hold at
-       FF -10.5 ps, and the setup at FF of both of the first two
-     - not met: eleven margins in six groups (integration notes,
-       section 6.3)
+     - no margin more than 5 ps under release 1.2's, each revision
+       against its own (section 7)
+     - met: 60 of 60 within 5 ps, the most taken 4.5 ps (``iq_data``
+       hold at FF)
+     - not met: 59 of 60 within 5 ps; ``hrdata`` setup at SS 945.2 ps,
+       5.2 ps under 950.4 (integration notes, section 6.3)
    * - Scan
      - 16 chains, 15 on ``clk``, 1 on ``hclk``
      - 281 to 365 flops, 5,733 in all; shift simulation passes
@@ -623,7 +668,7 @@ figure of each revision in run 025 (commits ``000d6dc`` and ``19f6a85``).
      - metal-only
      -
      - 0 cells added, removed, moved or resized, 28 spares connected,
-       424 nets rerouted; equivalent to the patched RTL
+       296 nets rerouted; equivalent to the patched RTL
 
 6. DRC as it ran
 ================
@@ -633,54 +678,14 @@ whole die. Sign-off's ``drc`` cuts the die into 384 windows of about 10
 um and runs the kit's deck on 77 of them, a fifth, as it draws them for
 this kit; ``--seed N`` draws others. Each draw counts the markers of the
 rules that stock blocks also break as ``drc_stock_markers``, without
-judging them, and fails on any other marker. In run 025 the release
-run's own draw on each revision's GDS and ``signoff run ... --only drc
---seed N`` for N = 11 to 14 on the base's GDS, each with its own
-``--out`` and three threads (1,470 to 1,580 s each), all passed with
-``drc_violations`` 0, covering 183 of the 384 windows together; the
-other 201 windows were not checked. The seeds were not drawn on the
-revision's GDS, whose masks differ from the base's on M1 to M7 and V1
-to V6 only around the changed nets.
-
-.. list-table:: DRC draws, run 025
-   :header-rows: 1
-   :widths: 24 14 20 20
-
-   * - Draw
-     - Windows
-     - Stock markers, base
-     - Stock markers, revision
-   * - sign-off's own draw
-     - 77
-     - 47,261
-     - 47,293
-   * - ``--seed 11``
-     - 77
-     - 46,938
-     -
-   * - ``--seed 12``
-     - 77
-     - 47,985
-     -
-   * - ``--seed 13``
-     - 77
-     - 47,838
-     -
-   * - ``--seed 14``
-     - 77
-     - 47,673
-     -
-   * - all five
-     - 183 of 384
-     -
-     -
-
-The markers of the base's own draw by rule: V4.M5.AUX.2 17,134,
-V7.M8.AUX.2 12,881, V2.M3.AUX.2 7,885, V5.M6.AUX.2 3,265, M1.S.2 2,365,
-LIG.S.4-5 2,260, V1.S.4 509, M4.S.5 297, M1.S.6 292, LIG.LISD.S.7 176,
-V0.S.1 92, M5.S.5 48, GATE.S.1 33, M4.S.3 19 and M4.S.4 5.
-``runs/025_drc_windows.txt`` (by ``scripts/drc_windows.py``) gives every
-draw's windows and markers by rule. LVS runs on the whole layout and
+judging them, and fails on any other marker. In run 026 each release
+run's own draw passed with ``drc_violations`` 0 on the 77 windows of
+that draw, with 47,281 stock markers in the base and 47,287 in the
+revision; no seed was drawn, so the other 307 windows of this layout
+were not checked. In run 025 the same draw and four seeds on the base's
+GDS covered 183 of the 384 windows, and all passed
+(``runs/025_drc_windows.txt``, by ``scripts/drc_windows.py``, gives
+every draw's windows and markers by rule). LVS runs on the whole layout and
 passes; the kit has no LVS deck, so sign-off traces the GDS's metal and
 vias to the cells' pins and extracts no device, and the SRAMs are black
 boxes taken as their LEF pins.
@@ -688,26 +693,21 @@ boxes taken as their LEF pins.
 7. Open items
 =============
 
-- Port margins (integration notes, section 6.3). Against release 1.2's
-  figures, the reference for a new base, the base takes more than 5 ps
-  from five margins in three groups: ``px_valid``'s setup at SS and FF
-  (-57.0 and -13.9 ps), ``hwdata``'s setup at SS and FF (-39.1 and
-  -12.0 ps) and ``scan_out``'s hold at FF (-10.5 ps). The revision
-  takes more from eleven margins in six groups. ``px_valid`` and
-  ``scan_out[12]`` are driven by one register,
-  ``u_estimator/u_queue/output_valid``; the threshold-voltage stage's
-  port step put it in RVT for ``scan_out[12]``'s hold at FF, and the
-  step weighs only the shortfall of the port that asked for a swap, so
-  ``px_valid``'s setup at SS fell to 233.8 ps. ``hwdata[1]``'s setup
-  is lost on the register file's ``applied_power_floor`` bits, far from
-  the port, which no stage aims at. Every margin is still far inside its
-  budget. This target stands in ``signoff/pending`` after four attempts
-  (runs 018, 020, 022 and 025).
-- DRC covers 183 of the 384 windows (section 6).
-- ``runs/signoff.csv`` holds run 024's figures. Both release runs of run
-  025 passed sign-off's ``record`` check against them (within 2%), and
-  sign-off does not record in a release run, so the file was not
-  renewed.
+- Port margins (integration notes, section 6.3). The base keeps all 60
+  margins within 5 ps of release 1.2's base. The revision keeps 59 of
+  60 within 5 ps of release 1.2's revision and takes 5.2 ps from
+  ``hrdata``'s setup at SS (945.2 ps against 950.4, at ``hrdata[8]``),
+  so ``check-port-margins`` fails on the revision. The revision's
+  ``ID`` bit puts a spare OR2x2 (``spare_registers_19``, 31.3 ps) in
+  series on ``hrdata[8]``, behind the base's read-select inverter
+  ``u_registers/_1258_`` (INVx1, 17 loads, 123.6 ps of slew at SS);
+  the port targets leave the revision 0.5 ps, and no stage aims the
+  base's ``hrdata[8]`` path at the gate that the revision adds. The
+  margin stands in ``signoff/pending`` after five attempts (runs 018,
+  020, 022, 025 and 026); its loss is within the 5.6 ps by which
+  release 1.2 missed 1.1. It is still far inside its budget.
+- DRC covers the 77 windows of sign-off's draw on each revision
+  (section 6).
 
 The following are known and left as they are:
 
@@ -716,13 +716,13 @@ The following are known and left as they are:
   group (section 2.4). In run 024, on the same placement, their slew was
   208.5 ps at SS against Liberty's 320 ps.
 - The revision's detailed routing routes the whole database again, so
-  sign-off counts 424 nets rerouted against the base, the 78 changed
-  ones among them, and 348 unchanged nets move on V1 to M7.
+  sign-off counts 296 nets rerouted against the base, the 78 changed
+  ones among them, and 218 unchanged nets move on V1 to M7.
 - ``hrdata[24]``'s port net also drives the wire to the ``ID`` bit's OR2,
   so the revision's timing views differ from the base's for that port.
 - ``make eco-paths``, ``make hold-buffers``, ``make gate-arrivals``,
-  ``make iq-chain-probe`` and ``make test-net-slew`` were not run on run
-  025, nor ``make power-table`` on the revision.
+  ``make iq-chain-probe``, ``make test-net-slew`` and ``make
+  power-table`` were not run on run 026.
 
 8. Not delivered
 ================

@@ -274,11 +274,20 @@ release 1.1's, written in runs 012 and 013, those of commit
      - 47,463 in both; the revision connects 28 spares, 0 cells added, removed, moved or resized, 428 nets rerouted
      - 55.63% utilization routed
    * - 025
-     - release 1.3: a clean clone, ``make signoff SIGNOFF_ARGS=--record`` at ``000d6dc`` to the base's finish, stopped in the ECO stage (FLW-0621, mended at ``19f6a85``), then ``make eco views``, ``signoff run --release`` on both (SIGNOFF PASS, 30 and 31 checks), every own check passing (clock slew 58.1 ps at TT), ``make handoff``; port margins under release 1.2's in five places of the base (025_release_1_3.rst)
+     - release 1.3: a clean clone, ``make signoff SIGNOFF_ARGS=--record`` at ``000d6dc`` to the base's finish, stopped in the ECO stage (FLW-0621, mended at ``19f6a85``), then ``make eco views``, ``signoff run --release`` on both (SIGNOFF PASS, 30 and 31 checks), every own check passing but ``check-port-margins`` (clock slew 58.1 ps at TT), ``make handoff``; port margins under release 1.2's in five places of the base (025_release_1_3.rst)
      - +26.2 (revision +27.2)
      - 0
      - +32.6 at SS, +20.6 at TT, +12.7 at FF (revision +31.9, +20.6, +12.4)
      - 0
      - 0 (router and sign-off deck, five draws of the base, one of the revision, stock rules only)
      - 47,291 in both; the revision connects 28 spares, 0 cells added, removed, moved or resized, 424 nets rerouted
+     - 55.59% utilization routed
+   * - 026
+     - release 1.3.1: a clean clone made at ``f5065a4`` and brought to ``10f7bf5`` during routing, built from synthesis; ``make finish``, ``make eco``, ``make views``, ``signoff run --record`` and ``--release`` on both (SIGNOFF PASS, 30 and 31 checks), the own checks by their make targets, ``make handoff``; the base passes every own check, the revision all but ``check-port-margins`` (``hrdata`` setup at SS 5.2 ps under release 1.2's revision) (026_release_1_3_1.rst)
+     - +30.0 (revision +30.7)
+     - 0
+     - +32.6 at SS, +22.0 at TT, +12.4 at FF (revision the same)
+     - 0
+     - 0 (router and sign-off deck, sign-off's draw of each revision, stock rules only)
+     - 47,305 in both; the revision connects 28 spares, 0 cells added, removed, moved or resized, 296 nets rerouted
      - 55.59% utilization routed

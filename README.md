@@ -12,7 +12,7 @@ status are on an AHB-Lite slave at 400 MHz. The level is one flat block,
 `iq_reject`, and the pulse-reject revision, made as an ECO on the base's
 routed database.
 
-![Routed layout of the metal-only pulse-reject revision of release 1.3, run 025](runs/025_routed_eco.png)
+![Routed layout of the metal-only pulse-reject revision of release 1.3.1, run 026](runs/026_routed_eco.png)
 
 The RTL repairs release 1.2's configuration and status crossings
 (`rtl/cfe_crossing.v`). A receiver takes the first bundle that it
@@ -23,22 +23,31 @@ state from before a reset of either side (interface datasheet, sections
 5.3, 7 and 8). The bench checks each of the three faults that this
 removes, and each check failed on the RTL before the repair.
 
-Release 1.3 is the layout of the repaired RTL, run 025
-(runs/025_release_1_3.rst), and the hand-off folder holds its views.
-Both revisions pass `signoff run --release` (SIGNOFF PASS, 30 and 31 checks)
-and every own check but `check-port-margins`, which both fail (the
-specification's port-margin rule, section 12; below, Open). Among the
-checks that pass is the clock slew at TT, which run 024, the candidate
-before it, missed on two SRAM clock pins. Run 025 is a
-clean clone built in one build folder. Its base was built by `make
-signoff SIGNOFF_ARGS=--record` at commit `000d6dc`, which stopped in the
-revision's ECO stage (FLW-0621, runs/025_release_1_3.rst, section 4);
-after the mend the clone was brought to `19f6a85` and `make eco views`
-built the revision and the views of both. Commit `17a0bf7` only dates the
-port-chain stage's unchanged copy of the routed database, and the
-commits after it change no stage's input, so they rebuild the same
-layout. Every figure below is run 025's unless it
-names another run.
+Release 1.3.1 is the layout of the repaired RTL, run 026
+(runs/026_release_1_3_1.rst), and the hand-off folder holds its views. It
+replaces release 1.3 (run 025, commits `000d6dc` and `19f6a85`, views
+of commit `a03112b`), which took up to 57.0 ps from release 1.2's port
+margins where the specification allows 5 ps (section 12). Both
+revisions pass `signoff run --release` (SIGNOFF PASS, 30 and 31
+checks). The base passes every own check, `check-port-margins` among
+them. The revision passes every own check but `check-port-margins`,
+which fails on one margin of 60: `hrdata`'s setup at SS, 945.2 ps
+against release 1.2's revision's 950.4, 5.2 ps under (below, Open).
+
+Run 026 is a clean clone built from synthesis in an empty build folder.
+The clone was made at commit `f5065a4` and brought to `10f7bf5` while
+its routing stage ran; `10f7bf5` changes the ECO stage's routing and the
+specification, no input of a stage before the ECO stage, so every stage
+from the port-chain stage on ran at `10f7bf5`. `make finish`, `make
+eco` and `make views` built the layouts and views, and the steps of
+`make signoff SIGNOFF_ARGS=--record` ran by hand side by side: `signoff
+run --record` on each revision, which wrote `runs/signoff.csv`, the own
+checks by their make targets, then `make handoff-views`, `signoff run
+--release` on both configurations and `make handoff`. The commits after
+`10f7bf5` change only documents, run records, the hand-off folder,
+`runs/signoff.csv` and `signoff/pending`, no stage's input, so they
+rebuild the same layout. Every
+figure below is run 026's unless it names another run.
 
 Releases 1.2 (run 021, commit `f33b0d5`), 1.1 (run 013, commit
 `6d132fa`) and 1.0 (run 011, commit `657f533`) stay buildable from those
@@ -53,39 +62,39 @@ specification, section 14.4).
 The slice has one lane since the lane count was set to the one nearest the
 planned size (specification, section 10.1), and the RTL is frozen with one
 lane (specification, section 10.2). The hand-off folder `handoff/` holds
-the views of both revisions of release 1.3 with a manifest of every
+the views of both revisions of release 1.3.1 with a manifest of every
 delivered file, and the release notes, doc/release_notes.rst, describe
-release 1.3, with releases 1.2, 1.1 and 1.0 in their last sections.
+release 1.3.1, with releases 1.2, 1.1 and 1.0 in their last sections.
 
 ## Targets and results
 
-The following table gives each target with the figures of run 025 for the
+The following table gives each target with the figures of run 026 for the
 base and the metal-only pulse-reject revision. Release 1.2's figures are
 in the release notes, section 9.
 
 | Target | Specification | Base | Pulse-reject revision, metal-only |
 |---|---|---|---|
-| Core clock `clk` | 1.0 GHz, setup uncertainty 30 ps, 5% OCV; at least +20 ps at SS | setup +26.2 ps at SS (`px_ready`'s input path), +156.8 ps at TT, +226.4 ps at FF (extracted) | +27.2 ps at SS, +158.1 ps at TT, +226.5 ps at FF |
-| Fabric clock `hclk` | 400 MHz, setup uncertainty 75 ps | +892.8 ps at SS (finish stage, extracted) | `hrdata`, with the `ID` bit, +946.7 ps at SS |
-| Hold, every corner and mode | at least +10 ps, 8 ps uncertainty | +32.6 ps at SS, +20.6 ps at TT, +12.7 ps at FF | +31.9 ps at SS, +20.6 ps at TT, +12.4 ps at FF |
-| Shift mode | 100 MHz | setup +778.7 ps; `scan_en` within its 30% budget (hold +65.2 ps at FF) | setup +778.7 ps |
+| Core clock `clk` | 1.0 GHz, setup uncertainty 30 ps, 5% OCV; at least +20 ps at SS | setup +30.0 ps at SS (`px_ready`'s input path), +158.6 ps at TT, +226.9 ps at FF (extracted) | +30.7 ps at SS, +158.6 ps at TT, +226.9 ps at FF |
+| Fabric clock `hclk` | 400 MHz, setup uncertainty 75 ps | +913.4 ps at SS (finish stage, extracted) | `hrdata`, with the `ID` bit, +945.2 ps at SS |
+| Hold, every corner and mode | at least +10 ps, 8 ps uncertainty | +32.6 ps at SS, +22.0 ps at TT, +12.4 ps at FF | +32.6 ps at SS, +22.0 ps at TT, +12.4 ps at FF |
+| Shift mode | 100 MHz | setup +778.7 ps; `scan_en` within its 30% budget (hold +64.4 ps at FF) | setup +778.7 ps |
 | Input rate | 1 sample a lane a cycle | 1.0 (one lane), bench `test=workload` | 1.0 |
 | Pixel rate | 0.25 pixels a lane a cycle | 0.25, bench `test=workload` | 0.25 |
-| Size | about 50,000 cells, 12 macros | 43,378 cells synthesized, 47,291 placed, 12 macros | 47,291 placed (the base's cells; 28 spares now in use) |
+| Size | about 50,000 cells, 12 macros | 43,378 cells synthesized, 47,305 placed, 12 macros | 47,305 placed (the base's cells; 28 spares now in use) |
 | Starting utilization | 53% | 55.59% routed | 55.59% routed |
 | Outline | 1.5:1, from the frozen netlist | die 233.685 x 155.790 um (36,406 um2), core 229.338 x 151.470 um, as 1.1 and 1.2 | the same (frozen) |
-| SLVT share | at most 35% of cells | 0.08% (39 cells) | 0.08% |
-| Logic power | at most 17.3 mW on the workload at TT, the macros left out | 16.651 mW (1.2: 16.897 mW; 1.1: 19.192 mW); by group in the release notes, section 2.1 | 16.661 mW |
-| Static IR drop | at most 3% a rail | 0.36% at 83.8 mW (workload at TT): macros 67.2 mW (their Liberty power with the specification's 32.8 mW added by sign-off), logic 16.7 mW; conservative, about 0.21% by current at the specification's macro figures | 0.36% at 83.9 mW |
-| Routing | signals M1 to M7, every third M7 track free | 0 router markers; LVS passes; DRC passes on the 183 of 384 windows that sign-off's draw and four seeds covered (46,938 to 47,985 markers a draw in the 15 rules that stock blocks also break, not judged; release notes, section 6); no shape on a reserved M7 track | the same on sign-off's draw; masks M1 to M7 and V1 to V6 changed, V7 to M9 unchanged |
+| SLVT share | at most 35% of cells | 0.03% (12 cells) | 0.03% |
+| Logic power | at most 17.3 mW on the workload at TT, the macros left out | 16.652 mW (1.2: 16.897 mW; 1.1: 19.192 mW); by group for run 025 in the release notes, section 2.1 | 16.660 mW |
+| Static IR drop | at most 3% a rail | 0.36% at 83.8 mW (workload at TT): macros 67.2 mW (their Liberty power with the specification's 32.8 mW added by sign-off), logic 16.7 mW; conservative, about 0.21% by current at the specification's macro figures (run 025) | 0.36% at 83.8 mW |
+| Routing | signals M1 to M7, every third M7 track free | 0 router markers; LVS passes; DRC passes on the 77 of 384 windows that sign-off's draw covered (47,281 markers in the 15 rules that stock blocks also break, not judged; release notes, section 6); no shape on a reserved M7 track | the same on sign-off's draw (47,287 markers not judged); masks M1 to M7 and V1 to V6 changed, V7 to M9 unchanged |
 | Electrical | Liberty's slew, capacitance and fanout | passes | passes |
-| Clock slew | SDC clock-path limit (75 ps) at SS, 60 ps at TT | 65.8 ps at SS, 58.1 ps at TT, 58.7 ps at FF at the worst of 7,677 tree pins (own check) | 66.7, 58.2 and 58.7 ps (frozen tree) |
-| Clock tree | balanced by the tree builder | 687 builder buffers, 40 delay buffers, 56 gate delays, 39 slew copies, 44 SRAM chain cells, no dummy load; clock power 3.73 mW at TT | frozen: 0 changes |
-| Port-register skew | 30 ps | clk -21.1 ps at SS, -18.7 ps at TT, -18.3 ps at FF at the worst of 123 port registers; hclk -7.3 ps at SS | clk -20.6 ps at SS over 124 port registers, with the `iq_reject` port register |
-| Port margins | no margin more than 5 ps under the release before the new base (1.2) | **not met**: five margins in three groups, `px_valid` setup at SS the most (-57.0 ps) | **not met**: eleven margins in six groups |
+| Clock slew | SDC clock-path limit (75 ps) at SS, 60 ps at TT | 66.7 ps at SS, 58.2 ps at TT, 58.7 ps at FF at the worst of 7,677 tree pins (own check) | the same (frozen tree) |
+| Clock tree | balanced by the tree builder | 687 builder buffers, 40 delay buffers, 56 gate delays, 39 slew copies, 44 SRAM chain cells, no dummy load (run 025, whose tree stage had the same inputs and report); clock power 3.73 mW at TT | frozen: 0 changes, every clock wire kept |
+| Port-register skew | 30 ps | clk -20.8 ps at SS, -18.5 ps at TT, -18.1 ps at FF at the worst of 123 port registers; hclk -7.4 ps at SS | clk -20.7 ps at SS over 124 port registers, with the `iq_reject` port register; hclk -7.4 ps |
+| Port margins | no margin more than 5 ps under the release before (1.2), each revision against its own | met: 60 of 60 within 5 ps, the most taken 4.5 ps (`iq_data` hold at FF) | **not met** by 0.2 ps: 59 of 60 within 5 ps; `hrdata` setup at SS 5.2 ps under (in `signoff/pending`, within the 5.6 ps allowed there) |
 | Scan | 16 chains, 15 on `clk`, 1 on `hclk` | 281 to 365 flops, shift simulation passes | the two new flops, spares, in chain 0 after `first_port`; shift simulation passes through all 5,735 flops |
 | Reset | no unknown control output after reset | four-state run passes on the RTL and the final netlist | passes on the patched RTL and the revision's netlist |
-| ECO size | metal-only | | 0 cells added, removed, moved or resized (`frozen` 11/11 with `base_layers`), 28 spares connected, 424 nets rerouted; equivalent to the patched RTL |
+| ECO size | metal-only | | 0 cells added, removed, moved or resized (`frozen` 11/11 with `base_layers`), 28 spares connected, 296 nets rerouted; equivalent to the patched RTL |
 
 The design is one flat level, so sign-off's timing is already flat timing.
 
@@ -98,11 +107,14 @@ lines and 99.3% of branches, mutants 30/30 and 19/20), constraints for
 `func` and `shift`, the revision's RTL patch, model and vectors, the own
 stages from synthesis to GDS for both revisions, `make views` and the
 hand-off folder with its manifest, and releases 1.0 (run 011, commit
-`657f533`), 1.1 (run 013, commit `6d132fa`), 1.2 (run 021, commit
-`f33b0d5`) and 1.3 (run 025, commits `000d6dc` and `19f6a85`), each with
-both revisions passing `signoff run --release` and, up to release 1.2,
-every own check; release 1.3 fails `check-port-margins`.
-Release 1.3 holds the repair of the crossings in the RTL with five bench
+`657f533`), 1.1 (run 013, commit `6d132fa`) and 1.2 (run 021, commit
+`f33b0d5`), each with both revisions passing `signoff run --release`
+and every own check. Release 1.3 (run 025) passed `signoff run
+--release` in both revisions and failed `check-port-margins` in both;
+release 1.3.1 (run 026, commit `10f7bf5`) replaces it, with both
+revisions passing `signoff run --release` and every own check but the
+revision's `check-port-margins`.
+Release 1.3.1 holds the repair of the crossings in the RTL with five bench
 checks of the faults that it removes (tb/README.rst, section 3) and the
 documents' rules for resets, the core's pipeline, flow control, framing,
 pixel latency, stopped clocks and the FIRST flag (interface datasheet,
@@ -110,45 +122,47 @@ sections 3, 5 and 8).
 
 Open:
 
-- Port margins, in `signoff/pending` after four attempts (runs 018, 020
-  and 022 on release 1.2's base, and run 025). The specification lets a
-  new base take at most 5 ps from any port group's margin of the release
-  before it, and the threshold-voltage stage's port step now aims at
-  release 1.2's figures less 4.5 ps (`flow/scripts/port_groups.tcl`).
-  Run 025's base takes more from five margins: `px_valid`'s setup at SS
-  and FF (-57.0 and -13.9 ps), `hwdata`'s setup at SS and FF (-39.1 and
-  -12.0 ps) and `scan_out`'s hold at FF (-10.5 ps); the revision from
-  eleven in six groups (integration notes, section 6.3). `px_valid` and
-  `scan_out[12]` are driven by one register, which the port step put in
-  RVT for `scan_out[12]`'s hold; the step weighs only the shortfall of
-  the port that asked for a swap, not that of the other ports on the
-  swapped cell. `hwdata[1]`'s setup is lost on the register file's
-  `applied_power_floor` bits, far from the port, which no stage aimed at.
-  The flow now holds the mends of these causes (commit `f5065a4`: the
-  port step weighs every port on a swapped cell, and the port-chain
-  stage sizes up short input paths and puts hold buffers in front of
-  short outputs) and of the revision's share (commit `10f7bf5`: its
-  routing keeps the clock wires as they are and the tracks beside them
-  free), but no layout has been finished with them.
-- DRC covers 183 of the die's 384 windows, in sign-off's draw and four
-  seeds on the base's GDS and sign-off's draw on the revision's (release
-  notes, section 6); the other 201 were not checked.
-- `runs/signoff.csv` holds run 024's figures. Both release runs passed
-  the record check against them; sign-off records only in a run that is
-  not a release run, and none was made of run 025.
+- Port margins, in `signoff/pending` after five attempts (runs 018, 020
+  and 022 on release 1.2's base, runs 025 and 026 on release 1.3's). The
+  specification lets a new base take at most 5 ps from any port group's
+  margin of the release before it, and its revision at most 5 ps from
+  the same revision's (section 12). Run 026's base keeps all 60 margins
+  within 5 ps of release 1.2's base; its revision keeps 59 and takes 5.2
+  ps from `hrdata`'s setup at SS (945.2 ps against 950.4, at
+  `hrdata[8]`). The revision's `ID` bit puts a spare OR2x2
+  (`spare_registers_19`, 31.3 ps) in series on `hrdata[8]`, behind the
+  base's read-select inverter `u_registers/_1258_` (INVx1, 17 loads,
+  123.6 ps of slew), and the port targets leave the revision 0.5 ps, so
+  no stage aims the base's `hrdata[8]` path at the gate that the
+  revision adds. The loss is within the 5.6 ps by which release 1.2
+  missed 1.1, which is what the pending row may hold; the mend (the
+  base's `hrdata[8]` path aimed at the revision's figure) is not made.
+  The mends of run 025's causes are in the flow and in run 026: the port
+  step weighs every port on a swapped cell, the port-chain stage sizes
+  up short input paths and puts hold buffers in front of short outputs
+  (commit `f5065a4`), and the revision's routing keeps every clock wire
+  of the base and the tracks beside them in the area of the change free
+  (commit `10f7bf5`), so that the revision's clock tree, port-register
+  skew and AHB-Lite and IQ hold margins equal the base's.
+- DRC covers the 77 of the die's 384 windows of sign-off's draw on each
+  revision's GDS (release notes, section 6); no seed was drawn in run
+  026, and the other 307 windows were not checked on this layout.
 
 Four mutants change nothing at the ports (a clock gate held open, bank
 enables with no effect on the data), and the bench may not reach inside
 the design, so they stay survivors (tb/README.rst, section 7.2); the
 mutant bars pass.
 
-In run 025, on eleven routing threads, the stages took: synthesis 104 s,
-floorplan 105 s, placement 381 s, clock trees 1,482 s, routing 6,119 s
-(22.6 GB), the port-chain stage 99 s, the threshold-voltage stage's
-sessions 550 s, finish 177 s, the revision's ECO 4,457 s in one pass
-(25.2 GB), `make views` 401 s, and the release runs of both revisions,
-side by side, 1,969 s and 2,017 s (runs/025_release_1_3.rst). Run 025's
-machine took twice as long for the same detailed routing as run 024's.
+In run 026, on eleven routing threads, the stages took: synthesis 109 s,
+floorplan 102 s, placement 435 s, clock trees 1,568 s, routing 6,462 s
+(23.1 GB), the port-chain stage 4,247 s (23.7 GB, most of it the
+detailed routing of its 33 nets), the threshold-voltage stage 134 s and
+its clock and port sessions 110, 111 and 107 s, finish 143 s, the
+revision's synthesis 70 s, its ECO 4,579 s in one pass (26.1 GB) and
+its finish 167 s, `make views` 453 s, the record runs 3,235 s (base,
+four jobs, beside the ECO) and 2,092 s (revision, eight jobs), and the
+release runs 3,667 s (base, four jobs) and 1,902 s (revision, eight jobs)
+(runs/026_release_1_3_1.rst).
 
 ## Building and testing
 
