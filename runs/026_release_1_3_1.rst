@@ -10,8 +10,8 @@ Run 026: release 1.3.1, the port paths laid out again
 ======
 
 Run 025, release 1.3's first layout, took up to 57.0 ps from release
-1.2's port-group margins, where the specification allows 5 ps (section
-12). Run 026 is a clean clone of commit ``f5065a4`` in an empty build
+1.2's port-group margins, where the Curlew-CFE specification, section
+12, allows 5 ps. Run 026 is a clean clone of commit ``f5065a4`` in an empty build
 folder on a machine new to the project, built from synthesis. While the
 routing stage ran, the clone was brought to ``10f7bf5`` (``git pull
 --ff-only``), which changes ``flow/scripts/eco_route.tcl`` and the

@@ -27,7 +27,7 @@ Release 1.3.1 is the layout of the repaired RTL, run 026
 (runs/026_release_1_3_1.rst), and the hand-off folder holds its views. It
 replaces release 1.3 (run 025, commits `000d6dc` and `19f6a85`, views
 of commit `a03112b`), which took up to 57.0 ps from release 1.2's port
-margins where the specification allows 5 ps (section 12). Both
+margins where the specification's section 12 allows 5 ps. Both
 revisions pass `signoff run --release` (SIGNOFF PASS, 30 and 31
 checks). The base passes every own check, `check-port-margins` among
 them. The revision passes every own check but `check-port-margins`,
