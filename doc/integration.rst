@@ -639,7 +639,8 @@ datasheet, section 8).
    * - ``rst_n``
      - asynchronous, through a two-stage synchronizer on ``clk``, acting
        and releasing at the third ``clk`` edge
-     - 16 ``clk`` cycles
+     - 16 ``clk`` cycles, with ``hclk`` running (interface datasheet,
+       section 8.4)
      - the core uses the set that is applied when the fabric side loads
        its second configuration bundle after the release, so a set applied
        during the reset is used. ``iq_ready`` can first be high at the
@@ -649,7 +650,8 @@ datasheet, section 8).
    * - ``hresetn``
      - released synchronously to ``hclk``, used directly as a synchronous
        reset
-     - 8 ``hclk`` cycles
+     - 8 ``hclk`` cycles, with ``clk`` running (interface datasheet,
+       section 8.4)
      - a transfer whose address phase is taken at the first ``hclk`` edge
        with ``hresetn`` high is served. The register defaults reach the
        core as the interface datasheet gives in section 8.2, and their

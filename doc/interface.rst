@@ -231,9 +231,10 @@ the pixels then leave as their gates close, ``LANES`` pixels every four cycles
 (one every fourth cycle with one lane). With ``px_ready`` high, a pixel is
 taken 48 ``clk`` cycles after the edge that accepts the fourth beat of its
 gate in the final pulse (48 to 50 with two lanes). While ``px_ready`` is low
-the output queue holds the pixels, and ``iq_ready`` falls before the queue can
-overflow. ``iq_ready`` is high again within 3 ``clk`` cycles of the pixel
-transfer that makes room in the queue. No pixel is lost or reordered, and no
+the output queue holds the pixels. ``iq_ready`` falls within 3 ``clk``
+cycles of the edge that accepts a beat after which more than 32 - ``LANES``
+pixels of accepted beats have not yet left, and is high again within 3
+``clk`` cycles of the pixel transfer that makes room in the queue. No pixel is lost or reordered, and no
 result depends on ``px_ready``. While ``ENABLE`` is 0 the input pauses at
 whatever beat it has reached and resumes at the next beat when ``ENABLE``
 returns to 1. Pixels of beats already accepted still leave while the input is
@@ -473,9 +474,10 @@ captured (2 ns for the configuration, 5 ns for the status), and it does not
 change until the next handshake. Holding registers have no reset, so a reset
 of the sender never changes a bundle that the receiver may be capturing.
 
-Either clock may stop while the other runs. Each side keeps its state, the
-other side keeps the last bundle it captured, and the handshakes resume when
-the clock restarts. The latencies of section 5.3 count only time in which
+Either clock may stop while the other runs, except during a reset of the
+other side (section 8.4). Each side keeps its state, the other side keeps
+the last bundle it captured, and the handshakes resume when the clock
+restarts. The latencies of section 5.3 count only time in which
 both clocks run.
 
 The bundles hold the fields below.
@@ -750,7 +752,9 @@ The minimum lengths let each side of a handshake see the other's request or
 acknowledge fall, and load its next bundle, before the reset ends. The
 fabric side needs at most 5 ``hclk`` edges (12.5 ns) to do so during a core
 reset of at least 16 ns, and the core side at most 5 ``clk`` edges during a
-fabric reset of at least 20 ns. A reset in any cycle of a handshake then
+fabric reset of at least 20 ns. The other side's clock must therefore run
+while a side is in reset: ``hclk`` from the core reset taking effect to its
+release, and ``clk`` while ``hresetn`` is low. A reset in any cycle of a handshake then
 leaves the holding register unchanged while it may be captured, and the
 receiver captures either the bundle held before the reset or the first
 bundle after it, never a mixture of the two.

@@ -581,7 +581,8 @@ count with the count it holds. A receiver that has itself been reset takes the
 next bundle's count as its own and reports no event, and it uses the other
 fields only from the bundle after that one, because the first may have been
 loaded before its release. A reset of either side therefore never raises a
-false abort or framing error. An event shortly before a reset of either side,
+false abort or framing error, with the other side's clock running as the
+Curlew-CFE interface datasheet, section 8.4, requires. An event shortly before a reset of either side,
 or while the other side is in reset, can be lost, because the reset clears the
 count that carries it. The Curlew-CFE interface datasheet, sections 8.1 and
 8.2, gives these windows. A lost abort changes nothing that the reset does not
