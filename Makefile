@@ -161,7 +161,7 @@ $(BUILD)/5_2_route.odb: $(STAMPS)/route.sha256
 
 # Port paths mended on the routed layout (port_chains.tcl): one hold buffer
 # less on input chains that hold too long, hold buffers in front of output
-# port buffers that hold too little, larger drivers on input paths short
+# port buffers that hold too little, larger drivers on port paths short
 # of setup, and their nets routed again
 $(BUILD)/5_2_chains.odb: $(STAMPS)/chains.sha256
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports && install -d -m 700 $(BUILD)/runtime

@@ -120,13 +120,13 @@ proc figures_text {figures} {
   join [lmap figure $figures {expr {$figure eq "" ? "     -" : [format %6.1f $figure]}}] " "
 }
 
-# The hold buffers that lie on both the port's worst hold path at SS and
-# its worst setup path at FF, nearest the capture register first (a path
-# lists its pins from the end). Hold repair names its buffers hold<N>. A
-# buffer on the hold path alone would take hold away and give no setup.
+# The cells of a port's worst path, from its end (a path lists its pins
+# from the end). The path to an output begins in the clock tree: its cells
+# end with the launch register, and the tree's buffers are left out.
 proc path_insts {port side scene} {
-  set path [[worst_path [find_timing_paths -from [get_ports $port] -path_delay $side \
-                          -scenes $scene -group_path_count 1]] path]
+  set input [expr {[get_property [get_ports $port] direction] eq "input"}]
+  set path [[worst_path [find_timing_paths [expr {$input ? "-from" : "-to"}] [get_ports $port] \
+                          -path_delay $side -scenes $scene -group_path_count 1]] path]
   set insts {}
   foreach pin [$path pins] {
     set db_pin [sta::sta_to_db_pin $pin]
@@ -135,9 +135,15 @@ proc path_insts {port side scene} {
     if {[lsearch -exact $insts $inst] < 0} {
       lappend insts $inst
     }
+    if {!$input && [[$inst getMaster] isSequential]} break
   }
   return $insts
 }
+
+# The hold buffers that lie on both the port's worst hold path at SS and
+# its worst setup path at FF, nearest the capture register first. Hold
+# repair names its buffers hold<N>. A buffer on the hold path alone would
+# take hold away and give no setup.
 proc hold_chain {port} {
   set setup_insts [path_insts $port max fast]
   set chain {}
@@ -158,7 +164,7 @@ set before_setup [block_slack max slow]
 # ----------------------------------------------------------------------------
 
 set chosen {}
-set rows {}
+set rows [dict create]
 dict for {name targets} [port_targets] {
   set port [get_ports $name]
   if {[get_property $port direction] ne "input"} continue
@@ -168,12 +174,12 @@ dict for {name targets} [port_targets] {
   if {$setup_ff eq "" || $hold_ss eq ""} continue
   if {$setup_ff >= $target_setup_ff - $session_spread} continue
   if {$hold_ss <= $target_hold_ss} {
-    lappend rows [format "  %-14s %s  left: hold at SS is not over its target" $name [figures_text $figures]]
+    dict set rows $name [format "  %-14s %s  left: hold at SS is not over its target" $name [figures_text $figures]]
     continue
   }
   set chain [hold_chain $name]
   if {[llength $chain] < 2} {
-    lappend rows [format "  %-14s %s  left: %d hold buffers on its worst hold and setup paths" $name \
+    dict set rows $name [format "  %-14s %s  left: %d hold buffers on its worst hold and setup paths" $name \
       [figures_text $figures] [llength $chain]]
     continue
   }
@@ -238,7 +244,7 @@ dict for {name targets} [port_targets] {
   if {![short_of $figures $targets {1 3} [expr {-$session_spread}]]} continue
   set driver [driver_of [[$block findBTerm $name] getNet]]
   if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-    lappend rows [format "  %-14s %s  left: no port buffer" $name [figures_text $figures]]
+    dict set rows $name [format "  %-14s %s  left: no port buffer" $name [figures_text $figures]]
     continue
   }
   set before_figures $figures
@@ -266,21 +272,31 @@ dict for {name targets} [port_targets] {
       expr {$old eq "" || $new eq "" ? $default : max($default, $old - $new)}
     }]
   }
+  if {$count == 0} {
+    dict set rows $name [format "  %-14s %s  left: its setup has no room for a hold buffer" $name \
+      [figures_text $figures]]
+    continue
+  }
   lappend added [list $name $before_figures $figures $count]
   utl::info FLW 783 "$name: $count hold buffers, [figures_text $before_figures] before,\
     [figures_text $figures] after, as timed here"
 }
 
 # ----------------------------------------------------------------------------
-# Larger drivers on input paths short of setup
+# Larger drivers on port paths short of setup
 # ----------------------------------------------------------------------------
 
 # An input left short of its setup target by more than session_spread,
-# with too few hold buffers to give one up, has the drivers of its worst
-# setup path sized up one step at a time, the step that gains the most
-# first, while no pin of the cell falls under the hold floor and the
-# port's hold stays over its targets. The port buffers' trees, built for
-# slew, fan out to dozens of loads (hwdata[1]: 66 and 41).
+# with too few hold buffers to give one up, or an output so short that
+# took no hold buffers, has the cells of its worst setup path sized up one
+# step at a time, the step that gains the most first, while no pin of the
+# cell falls under the hold floor, the port's hold stays over its targets
+# and no other port whose paths pass the cell falls further under its
+# targets. The port buffers' trees, built for slew, fan out to dozens of
+# loads (hwdata[1]: 66 and 41), and the read multiplexer of hrdata runs
+# behind one read-select inverter with 17 loads (run 026: INVx1,
+# 123.6 ps of slew at SS), which hrdata[8]'s target, raised for the
+# revision's ID gate (port_groups.tcl), asks more of.
 set hold_floor 14.0
 set setup_aim   2.0
 set max_sizes   8
@@ -337,7 +353,50 @@ proc setup_deficit {figures targets} {
   return $deficit
 }
 
-proc hold_kept {inst figures targets} {
+# A port's four figures, whichever its direction
+proc figures_of {name} {
+  if {[get_property [get_ports $name] direction] eq "input"} {
+    return [port_figures $name]
+  }
+  output_figures $name
+}
+
+# The other ports with targets whose timing a larger cell can change: the
+# input ports behind its inputs, the output ports after its outputs, and
+# the ports after the drivers of its inputs, which take its larger input
+# load
+proc related_ports {inst asking} {
+  set ports {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+    set pin [get_pins -quiet [$inst getName]/[[$iterm getMTerm] getName]]
+    if {[llength $pin] == 0} continue
+    if {[$iterm isOutputSignal]} {
+      set found [get_fanout -from $pin -endpoints_only -flat]
+    } else {
+      set found [get_fanin -to $pin -startpoints_only -flat]
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if {[llength $driver]} {
+        lappend found {*}[get_fanout -from $driver -endpoints_only -flat]
+      }
+    }
+    foreach object $found {
+      if {![$object is_top_level_port]} continue
+      set name [get_full_name $object]
+      if {$name ne $asking && [dict exists $::targets_of $name] && $name ni $ports} {
+        lappend ports $name
+      }
+    }
+  }
+  return $ports
+}
+
+# Each related port's shortfall against its four targets
+proc related_deficits {ports} {
+  lmap name $ports {port_deficit [figures_of $name] [dict get $::targets_of $name]}
+}
+
+proc hold_kept {inst figures targets {related {}} {related_before {}}} {
   foreach index {1 3} {
     set figure [lindex $figures $index]
     if {$figure ne "" && $figure < [lindex $targets $index]} {
@@ -351,15 +410,20 @@ proc hold_kept {inst figures targets} {
       return 0
     }
   }
+  foreach before $related_before after [related_deficits $related] {
+    if {$after > $before + 0.05} {
+      return 0
+    }
+  }
   return 1
 }
 
 set resized {}
-set chosen_ports [lmap entry $chosen {lindex $entry 0}]
-dict for {name targets} [port_targets] {
-  set port [get_ports $name]
-  if {[get_property $port direction] ne "input" || $name in $chosen_ports} continue
-  set figures [port_figures $name]
+set targets_of [port_targets]
+set skipped_ports [concat [lmap entry $chosen {lindex $entry 0}] [lmap entry $added {lindex $entry 0}]]
+dict for {name targets} $targets_of {
+  if {$name in $skipped_ports} continue
+  set figures [figures_of $name]
   if {[setup_deficit $figures $targets] <= $session_spread} continue
   set before_figures $figures
   set steps {}
@@ -367,14 +431,18 @@ dict for {name targets} [port_targets] {
     set side [expr {[lindex $figures 0] < [lindex $targets 0] + $setup_aim ? "slow" : "fast"}]
     set best ""
     foreach inst [path_insts $name max $side] {
-      if {[regexp {^hold\d+$} [$inst getName]] || [$inst isDoNotTouch]} continue
+      if {[regexp {^(port_)?hold\d+$} [$inst getName]] || [$inst isDoNotTouch]} continue
       set master [$inst getMaster]
       if {[$master isSequential]} continue
-      foreach larger [larger_masters $inst] {
+      set larger_list [larger_masters $inst]
+      if {[llength $larger_list] == 0} continue
+      set related [related_ports $inst $name]
+      set related_before [related_deficits $related]
+      foreach larger $larger_list {
         replace_cell [$inst getName] $larger
-        set trial [port_figures $name]
+        set trial [figures_of $name]
         set gain [expr {[setup_deficit $figures $targets] - [setup_deficit $trial $targets]}]
-        if {$gain > 0.5 && [hold_kept $inst $trial $targets]
+        if {$gain > 0.5 && [hold_kept $inst $trial $targets $related $related_before]
             && ($best eq "" || $gain > [lindex $best 0])} {
           set best [list $gain $inst [$master getName] $larger $trial]
         }
@@ -388,6 +456,11 @@ dict for {name targets} [port_targets] {
     if {$inst ni $edited_insts} {
       lappend edited_insts $inst
     }
+  }
+  if {[llength $steps] == 0} {
+    dict set rows $name [format "  %-14s %s  left: no larger cell on its worst setup path gains\
+      within the hold limits" $name [figures_text $figures]]
+    continue
   }
   lappend resized [list $name $before_figures $figures $steps]
   utl::info FLW 784 "$name: [join $steps {, }]; [figures_text $before_figures] before,\
@@ -404,9 +477,9 @@ if {[llength $chosen] == 0 && [llength $edited_insts] == 0} {
   puts $report "Port paths changed: 0 (both corners timed in one session, ps)"
   puts $report "No port falls short of its targets by more than $session_spread ps in a way\
     that this stage mends; 5_2_chains.odb is 5_2_route.odb unchanged."
-  if {[llength $rows]} {
+  if {[dict size $rows]} {
     puts $report "\nPorts short of a target and left as they are:"
-    puts $report [join $rows \n]
+    puts $report [join [dict values $rows] \n]
   }
   close $report
   utl::info FLW 770 "No port path to change; 5_2_chains.odb is the routed database unchanged."
@@ -567,17 +640,20 @@ foreach entry $added {
     [figures_text [dict get [port_targets] $name]] [figures_text $figures] \
     [figures_text [output_figures $name]] $count]
 }
-puts $report "\nInput paths with drivers sized up: [llength $resized]"
+puts $report "\nPort paths with drivers sized up: [llength $resized]"
 puts $report [format $table_format port targets before after "cells"]
 foreach entry $resized {
   lassign $entry name figures estimate steps
   puts $report [format "  %-14s %s  %s  %s  %s" $name \
     [figures_text [dict get [port_targets] $name]] [figures_text $figures] \
-    [figures_text [port_figures $name]] [join $steps {, }]]
+    [figures_text [figures_of $name]] [join $steps {, }]]
 }
-if {[llength $rows]} {
+foreach entry $resized {
+  dict unset rows [lindex $entry 0]
+}
+if {[dict size $rows]} {
   puts $report "\nPorts short of a target and left as they are:"
-  puts $report [join $rows \n]
+  puts $report [join [dict values $rows] \n]
 }
 puts $report [format "\nWorst setup at SS %.1f ps before, %.1f after; hold at SS %.1f, at FF %.1f after" \
   $before_setup $after_setup {*}$hold_after]
@@ -591,4 +667,4 @@ if {$violations > 0} {
   utl::warn FLW 776 "Detailed routing ends with $violations violations."
 }
 utl::info FLW 777 "[llength $chosen] hold buffers taken off input chains, [llength $added] outputs\
-  given hold buffers, [llength $resized] input paths given larger drivers; 5_2_chains.odb written."
+  given hold buffers, [llength $resized] port paths given larger drivers; 5_2_chains.odb written."

@@ -32,6 +32,19 @@ set port_groups {
   {scan_out[*]}                           281.4  159.1  442.8  79.4    281.0  159.5  442.5  79.6
 }
 set port_allowance 4.5
+# Ports on whose paths the revision puts gates of its own, with the setup
+# in ps that those gates take at SS and at FF. The revision's ID bit puts a
+# spare OR2x2 in series on hrdata[8], after the read multiplexer. In run 026
+# it took 32.3 ps at SS (the port's slack 977.5 ps in the base, 945.2 in the
+# revision, timed one corner a session on the finished layouts); the two
+# revisions' timing models of that run differ on the hclk-to-hrdata[8] arc
+# by 30.7 ps at SS and 15.7 at FF, so 16.5 ps is taken at FF, scaled as at
+# SS. The flow holds such a port's setup also to the revision's figure less
+# port_allowance plus the gates' share, so that the revision keeps its own
+# margin where the base keeps the larger.
+set revision_gates {
+  {hrdata[8]}  {32.3 16.5}
+}
 # The four checks of a port, in the order of the figures above
 set port_checks {{max SS} {min SS} {max FF} {min FF}}
 
@@ -54,14 +67,29 @@ proc reference_groups {revision} {
   return $groups
 }
 
-# Each port of the groups with its four targets, in group order
+# Each port of the groups with its four targets, in group order. A port of
+# revision_gates has its setup targets raised to the revision's figures
+# less port_allowance plus the gates' share where that is the larger.
 proc port_targets {} {
   set targets [dict create]
-  foreach {patterns setup_ss hold_ss setup_ff hold_ff} [reference_groups flow] {
+  foreach {patterns setup_ss hold_ss setup_ff hold_ff} [reference_groups flow] \
+      {- - - - - eco_setup_ss - eco_setup_ff -} $::port_groups {
     foreach port [get_ports -quiet $patterns] {
-      dict set targets [get_full_name $port] [lmap figure [list $setup_ss $hold_ss $setup_ff $hold_ff] {
+      set name [get_full_name $port]
+      set port_figures [list $setup_ss $hold_ss $setup_ff $hold_ff]
+      if {[dict exists $::revision_gates $name]} {
+        lassign [dict get $::revision_gates $name] gate_ss gate_ff
+        lset port_figures 0 [expr {max($setup_ss, $eco_setup_ss + $gate_ss)}]
+        lset port_figures 2 [expr {max($setup_ff, $eco_setup_ff + $gate_ff)}]
+      }
+      dict set targets $name [lmap figure $port_figures {
         expr {$figure - $::port_allowance}
       }]
+    }
+  }
+  foreach name [dict keys $::revision_gates] {
+    if {![dict exists $targets $name]} {
+      error "Port $name of revision_gates is in no port group of the design."
     }
   }
   return $targets

@@ -135,8 +135,13 @@ Open:
   123.6 ps of slew), and the port targets leave the revision 0.5 ps, so
   no stage aims the base's `hrdata[8]` path at the gate that the
   revision adds. The loss is within the 5.6 ps by which release 1.2
-  missed 1.1, which is what the pending row may hold; the mend (the
-  base's `hrdata[8]` path aimed at the revision's figure) is not made.
+  missed 1.1, which is what the pending row may hold. The mend, the
+  base's `hrdata[8]` path aimed at the revision's figure, is in the flow
+  and in no finished layout yet: the port targets raise `hrdata[8]`'s
+  setup by what the revision's gate takes (`flow/scripts/port_groups.tcl`),
+  and the port-chain stage sizes up the cells of an output's setup path
+  as it does an input's, while no other port that the cell reaches falls
+  further under its targets.
   The mends of run 025's causes are in the flow and in run 026: the port
   step weighs every port on a swapped cell, the port-chain stage sizes
   up short input paths and puts hold buffers in front of short outputs
