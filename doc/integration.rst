@@ -95,11 +95,12 @@ empty cells in ``6_final.gds``, so the chip's stream-out must supply them.
 The hand-off folder keeps the views of each revision that an integrator
 reads first (abstract, timing models, mode SDCs, pin order and the
 sign-off report) in ``handoff/base`` and ``handoff/pulse_reject``. It
-holds those of release 1.3.1 (run 026, built at commit ``10f7bf5``),
-which these notes describe. Release 1.3.1 is the second layout of the
-RTL with the repaired crossings, and replaces release 1.3 (run 025,
-commits ``000d6dc`` and ``19f6a85``, whose views are those of commit
-``a03112b``). Release 1.2 (run 021) has the
+holds those of release 1.3.2 (run 027, built at commit ``3d94854``),
+which these notes describe. Release 1.3.2 is the third layout of the
+RTL with the repaired crossings, and replaces release 1.3.1 (run 026,
+commit ``10f7bf5``, whose views are those of commit ``39819b0``) and
+release 1.3 (run 025, commits ``000d6dc`` and ``19f6a85``, whose views
+are those of commit ``a03112b``). Release 1.2 (run 021) has the
 crossing faults that 1.3 removes, and its views are those of commit
 ``b907fcd``. Release 1.1's (run 013), whose base views equal release
 1.0's byte for byte, are those of commit ``c387d39``, and release 1.0's
@@ -222,7 +223,7 @@ M8 or M9 wire of its own there.
 The static IR drop limit is 3% of the supply for each rail, and the block
 takes all of it. The chip's grid and bumps must therefore add none, which
 means that every M9 strap must be held at the supply voltage. The final
-sign-off measured at most 0.36% on either rail (run 026) at a workload
+sign-off measured at most 0.36% on either rail (run 027) at a workload
 power of 83.8 mW at TT (release 1.2: 0.54% at 84.1 mW; release 1.1:
 0.69% at 86.4 mW). The worst point lies beside the clock chain of
 ``lag_bank[0]``'s SRAM.
@@ -315,7 +316,7 @@ registers, counted from the clock pin, in the final layout.
      - 146.5 (1.1: 142.2)
      - 87.0 (1.1: 85.3)
 
-The figures are the base's in run 026 (the mean register arrival of the
+The figures are the base's in run 027 (the mean register arrival of the
 own clock-tree check, ``make check-clock-tree``); the revision's are
 the same, since its routing keeps every clock wire of the base.
 
@@ -397,21 +398,22 @@ registers.
 
 The following table gives the worst slack that each port group keeps
 inside its budget in ``func``, in ps, at SS and FF for the base and the
-metal-only pulse-reject revision of release 1.3.1 (run 026, ``make
-port-margins``; ``runs/026_port_margins.txt``). Release 1.1's figures
+metal-only pulse-reject revision of release 1.3.2 (run 027, ``make
+port-margins``; ``runs/027_port_margins.txt``). Release 1.1's figures
 are in these notes as of commit ``c387d39``, section 6.3, release 1.2's
-as of commit ``b907fcd`` and release 1.3's (run 025) as of commit
-``a03112b``. The specification lets a new base take at most 5 ps from
+as of commit ``b907fcd``, release 1.3's (run 025) as of commit
+``a03112b`` and release 1.3.1's (run 026) as of commit ``39819b0``.
+The specification lets a new base take at most 5 ps from
 any margin of the release before it, here release 1.2, and its revision
 at most 5 ps from the same revision's. The base keeps every margin
 within 5 ps of release 1.2's base; the most taken is 4.5 ps, from the
-hold of ``iq_data`` at FF (21.7 ps against 26.2). The revision keeps 59
-of its 60 margins within 5 ps of release 1.2's revision, and takes 5.2
-ps from the setup of ``hrdata`` at SS (945.2 ps against 950.4, at
-``hrdata[8]``): the revision's ``ID`` bit puts a spare OR2x2 (31.3 ps)
-in series on ``hrdata[8]``, behind the base's read-select inverter with
-17 loads. That margin is listed as open in the release notes, section
-7. Each margin is still far inside its budget.
+hold of ``iq_data`` at FF (21.7 ps against 26.2). The revision keeps
+every margin within 5 ps of release 1.2's revision; the most taken is
+4.4 ps, from the hold of ``iq_ready`` at FF (68.2 ps against 72.6) and
+the setup of ``px_valid`` at SS (286.1 against 290.5). The revision's
+``ID`` bit puts a spare OR2x2 in series on ``hrdata[8]``, which takes
+31.7 ps of its setup at SS; ``hrdata`` keeps 947.8 ps there, 2.6 ps
+under release 1.2's revision. Each margin is far inside its budget.
 
 The own check ``make check-port-margins`` holds each revision to this
 rule at sign-off. It reads release 1.2's figures from the port step's
@@ -419,22 +421,23 @@ table (``flow/scripts/port_groups.tcl``), the base's for the base and
 the revision's for the revision, times each group in ``func`` one
 corner a session as the port report does, and fails where a margin falls
 more than 5 ps under its figure, a group has no timed path or a session
-fails. On run 026 it passes on the base (60 margins within 5 ps) and
-fails on the revision on ``hrdata``'s setup at SS alone
-(``runs/026_port_margin_check.txt``). On run 025 it failed, in the form
+fails. On run 027 it passes on both revisions, with all 60 margins of
+each within 5 ps (``runs/027_port_margin_check.txt``). On run 026 it
+failed on the revision on ``hrdata``'s setup at SS alone, 5.2 ps under
+(``runs/026_port_margin_check.txt``), and on run 025, in the form
 that held both revisions to the larger of release 1.2's two figures, on
 five margins of the base and 14 of the revision
 (``runs/025_port_margin_check.txt``).
 
 A chip's flat timing reads a block's boundary hold a few ps worse than the
 block alone, so the smallest hold margins (``htrans``, ``hwdata`` and the
-AHB-Lite control inputs at FF, 14.8 to 16.1 ps) bound what the chip's
+AHB-Lite control inputs at FF, 14.7 to 16.0 ps) bound what the chip's
 own clock skew at the block's ports may take from them. The smallest
-setup margin at a port is ``px_ready``'s at SS (30.0 ps in the base,
-30.7 ps in the revision). In the revision, the IQ control inputs, with
+setup margin at a port is ``px_ready``'s at SS (28.1 ps in the base,
+28.9 ps in the revision). In the revision, the IQ control inputs, with
 ``iq_reject`` behind its seven hold stages, keep 271.7 ps of setup and
 66.1 ps of hold at SS, and ``hrdata``, which carries the ``ID`` bit,
-945.2 ps of setup. Inside the block, hold keeps +12.4 ps at FF in both
+947.8 ps of setup. Inside the block, hold keeps +12.4 ps at FF in both
 revisions, against the specification's +10 ps; where the chip's flat
 timing reads it 4 to 6 ps worse, as it did for blocks of this kit,
 +6.4 to +8.4 ps remain. ``rst_n`` is bounded by its maximum delay alone
@@ -497,24 +500,24 @@ held in ``func``.
      - 68.2
    * - pixel stream
      - ``px_ready`` in
-     - 30.0
+     - 28.1
      - 51.5
-     - 226.9
+     - 226.6
      - 23.9
-     - 30.7
+     - 28.9
      - 52.3
-     - 226.9
+     - 226.6
      - 23.9
    * - pixel stream
      - ``px_valid`` out
-     - 293.2
-     - 147.4
-     - 385.3
-     - 67.9
-     - 292.5
-     - 146.7
-     - 385.3
-     - 67.9
+     - 286.9
+     - 152.7
+     - 384.3
+     - 67.6
+     - 286.1
+     - 152.0
+     - 384.2
+     - 67.6
    * - pixel stream
      - ``px_data`` out
      - 337.2
@@ -527,74 +530,74 @@ held in ``func``.
      - 36.5
    * - AHB-Lite
      - ``haddr`` in
-     - 1072.9
-     - 35.0
-     - 1191.8
-     - 16.9
-     - 1072.7
-     - 35.0
-     - 1191.7
-     - 16.9
+     - 1073.2
+     - 38.2
+     - 1191.9
+     - 17.1
+     - 1073.0
+     - 38.3
+     - 1191.9
+     - 17.2
    * - AHB-Lite
      - ``htrans`` in
-     - 1092.0
-     - 32.6
+     - 1091.9
+     - 32.5
      - 1198.5
-     - 14.8
-     - 1092.0
-     - 32.6
+     - 14.7
+     - 1091.9
+     - 32.5
      - 1198.5
-     - 14.8
+     - 14.7
    * - AHB-Lite
      - ``hwdata`` in
-     - 942.7
-     - 38.4
-     - 1097.2
-     - 15.6
-     - 942.7
-     - 38.4
-     - 1097.2
-     - 15.6
+     - 943.8
+     - 38.7
+     - 1097.9
+     - 15.7
+     - 943.8
+     - 38.7
+     - 1097.9
+     - 15.7
    * - AHB-Lite
      - ``hsize`` in
-     - 1057.3
-     - 62.4
-     - 1182.1
+     - 1057.6
+     - 62.9
+     - 1182.3
      - 31.2
-     - 1057.1
-     - 62.3
-     - 1182.0
+     - 1057.4
+     - 62.9
+     - 1182.2
      - 31.2
    * - AHB-Lite
      - ``hresetn``, ``hsel``, ``hwrite``, ``hready`` in
+     - 917.7
+     - 38.1
+     - 1087.2
+     - 16.0
      - 917.4
-     - 38.2
-     - 1087.0
-     - 16.1
-     - 917.3
-     - 38.2
-     - 1086.9
-     - 16.1
+     - 38.1
+     - 1087.1
+     - 16.0
    * - AHB-Lite
      - ``hrdata`` out
-     - 973.7
-     - 120.6
-     - 1135.8
+     - 975.2
+     - 120.5
+     - 1143.8
      - 57.6
-     - 945.2
-     - 120.6
-     - 1119.6
+     - 947.8
+     - 120.5
+     - 1127.6
      - 57.6
    * - AHB-Lite
      - ``hreadyout``, ``hresp`` out
-     - 1157.1
-     - 130.6
-     - 1239.4
-     - 60.7
-     - 1157.4
-     - 130.7
-     - 1239.6
-     - 60.7
+     - 1156.1
+     - 130.2
+     - 1240.5
+     - 60.5
+     - 1156.2
+     - 130.3
+     - 1240.5
+     - 60.5
    * - scan
      - ``scan_in`` in
      - 404.5
@@ -608,13 +611,13 @@ held in ``func``.
    * - scan
      - ``scan_out`` out
      - 293.8
-     - 165.4
+     - 167.4
      - 451.7
-     - 79.9
+     - 80.7
      - 293.1
-     - 164.7
+     - 166.7
      - 451.7
-     - 79.9
+     - 80.7
 
 In ``shift`` every port's hold margin equals its ``func`` margin, every
 setup margin exceeds 4.5 ns (``scan_en``'s, 4,516 ps at SS, is the
@@ -754,4 +757,12 @@ each revision.
    * - pulse reject, release 1.3.1, metal-only
      - run 026, commit ``10f7bf5``
      - SIGNOFF PASS with ``--release`` (31 checks passed; ``frozen`` 11 of 11, 296 nets rerouted); every own check passes but ``check-port-margins``
-     - ``hrdata``'s setup at SS 5.2 ps under release 1.2's revision (section 6.3)
+     - ``hrdata``'s setup at SS 5.2 ps under release 1.2's revision
+   * - base, release 1.3.2
+     - run 027, commit ``3d94854``
+     - SIGNOFF PASS with ``--release`` (30 checks passed); every own check passes
+     - none
+   * - pulse reject, release 1.3.2, metal-only
+     - run 027, commit ``3d94854``
+     - SIGNOFF PASS with ``--release`` (31 checks passed; ``frozen`` 11 of 11, 298 nets rerouted); every own check passes
+     - none

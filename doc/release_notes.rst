@@ -1,9 +1,9 @@
 .. ============================================================================
-.. release_notes.rst   Curlew-CFE release 1.3.1
+.. release_notes.rst   Curlew-CFE release 1.3.2
 .. ============================================================================
 
 =======================================
-Curlew-CFE release notes, version 1.3.1
+Curlew-CFE release notes, version 1.3.2
 =======================================
 
 1. Design
@@ -15,12 +15,14 @@ correlator lane and twelve SRAM macros. The core clock ``clk`` runs at
 1.0 GHz and the AHB-Lite fabric clock ``hclk`` at 400 MHz. The die is
 233.685 x 155.790 um.
 
-Release 1.3.1 is a new base tape-out of release 1.2's RTL with the
+Release 1.3.2 is a new base tape-out of release 1.2's RTL with the
 configuration and status crossings repaired (section 2). It replaces
-release 1.3 (run 025), whose port margins fell up to 57.0 ps under
-release 1.2's, with the same RTL, floorplan, placement and clock tree
-laid out again from the routed database by the mended port stages, and
-its revision routed so that the clock stays as it is. Every layer is
+release 1.3.1 (run 026), whose revision took 5.2 ps from ``hrdata``'s
+setup margin at SS where 5 ps are allowed, and release 1.3 (run 025),
+whose port margins fell up to 57.0 ps under release 1.2's, with the
+same RTL, floorplan, placement and clock tree laid out again from the
+routed database by the mended port stages, and its revision routed so
+that the clock stays as it is. Every layer is
 new, and the block keeps 1.2's outline, pins, floorplan, power grid and
 flow. Release 1.2 (section 9) has the three crossing faults that 1.3
 removes (section 9.1). Two revisions are
@@ -54,16 +56,15 @@ revision.
      - 0xCFE1_0101
      - read on each pulse's first beat
 
-Both revisions were built in run 026 and pass ``signoff run --release``
-(SIGNOFF PASS) on that build. The base passes every own check; the
-revision passes every own check but ``check-port-margins``, which finds
-``hrdata``'s setup at SS 5.2 ps under release 1.2's revision (section 7).
-Run 026 is a clean clone built from synthesis in one empty build folder,
-made at commit ``f5065a4`` and brought to ``10f7bf5`` while its routing
-stage ran; ``10f7bf5`` changes no input of any stage before the ECO
-stage, so every stage from the port-chain stage on ran at ``10f7bf5``.
-Every figure in these notes comes from run 026 unless it names another.
-Release 1.3 was built in run 025 from commits ``000d6dc`` and
+Both revisions were built in run 027 and pass ``signoff run --release``
+(SIGNOFF PASS) and every own check on that build, ``check-port-margins``
+among them. Run 027 is a clean clone built from synthesis in one empty
+build folder, made at commit ``b99d4d9`` and brought to ``3d94854``
+while its routing stage ran; ``3d94854`` changes no input of any stage
+before the port-chain stage, so every stage from the port-chain stage
+on ran at ``3d94854``. Every figure in these notes comes from run 027
+unless it names another. Release 1.3.1 was built in run 026 from commit
+``10f7bf5`` and release 1.3 in run 025 from commits ``000d6dc`` and
 ``19f6a85``.
 Release 1.2 was built from commit ``f33b0d5``, release 1.1 (section 10)
 from ``6d132fa`` and release 1.0 (section 11) from ``657f533``, and each
@@ -72,6 +73,17 @@ stays buildable from its commit.
 2. Changes from release 1.2
 ===========================
 
+- Release 1.3.2 against 1.3.1: the port targets allow for the setup
+  that the revision's ``ID`` gate takes from ``hrdata[8]`` (32.3 ps at
+  SS and 16.5 at FF, run 026's figures), and the port-chain stage sizes
+  up the cells of an output's worst setup path as it does an input's,
+  keeping a step only where no other port that the cell can change falls
+  further under its targets. In run 027 it sized up the read-select
+  inverter behind ``hrdata`` (``u_registers/_1258_``, INVx1 to INVx2),
+  the drivers of ``px_valid`` and ``hreadyout``, and cells on six
+  inputs. Every port margin of both revisions is within 5 ps of release
+  1.2's same revision; the revision's ``hrdata`` setup at SS is 947.8 ps
+  against 950.4 (run 026: 945.2).
 - Release 1.3.1 against 1.3: the threshold-voltage stage's port step
   keeps a swap only where the shortfall summed over every port whose
   paths pass the swapped cell falls and no such port but the asking one
@@ -83,9 +95,9 @@ stays buildable from its commit.
   ps as the stage timed it); and the revision's routing keeps every
   clock wire of the base and keeps the tracks beside them free in the
   area of the change (specification, section 12). The port margins of
-  release 1.3 that fell more than 5 ps under 1.2's are back within 5 ps
-  in the base, and in the revision but for ``hrdata``'s setup at SS
-  (section 7).
+  release 1.3 that fell more than 5 ps under 1.2's were back within 5 ps
+  in run 026's base, and in its revision but for ``hrdata``'s setup at
+  SS.
 - A receiver of either crossing now takes the first bundle that it
   captures after its own reset only as the reference of its event count,
   and the other fields from the second bundle on, which the sender always
@@ -100,14 +112,15 @@ stays buildable from its commit.
   handshake after a fabric reset (interface datasheet, section 8.2).
 - The crossing repair adds no flip-flop. Synthesis gives 43,378 cells
   (1.2: 43,465), and the finished base holds 47,305 (1.2: 47,901; 1.3:
-  47,291).
+  47,291; 1.3.1: 47,305).
 - The layout stages are 1.2's with these changes. A port-chain stage
   after detailed routing takes one of the routing stage's hold buffers
   off each input whose setup at FF falls short of its port target while
   its hold at SS exceeds its own, and routes the joined nets again; in
-  run 026 no input qualified for that, and the stage made the changes
-  of the first bullet (25 cells placed with all others locked, at most
-  0.5 um from where they were put, 33 nets routed again). The clock-tree stage's scan reorder moves,
+  run 027 no input qualified for that, and the stage made the changes
+  of the first two bullets (14 hold buffers on four ``scan_out`` ports
+  and 11 cells sized up on nine ports, placed with all others locked,
+  38 nets routed again). The clock-tree stage's scan reorder moves,
   with a chain's end, only the buffers that carry the shift path alone,
   and each SRAM clock chain now ends in its BUFx12f beside the macro's
   pin. The threshold-voltage stage's port step aims at release 1.2's
@@ -118,57 +131,68 @@ stays buildable from its commit.
 - The timing models keep 1.2's form, with the new base's figures: clock
   insertion, port margins and hold (integration notes, sections 2 and 6).
 
-The following table compares the main figures of the base in the three
-releases (runs 021, 025 and 026).
+The following table compares the main figures of the base in the four
+releases (runs 021, 025, 026 and 027).
 
-.. list-table:: Releases 1.2, 1.3 and 1.3.1, base
+.. list-table:: Releases 1.2, 1.3, 1.3.1 and 1.3.2, base
    :header-rows: 1
-   :widths: 34 22 22 22
+   :widths: 28 18 18 18 18
 
    * - Figure
      - Release 1.2 (run 021)
      - Release 1.3 (run 025)
      - Release 1.3.1 (run 026)
+     - Release 1.3.2 (run 027)
    * - setup of ``clk`` at SS, TT, FF (ps)
      - +25.1, +159.1, +228.7
      - +26.2, +156.8, +226.4
      - +30.0, +158.6, +226.9
+     - +28.1, +158.0, +226.6
    * - hold at SS, TT, FF (ps)
      - +27.5, +20.7, +12.0
      - +32.6, +20.6, +12.7
      - +32.6, +22.0, +12.4
+     - +32.5, +22.0, +12.4
    * - logic power, workload at TT (mW)
      - 16.90
+     - 16.65
      - 16.65
      - 16.65
    * - static IR drop
      - 0.54%
      - 0.36%
      - 0.36%
+     - 0.36%
    * - cells placed
      - 47,901
      - 47,291
+     - 47,305
      - 47,305
    * - SLVT share
      - 0.24% (114 cells)
      - 0.08% (39 cells)
      - 0.03% (12 cells)
+     - 0.02% (9 cells)
    * - port-chain stage; threshold-voltage stage swaps
      - ; 144
      - no change; 51
      - 12 port paths changed; 9
+     - 13 port paths changed; 6
    * - clock slew at TT, worst tree pin (ps)
      - 59.8
      - 58.1
+     - 58.2
      - 58.2
    * - port margins more than 5 ps under release 1.2's, base; revision
      - 
      - five, 10.5 to 57.0 ps; eleven
      - none; one, 5.2 ps
+     - none; none
    * - revision: nets rerouted; masks
      - 476; M1 to M7, V1 to V6
      - 424; M1 to M7, V1 to V6
      - 296; M1 to M7, V1 to V6
+     - 298; M1 to M7, V1 to V6
 
 2.1 Power by group
 ------------------
@@ -176,11 +200,11 @@ releases (runs 021, 025 and 026).
 ``make power-table`` breaks sign-off's logic power on the workload at TT
 down by what draws it, from sign-off's own instance figures. The
 following table compares release 1.3 (run 025) with release 1.2, in the
-groups of release 1.2's notes. ``make power-table`` was not run on run
-026, whose sign-off reads 16.652 mW of logic power in the base and
-16.660 mW in the revision; its layout differs from run 025's by the
-port-chain stage's 14 hold buffers and 11 resized cells and by the
-threshold-voltage stage's 9 swaps in place of 51.
+groups of release 1.2's notes. ``make power-table`` was not run on runs
+026 and 027. Run 027's sign-off reads 16.652 mW of logic power in the
+base and 16.660 mW in the revision; its layout differs from run 025's
+by the port-chain stage's 14 hold buffers and 11 resized cells and by
+the threshold-voltage stage's 6 swaps in place of 51.
 
 .. list-table:: Logic power by group, workload at TT (mW)
    :header-rows: 1
@@ -293,14 +317,14 @@ and 2.2).
 
 The routing stage repairs hold to 15 ps, and to 22 ps on paths between
 two leaves of the tree, as in release 1.2. The port-chain stage changed
-12 port paths (``port_chains.rpt``), and the threshold-voltage stage
-made 9 swaps on the extracted layout (``vt_swap.rpt``), all in its port
+13 port paths (``port_chains.rpt``), and the threshold-voltage stage
+made 6 swaps on the extracted layout (``vt_swap.rpt``), all in its port
 step: no setup or hold endpoint and no clock-tree pin was under its
 target, and after its first round no port was under its targets. The
 flavours of one cell share size, pins and blockages, so no wire moves.
-SLVT cells are 0.03% of all cells (12).
+SLVT cells are 0.02% of all cells (9).
 
-.. list-table:: Worst slack, run 026 (ps)
+.. list-table:: Worst slack, run 027 (ps)
    :header-rows: 1
    :widths: 28 24 24 24
 
@@ -309,12 +333,12 @@ SLVT cells are 0.03% of all cells (12).
      - Pulse-reject revision
      - Release 1.2 base
    * - setup of ``clk`` at SS, TT, FF
-     - +30.0, +158.6, +226.9
-     - +30.7, +158.6, +226.9
+     - +28.1, +158.0, +226.6
+     - +28.9, +158.0, +226.6
      - +25.1, +159.1, +228.7
    * - hold at SS, TT, FF, both modes
-     - +32.6, +22.0, +12.4
-     - +32.6, +22.0, +12.4
+     - +32.5, +22.0, +12.4
+     - +32.5, +22.0, +12.4
      - +27.5, +20.7, +12.0
    * - setup in ``shift`` at SS
      - +778.7
@@ -348,7 +372,7 @@ file's (``eco.rpt``).
 The ECO stage's report (``eco.rpt``) gives the map as built: 28 spares
 connected, as in release 1.2, and 78 nets changed.
 
-.. list-table:: Functions of the change and their spares, run 026
+.. list-table:: Functions of the change and their spares, run 027
    :header-rows: 1
    :widths: 44 40 16
 
@@ -384,15 +408,15 @@ connected, as in release 1.2, and 78 nets changed.
 
 Two NAND2x1 of the depth-zero test come from the register file's group,
 49.2 um from the depth counter's bits, and drive the NOR2x1 of the
-sequencer's group 95.6 and 98.1 um away. Runs 024, 025 and 026 share
-the placement and the spare map. In run 024 those two nets had the largest
+sequencer's group 95.6 and 98.1 um away. Runs 024 to 027 share the
+placement and the spare map. In run 024 those two nets had the largest
 slew of the changed nets, 202.2 and 208.5 ps at SS (Liberty's limit 320
 ps), and kept at least 332.1 ps of setup at SS (``make eco-paths``,
 ``runs/024_eco_paths.txt``); ``make eco-paths`` was not run on runs 025
-and 026, whose sign-off ``electrical`` check passes on every net. In run
-026 the IQ control inputs, ``iq_reject`` among them, keep 271.7 ps of
+to 027, whose sign-off ``electrical`` check passes on every net. In run
+027 the IQ control inputs, ``iq_reject`` among them, keep 271.7 ps of
 setup and 66.1 ps of hold at SS, and ``hrdata``, which now carries the
-``ID`` bit, 945.2 ps of setup at SS.
+``ID`` bit, 947.8 ps of setup at SS.
 
 2.5 Frozen figures and masks
 ----------------------------
@@ -400,7 +424,7 @@ setup and 66.1 ps of hold at SS, and ``hrdata``, which now carries the
 Sign-off's ``frozen`` check compares the revision with the base's final
 database.
 
-.. list-table:: ``frozen``, pulse-reject revision against the base, run 026
+.. list-table:: ``frozen``, pulse-reject revision against the base, run 027
    :header-rows: 1
    :widths: 40 60
 
@@ -415,12 +439,12 @@ database.
    * - cells added, removed, moved, resized
      - 0, 0, 0, 0 (goal ``metal_only`` 0, at most 0)
    * - nets rerouted
-     - 296 (the 78 changed nets and those that the detailed router's
+     - 298 (the 78 changed nets and those that the detailed router's
        iterations routed again around them)
 
 ``make eco-layers`` compares the revision's routing with the base's
-from the DEF files (``runs/026_eco_layers.txt``). The 78 changed nets
-have new wiring on V1 to M5, and the router moved the wiring of 218
+from the DEF files (``runs/027_eco_layers.txt``). The 78 changed nets
+have new wiring on V1 to M5, and the router moved the wiring of 220
 unchanged nets of 48,368, on V1 to M7; the ECO stage found each of the
 960 clock nets that it held with its wires as they were. V7 and every layer above it, and
 the supply grid, are unchanged, so the revision's masks are M1 to M7 and
@@ -487,7 +511,7 @@ and structure dates and the SPEF ``*DATE`` line), so they do not repeat
 byte for byte. The manifest also gives the sum of their content without
 the date, and no file names the checkout's path, so these sums repeat in
 a build of the same commit in any folder, as runs 020 and 021 showed for
-release 1.2 (record of run 021, section 2). No second build of run 026's
+release 1.2 (record of run 021, section 2). No second build of run 027's
 commit was made to compare with. The kit has one set of extraction
 rules, so the three SPEF files of a revision hold the same parasitics,
 and the manifest shows one content sum for them.
@@ -498,13 +522,14 @@ and the manifest shows one content sum for them.
 Every deliverable is rebuilt from a clone of the build commit with the
 installed tools named in the README, the layout stages on six threads
 and the routing stages on eleven. The following table gives the steps in
-their order, with their time and peak memory in run 026. Run 025's
-machine took 6,119 s and run 026's 6,462 s for the detailed routing
+their order, with their time and peak memory in run 027. Run 025's
+machine took 6,119 s, run 026's 6,462 s and run 027's 6,351 s for the
+detailed routing
 that took 2,995 s in a trial on run 024's machine on the same placement
 (record of run 024, section 7), so times on another machine may differ
 by half.
 
-.. list-table:: Build of run 026
+.. list-table:: Build of run 027
    :header-rows: 1
    :widths: 34 36 15 15
 
@@ -514,36 +539,37 @@ by half.
      - Peak memory
    * - ``make finish``, synthesis to the tree stage
      - the base to its clock trees
-     - 37 min (synthesis 109 s, floorplan 102 s, placement 435 s, trees
-       1,568 s)
+     - 32 min (synthesis 83 s, floorplan 86 s, placement 371 s, trees
+       1,352 s)
      - 2.6 GB
    * - the same, routing to the base's finish
      - the base's database, GDS, netlist and SPEF
-     - 3 h 9 min (routing 6,462 s, port chains 4,247 s, the
-       threshold-voltage stage 462 s in its four sessions, finish 143 s)
-     - 23.7 GB
+     - 3 h 20 min (routing 6,351 s, port chains 5,058 s, the
+       threshold-voltage stage 436 s in its four sessions, finish 165 s)
+     - 23.2 GB
    * - ``make eco``
      - the revision's database, GDS, netlist and SPEF
-     - 1 h 20 min (synthesis 70 s, ECO 4,579 s in one pass, finish
-       167 s)
-     - 26.1 GB
-   * - ``make views``, then ``make handoff-views``
+     - 1 h 23 min (synthesis 97 s, ECO 4,694 s in one pass, finish
+       191 s)
+     - 25.7 GB
+   * - ``make write-views`` for each revision, then its views copied into
+       ``handoff/``
      - both revisions' views, and their copies in ``handoff/``
-     - 453 s
+     - about 225 s a revision
      - 1.6 GB
    * - ``signoff run ... --record`` on each revision
      - the record runs' reports and ``runs/signoff.csv``
-     - 3,235 s (base, four jobs, beside the ECO stage) and 2,092 s
+     - 3,389 s (base, four jobs, beside the ECO stage) and 1,837 s
        (revision, eight jobs)
      - under 11 GB
    * - ``signoff run ... --release`` on each revision, with its own
        ``--out``
      - the release runs' reports
-     - 3,667 s (four jobs) and 1,902 s (eight jobs)
+     - 3,142 s (four jobs) and 1,267 s (twelve jobs)
      - under 11 GB
    * - the own checks of each revision (``make check-...``)
      - their logs in the base's build folder
-     - 14 and 19 min
+     - 14 and 17 min
      - under 3 GB
    * - ``make handoff``
      - the views and release reports in ``handoff/``, and the manifest
@@ -560,9 +586,9 @@ may differ by 1% or 0.5 ps, and every other view must be equal.
 ======================
 
 The following table gives each target of the specification with the
-figure of each revision in run 026 (commit ``10f7bf5``).
+figure of each revision in run 027 (commit ``3d94854``).
 
-.. list-table:: Targets and results, run 026
+.. list-table:: Targets and results, run 027
    :header-rows: 1
    :widths: 16 24 30 30
 
@@ -573,20 +599,20 @@ figure of each revision in run 026 (commit ``10f7bf5``).
    * - Core clock ``clk``
      - 1.0 GHz, setup uncertainty 30 ps, 5% OCV; at least +20 ps at SS
        for a new base
-     - setup +30.0 ps at SS, +158.6 ps at TT, +226.9 ps at FF (extracted; the worst at SS is ``px_ready``'s input path)
-     - +30.7 ps at SS, +158.6 ps at TT, +226.9 ps at FF
+     - setup +28.1 ps at SS, +158.0 ps at TT, +226.6 ps at FF (extracted; the worst at SS is ``px_ready``'s input path)
+     - +28.9 ps at SS, +158.0 ps at TT, +226.6 ps at FF
    * - Fabric clock ``hclk``
      - 400 MHz, setup uncertainty 75 ps
-     - +913.4 ps at SS (finish stage, extracted)
-     - ``hrdata``, with the ``ID`` bit, +945.2 ps at SS
+     - +913.6 ps at SS (finish stage, extracted)
+     - ``hrdata``, with the ``ID`` bit, +947.8 ps at SS
    * - Hold, every corner and mode
      - at least +10 ps, 8 ps uncertainty
-     - +32.6 ps at SS, +22.0 ps at TT, +12.4 ps at FF
-     - +32.6 ps at SS, +22.0 ps at TT, +12.4 ps at FF
+     - +32.5 ps at SS, +22.0 ps at TT, +12.4 ps at FF
+     - +32.5 ps at SS, +22.0 ps at TT, +12.4 ps at FF
    * - Shift mode
      - 100 MHz
      - setup +778.7 ps at SS; ``scan_en`` within its 30% budget (hold
-       +138.3 ps at SS, +64.4 ps at FF)
+       +138.3 ps at SS, +64.5 ps at FF)
      - setup +778.7 ps
    * - Input rate
      - 1 sample a lane a cycle
@@ -610,8 +636,8 @@ figure of each revision in run 026 (commit ``10f7bf5``).
      - the same (frozen)
    * - SLVT share
      - at most 35% of cells
-     - 0.03% (12 cells)
-     - 0.03%
+     - 0.02% (9 cells)
+     - 0.02%
    * - Logic power
      - at most 17.3 mW on the workload at TT, the macros left out
      - 16.652 mW (1.2: 16.897 mW; 1.1: 19.192 mW)
@@ -653,8 +679,9 @@ figure of each revision in run 026 (commit ``10f7bf5``).
        against its own (section 7)
      - met: 60 of 60 within 5 ps, the most taken 4.5 ps (``iq_data``
        hold at FF)
-     - not met: 59 of 60 within 5 ps; ``hrdata`` setup at SS 945.2 ps,
-       5.2 ps under 950.4 (integration notes, section 6.3)
+     - met: 60 of 60 within 5 ps, the most taken 4.4 ps (``iq_ready``
+       hold at FF, ``px_valid`` setup at SS); ``hrdata`` setup at SS
+       947.8 ps, 2.6 ps under 950.4 (integration notes, section 6.3)
    * - Scan
      - 16 chains, 15 on ``clk``, 1 on ``hclk``
      - 281 to 365 flops, 5,733 in all; shift simulation passes
@@ -668,7 +695,7 @@ figure of each revision in run 026 (commit ``10f7bf5``).
      - metal-only
      -
      - 0 cells added, removed, moved or resized, 28 spares connected,
-       296 nets rerouted; equivalent to the patched RTL
+       298 nets rerouted; equivalent to the patched RTL
 
 6. DRC as it ran
 ================
@@ -678,9 +705,9 @@ whole die. Sign-off's ``drc`` cuts the die into 384 windows of about 10
 um and runs the kit's deck on 77 of them, a fifth, as it draws them for
 this kit; ``--seed N`` draws others. Each draw counts the markers of the
 rules that stock blocks also break as ``drc_stock_markers``, without
-judging them, and fails on any other marker. In run 026 each release
+judging them, and fails on any other marker. In run 027 each release
 run's own draw passed with ``drc_violations`` 0 on the 77 windows of
-that draw, with 47,281 stock markers in the base and 47,287 in the
+that draw, with 47,285 stock markers in the base and 47,291 in the
 revision; no seed was drawn, so the other 307 windows of this layout
 were not checked. In run 025 the same draw and four seeds on the base's
 GDS covered 183 of the 384 windows, and all passed
@@ -693,19 +720,6 @@ boxes taken as their LEF pins.
 7. Open items
 =============
 
-- Port margins (integration notes, section 6.3). The base keeps all 60
-  margins within 5 ps of release 1.2's base. The revision keeps 59 of
-  60 within 5 ps of release 1.2's revision and takes 5.2 ps from
-  ``hrdata``'s setup at SS (945.2 ps against 950.4, at ``hrdata[8]``),
-  so ``check-port-margins`` fails on the revision. The revision's
-  ``ID`` bit puts a spare OR2x2 (``spare_registers_19``, 31.3 ps) in
-  series on ``hrdata[8]``, behind the base's read-select inverter
-  ``u_registers/_1258_`` (INVx1, 17 loads, 123.6 ps of slew at SS);
-  the port targets leave the revision 0.5 ps, and no stage aims the
-  base's ``hrdata[8]`` path at the gate that the revision adds. The
-  margin stands in ``signoff/pending`` after five attempts (runs 018,
-  020, 022, 025 and 026); its loss is within the 5.6 ps by which
-  release 1.2 missed 1.1. It is still far inside its budget.
 - DRC covers the 77 windows of sign-off's draw on each revision
   (section 6).
 
@@ -716,13 +730,18 @@ The following are known and left as they are:
   group (section 2.4). In run 024, on the same placement, their slew was
   208.5 ps at SS against Liberty's 320 ps.
 - The revision's detailed routing routes the whole database again, so
-  sign-off counts 296 nets rerouted against the base, the 78 changed
-  ones among them, and 218 unchanged nets move on V1 to M7.
+  sign-off counts 298 nets rerouted against the base, the 78 changed
+  ones among them, and 220 unchanged nets move on V1 to M7.
+- ``u_registers/read_select[5]`` (SDFHx1, whose only output is QN) drives
+  the read-select inverter and eight other loads, 12.2 fF with 157.8 ps
+  of slew at SS; the port-chain stage sizes no register, and the larger
+  inverter's input load took most of what it gained on ``hrdata[8]``
+  (run 027's record, section 4).
 - ``hrdata[24]``'s port net also drives the wire to the ``ID`` bit's OR2,
   so the revision's timing views differ from the base's for that port.
 - ``make eco-paths``, ``make hold-buffers``, ``make gate-arrivals``,
   ``make iq-chain-probe``, ``make test-net-slew`` and ``make
-  power-table`` were not run on run 026.
+  power-table`` were not run on run 027.
 
 8. Not delivered
 ================

@@ -10,11 +10,13 @@ Each run that decided something has a record beside this table. Slack is at
 the slow corner (SS, 5% derate) for setup and the fast corner (FF) for hold,
 in ps. Before the clock tree, clocks are ideal. ``signoff.csv`` holds the
 main figures of the sign-off of the base and of the metal-only revision,
-written with ``--record`` by run 024, the release 1.3 candidate, against
-which both release runs of release 1.3 (run 025) passed the record check
-(release 1.2's, written by run 021, are those of commit ``b907fcd``, and
-release 1.1's, written in runs 012 and 013, those of commit
-``6d132fa``), and sign-off's record check compares later runs with it. The routed pictures are written by ``make picture``
+written with ``--record`` by run 027, release 1.3.2, before its release
+runs (release 1.3.1's, written by run 026, are those of commit
+``39819b0``, release 1.3's, written by run 024, those of commit
+``8c538cb``, release 1.2's, written by run 021, those of commit
+``b907fcd``, and release 1.1's, written in runs 012 and 013, those of
+commit ``6d132fa``), and sign-off's record check compares later runs
+with it. The routed pictures are written by ``make picture``
 (``scripts/layout_picture.tcl``).
 
 .. list-table:: Runs
@@ -290,4 +292,13 @@ release 1.1's, written in runs 012 and 013, those of commit
      - 0
      - 0 (router and sign-off deck, sign-off's draw of each revision, stock rules only)
      - 47,305 in both; the revision connects 28 spares, 0 cells added, removed, moved or resized, 296 nets rerouted
+     - 55.59% utilization routed
+   * - 027
+     - release 1.3.2: a clean clone made at ``b99d4d9`` and brought to ``3d94854`` during routing, built from synthesis; ``make finish``, ``make eco``, ``make write-views`` for each revision, ``signoff run --record`` and ``--release`` on both (SIGNOFF PASS, 30 and 31 checks), the own checks by their make targets, ``make handoff``; both revisions pass every own check, ``check-port-margins`` among them (027_release_1_3_2.rst)
+     - +28.1 (revision +28.9)
+     - 0
+     - +32.5 at SS, +22.0 at TT, +12.4 at FF (revision the same)
+     - 0
+     - 0 (router and sign-off deck, sign-off's draw of each revision, stock rules only)
+     - 47,305 in both; the revision connects 28 spares, 0 cells added, removed, moved or resized, 298 nets rerouted
      - 55.59% utilization routed
